@@ -1,0 +1,139 @@
+Coral-CC integration notes
+==========================
+
+Coral-CC is the constant cache of one shader core, and the chip carries 144 copies of it, one in each core. It is delivered as one flat hardened block, ``coral_cc``, on ASAP7 at 1.1 GHz. Every copy uses the same views. The west edge faces the warp scheduler and register file, and the south edge faces the memory system. What is seen at the ports is specified in Coral-CC interface.
+
+Hand-off views
+--------------
+
+None of the views below exists yet. The block has not been synthesized, placed or routed, and no figure in these notes has been measured. The outline and pin figures are the estimates of Coral-CC design plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - view
+     - contents
+     - state
+   * - GDS
+     - the routed layout
+     - not produced yet
+   * - netlist
+     - the final Verilog netlist, scan chains stitched
+     - not produced yet
+   * - parasitics
+     - extracted parasitics (SPEF) of the routed block
+     - not produced yet
+   * - timing model
+     - Liberty model of the block at the sign-off corners
+     - not produced yet
+   * - LEF abstract
+     - outline, pins in the west-edge order below, obstructions and the keep-out
+     - not produced yet
+   * - constraints
+     - SDC for each mode, functional and scan shift
+     - not produced yet
+   * - approved cells
+     - the script that builds the approved cell list from the installed libraries, and a report of the instances outside the list (required to be zero) and the final SLVT share
+     - not produced yet
+
+Outline and pins
+----------------
+
+The planned core is about 153 um wide and 229 um tall, a rectangle 1.5 times taller than wide. The block is planned in R0 only. Another orientation would move the keep-out from the north-east corner and reverse the lane order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 16 22
+
+   * - edge
+     - pins
+     - layers
+     - count and pitch
+   * - west
+     - request, response, ``core_clk``, ``core_rst_n``
+     - M4 and M6, alternating
+     - 1,608, about 0.142 um
+   * - south
+     - memory port, ``mem_clk``, ``mem_rst_n``, scan
+     - M5
+     - 337, about 0.45 um
+   * - north, east
+     - none
+     -
+     -
+
+The west edge is ordered by lane, lane 0 at the south end. Each lane group holds, from south to north, ``req_mask[i]``, the 16 bits of ``req_offset`` lane i and the 32 bits of ``rsp_data`` lane i, each from its lowest bit up. The control pins sit together between lanes 15 and 16, from south to north ``req_valid``, ``req_ready``, ``req_cfg``, ``req_id``, ``req_handle``, ``rsp_valid``, ``rsp_cfg``, ``rsp_err``, ``rsp_id``, ``core_clk`` and ``core_rst_n``. The chip should route the scheduler's and register file's lane signals in the same order to keep its own channel short.
+
+The south edge holds the memory port at its centre, with ``mem_clk`` and ``mem_rst_n`` among its pins, and the scan pins beside it. The LEF abstract will give the exact positions.
+
+The chip's process and thermal monitor takes a keep-out of 15 x 15 um at the block's north-east corner. The block places no cells there and puts no metal of any net on M1 to M4. The chip may use the area for the monitor and its wiring on those layers. The block's own power straps on M5 and above may pass over it.
+
+The block routes signals on M2 to M7. M8 and M9 carry only its power grid.
+
+Clocks
+------
+
+``core_clk`` (0.909 ns) and ``mem_clk`` (1.818 ns) must come from the same source, with every rising edge of ``mem_clk`` on a rising edge of ``core_clk``. The crossing between them inside the block is timed, not synchronized. The chip must deliver the two clock pins of each copy within 25 ps of each other. The block's constraints allow for exactly this skew as inter-clock uncertainty, and the block's timing model cannot show a larger one. Each clock pin is timed with a BUFx4 (RVT) as its driver. In scan shift both clocks run at 10 ns.
+
+Resets
+------
+
+``core_rst_n`` and ``mem_rst_n`` are active low and asynchronous at the pin. The block synchronizes each in its own domain, so the chip needs no synchronizer of its own. From the moment a reset pin falls, the ports of its domain take no transfer. Each reset pin is timed with a BUFx2 (RVT) as its driver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - requirement on the chip
+   * - ``core_rst_n``
+     - Must be asserted together with the reset of the request tracking in the warp scheduler and register file. No load accepted before a core reset is answered after it, and the scheduler must not wait for one.
+   * - ``mem_rst_n``
+     - Resets the whole memory-port domain, the memory agent on the far side of the port included. The agent must drop every request and beat that it took before the reset.
+
+The two resets may be asserted alone or together and released in either order. The timing of the first request after each reset is given in Coral-CC interface, Resets.
+
+Port timing
+-----------
+
+The budgets below are the chip's share of each cycle at the slow corner. Delays count from the mean arrival of the clock at the block's port registers, and the timing model will carry the block's clock insertion delay between the clock pin and those registers. The minimum delay is 0 for every port. Each input is assumed to be driven by a BUFx2 (RVT), and each output drives 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 14 38
+
+   * - ports
+     - clock
+     - chip's share
+     - meaning
+   * - ``req_valid``, ``req_cfg``, ``req_id``, ``req_handle``, ``req_mask``, ``req_offset``
+     - ``core_clk``
+     - 410 ps
+     - input delay, latest arrival at the pin after the edge
+   * - ``req_ready``, ``rsp_valid``, ``rsp_cfg``, ``rsp_err``, ``rsp_id``, ``rsp_data``
+     - ``core_clk``
+     - 500 ps
+     - output delay, time left to the chip before the next edge
+   * - ``mem_req_ready``, ``mem_rsp_valid``, ``mem_rsp_data``
+     - ``mem_clk``
+     - 730 ps
+     - input delay
+   * - ``mem_req_valid``, ``mem_req_addr``, ``mem_rsp_ready``
+     - ``mem_clk``
+     - 730 ps
+     - output delay
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - shift, 10 ns
+     - 4 ns
+     - input and output delay in scan shift
+
+Power
+-----
+
+The block's supply pins are its VDD and VSS straps on M9, and the chip connects to them there. The block keeps its own static IR drop within 2% of the supply on each rail, measured from those pins. Drops in a hierarchy add, so this 2% is part of the chip's budget, and the chip's grid must keep its own drop to the block's pins within the rest. The block's power per copy is not known yet, because the workload that gives its activity has not been run.
+
+Scan
+----
+
+The block has 16 scan chains, with ``scan_in[k]`` and ``scan_out[k]`` at the ends of chain k. Chains 0 to 13 are clocked by ``core_clk`` and chains 14 and 15 by ``mem_clk``. No chain mixes clocks. Shift runs at 10 ns (100 MHz) on both clock pins. ``scan_en`` selects shift and is also the test enable of every clock gate in the block, so all gated clocks run while it is high. The chip must hold ``scan_en`` at 0 in functional mode. The chain lengths are known only after the chains are stitched, and the netlist will give them.

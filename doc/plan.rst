@@ -1,0 +1,461 @@
+Coral-CC design plan
+====================
+
+Coral-CC is the bindless constant cache of the shader core. It accepts a warp's constant load, finds the buffer's descriptor in its own descriptor cache, reads the dword of every active lane from a 16 KB line cache and returns all 32 lanes in one 1,024-bit response. What is seen at the ports is specified in Coral-CC interface. This plan describes how the block is built to meet it on ASAP7 at 1.1 GHz with the approved cell subset.
+
+The block is one flat hardened level, ``coral_cc``, with seven SRAM macros and no partitions. There is no hierarchy to time flat. Each size, delay and margin in this plan is an estimate from hand counts, hand sums of cell delays and SRAM models that have a typical view only. No measured result exists yet.
+
+Operation
+---------
+
+A load passes through the descriptor stage, the address stage, the replay loop, the tag stage and the data stage. The descriptor stage reads set ``handle[7:0]`` from both descriptor macros and compares each way's stored tag with ``handle[19:8]``. The address stage adds the buffer base to each lane's offset, checks each lane against the buffer size and finds the line that each lane touches. The replay loop then issues one pass for each distinct line, starting with the lowest remaining lane (the leader). A pass reads the line's tag set, compares the four ways and reads the whole line from the four data banks at one address. The crossbar routes each lane's dword out of the line, and the collector merges the passes of a warp into the response.
+
+A warp whose served lanes touch one line makes one pass, and a stream of such warps is served at one warp a cycle. Each further distinct line adds one cycle. A warp with no lane to serve, and a load refused with ``rsp_err``, make one pass without data macro reads and get one response.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 20 80
+
+   * - instance
+     - contents
+   * - ``u_request``
+     - two-entry input buffer and request register (RQ)
+   * - ``u_desc``
+     - descriptor macros' address and compare (DR, DC), descriptor LRU and replay queue
+   * - ``u_config``
+     - configuration registers and the invalidate sweep
+   * - ``u_address``
+     - per-lane add and bound check (AS), first leader, two-entry skid buffer
+   * - ``u_replay_loop``
+     - the single-cycle loop and the pass register (LP)
+   * - ``u_tag``
+     - tag macro address, way compare, pseudo-LRU and bank address (TR, TC)
+   * - ``u_crossbar``
+     - per-lane dword select
+   * - ``u_collector``
+     - per-lane response registers and the response handshake
+   * - ``u_miss``
+     - core-side miss and fill control
+   * - ``u_mem_port``
+     - ``mem_clk`` side of the memory port and its line register
+   * - ``u_desc_ram0``, ``u_desc_ram1``
+     - descriptor ways 0 and 1 (``coral_sram_256x128``)
+   * - ``u_bank0`` to ``u_bank3``
+     - data banks (``coral_sram_256x128``)
+   * - ``u_tag_ram``
+     - tag sets (``coral_sram_64x256``)
+   * - ``u_core_reset_sync``, ``u_mem_reset_sync``
+     - reset synchronizers (``coral_reset_sync``)
+
+Pipeline
+--------
+
+Edge n in the table is the n-th ``core_clk`` rising edge after the edge that accepts the request (edge 0). The work of a stage is done in the cycle that ends at its edge.
+
+.. list-table:: Stages
+   :header-rows: 1
+   :widths: 10 8 82
+
+   * - stage
+     - edge
+     - work
+   * - RQ
+     - 0
+     - request register samples the accepted request
+   * - DR
+     - 1
+     - both descriptor macros take the set index
+   * - DC
+     - 2
+     - tag compare, way select, table and enable checks, registered descriptor miss
+   * - AS
+     - 3
+     - per-lane add and bound check, relative line and dword, served mask, the warp's first leader and its match mask
+   * - LP
+     - 4
+     - replay loop, one pass a cycle into the pass register
+   * - TR
+     - 5
+     - tag macro takes the set index
+   * - TC
+     - 6
+     - way compare and registered line miss, with the banks taking ``{set, way}`` straight from the compare at this edge
+   * - XB
+     - 7
+     - bank read data through the crossbar into the collector
+   * - (response)
+     - 8
+     - the scheduler samples ``rsp_valid`` after the warp's last pass
+
+Hit latency is counted from the edge that samples ``req_valid`` and ``req_ready`` high to the edge that samples ``rsp_valid`` for the same request. The collector is the response register, so a single-pass hit is loaded at edge 7 and sampled at edge 8, which gives 8 cycles against the limit of 9. At ``DWORDS_PER_PASS`` = 8 a load whose lanes touch both halves of one line makes two passes and takes 9 cycles, exactly the limit. A register between the banks and the collector would add one cycle to both cases and put the 8-dword build at 10. For that reason no register may sit between the banks and the collector, and the banks take their address from the way compare without a register of their own. If placed timing needs an extra register elsewhere, a cycle is recovered by merging AS into DC, which then checks the lane bounds against the sizes of both ways in parallel.
+
+Each signal that holds the pipe comes from a register. ``req_ready`` is the registered state of the two-entry input buffer. A two-entry skid buffer between AS and LP turns the stall of the upstream stages into a registered full flag. No macro read drives a stall combinationally.
+
+Replay loop
+-----------
+
+The replay loop is the only single-cycle loop in the block. Its state is the warp's remaining mask (32 bits) and the registered relative line of the current leader (11 bits). In each cycle it compares the 32 lanes' relative lines with the leader's, clears the matched lanes from the mask, picks the lowest remaining lane and selects that lane's line for the next cycle. The match mask goes to the pass register with the line. When no lane remains, the next warp's first leader, line and match mask, precomputed in AS, are loaded from the skid buffer in the same cycle. At ``DWORDS_PER_PASS`` = 8 the loop compares 12-bit half-line numbers (``sum[14:3]``) and the pass also carries the half to select.
+
+The loop must close in one ``core_clk`` cycle, or warps that touch several lines lose throughput. Its path through compare, clear, pick and select is estimated at about 820 ps at the slow corner in LVT cells. The cycle leaves 879 ps after the 30 ps setup uncertainty. With the 5% late derate the path becomes about 861 ps, which leaves under 20 ps for wire and clock skew. The loop therefore starts with two measures and keeps one in reserve:
+
+1. The loop has its own placement region beside the AS registers, with its cells in the middle, to keep its wires short.
+2. SLVT cells may be used on the loop path, within the SLVT cap.
+3. In reserve, AS computes the pairwise line-equality matrix of the 32 lanes (496 compares). The loop is then left with a pick and an AND-OR. The matrix needs about 1,500 more flip-flops (the loop's own copy and two skid-buffer entries), which the size estimate does not include.
+
+The reserve is taken only if placed timing of the loop at the slow corner still fails with the first two measures.
+
+Misses
+------
+
+A descriptor miss is found in DC and a line miss in TC. Each is registered before it acts. The missing request or pass and the work issued behind it are squashed, which means that they change neither the replacement state nor the collector, and they are kept in that stage's own replay queue. The fill then runs. When the fill is written, the queue re-issues its entries oldest first, and the missing access hits. One fill is outstanding at a time.
+
+Fetches leave in request order. A descriptor miss is fetched only after all older passes have cleared the tag compare, which puts the line miss of an older load ahead of it. A load whose line is being fetched for an earlier load waits in the replay queue and then hits, and no line is fetched twice while it stays in the cache.
+
+The memory side sends the line address, takes both beats into its line register and hands the line to the core side over the timed crossing. A descriptor fill writes only the requested 16-byte entry into the victim way. A line fill writes all four banks at ``{set, way}`` in one cycle, and it writes the whole tag set, merged from the word that the missing pass read, because the tag macro has no write mask.
+
+Data formats
+------------
+
+The in-memory descriptor is specified in Coral-CC interface, Descriptor table. The descriptor cache keeps the fields below in each 128-bit macro word. Unused bits are written as 0.
+
+.. list-table:: Descriptor cache word
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - 0
+     - cache valid
+   * - 1
+     - entry valid (entry bit 96)
+   * - 13:2
+     - tag, ``handle[19:8]``
+   * - 59:14
+     - base bits 47:2
+   * - 76:60
+     - size in bytes (entry bits 80:64)
+   * - 127:77
+     - unused
+
+The tag macro word at address ``set`` holds the four ways of that set, way w at bits 64w+63:64w.
+
+.. list-table:: Tag way
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - 35:0
+     - tag, line address bits 41:6
+   * - 36
+     - valid
+   * - 63:37
+     - unused
+
+Data bank b (b = 0 to 3) holds dwords 4b to 4b+3 of every line, dword 4b+k at bits 32k+31:32k of the word at address ``4 * set + way``. A whole line is one read of all four banks at one address. Fill beat 0 (bytes 0 to 31) holds dwords 0 to 7 and goes to banks 0 and 1, and beat 1 goes to banks 2 and 3.
+
+A lane's position in the buffer is found relative to the base's line. With ``sum = base[5:2] + offset[15:2]`` (15 bits), the lane's relative line is ``sum[14:4]`` (11 bits) and its dword in that line is ``sum[3:0]``. The line address is ``base[47:6]`` plus the relative line, modulo 2^42, and its bits 5:0 give the set. Two lanes share a line exactly when their relative lines are equal. The loop therefore compares 11-bit numbers rather than 42-bit line addresses. For example, base 0x4000_0044 and offset 0x3C give ``sum`` = 16, relative line 1 and dword 0, which is byte 0x4000_0080. The bound check uses the offset alone, as specified in Coral-CC interface, Lane data.
+
+Caches and replacement
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 20 40
+
+   * - cache
+     - organisation
+     - storage
+     - replacement state
+   * - descriptor
+     - 2 ways, 256 sets, 512 entries
+     - ``u_desc_ram0``, ``u_desc_ram1``
+     - LRU, 1 bit a set, 256 bits in registers
+   * - data
+     - 4 ways, 64 sets, 64-byte lines
+     - ``u_tag_ram``, ``u_bank0`` to ``u_bank3``
+     - tree pseudo-LRU, 3 bits a set, 192 bits in registers
+
+The victim is the lowest-numbered invalid way, else the way that the replacement state names, with the encoding given in Coral-CC interface, Caches and replacement. The replacement state is updated by every access that is not squashed, in request order. A disabled or out-of-range load makes no descriptor access and leaves the LRU alone. A table entry whose valid bit is clear is cached like any other entry, and only its first access fetches it.
+
+Configuration
+-------------
+
+A configuration packet waits in RQ until all earlier requests have responded, which keeps it from meeting a load in the pipe. ``u_config`` then applies it and sends the acknowledgement on the response port when the operation has taken effect. The operations and registers are specified in Coral-CC interface, Configuration. An invalidate clears all 256 words of both descriptor macros and the 64 words of the tag macro. A table base write clears the descriptor macros only. Both run as a sweep of 256 cycles with ``req_ready`` low. The full sweep also runs after ``core_rst_n``, which makes the contents of the macros at power-up irrelevant. The replacement state needs no clearing, because each of its bits is written again before the ways of its set are all valid.
+
+Resets
+------
+
+Each reset pin is synchronized in its own domain by one ``coral_reset_sync``. The synchronizer has two stages.
+
+.. list-table:: Reset synchronizers
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - stage
+     - cells
+     - output drives
+   * - clear pair
+     - two ``DFFASRHQNx1_ASAP7_75t_L``
+     - the gates on the port handshakes only
+   * - domain reset
+     - two ``DFFHQNx1_ASAP7_75t_L``
+     - the synchronous reset of every other register in the domain
+
+The clear pair is cleared at once by the pin and releases on the second clock edge after the pin rises. Its output forces ``req_ready`` and ``rsp_valid`` low for ``u_core_reset_sync``, and ``mem_req_valid`` and ``mem_rsp_ready`` low for ``u_mem_reset_sync``. No port accepts a transfer from the moment its reset pin falls. The path from the pin through the clear pins to these outputs is not clocked, and the constraints bound it with a maximum delay.
+
+The two plain flops sample the clear pair and give the domain's synchronous reset, which asserts and releases about two edges after the clear pair does. Ordinary registers see only this synchronous reset. A reset pin that changes near a clock edge therefore reaches no ordinary register inside its setup window. The other domain sees this domain's reset state only through the domain-reset registers, as a timed path on the crossing. All eight flops are kit cells instantiated in the wrapper and stay out of the scan chains.
+
+The effect of each reset at the ports is given in Coral-CC interface, Resets. Inside the block, a core reset alone returns the core side to idle and runs the sweep. A fill that the memory side has already requested stays owned by the memory side, which marks it orphaned while the core side is in reset or sweeping, takes and drops its beats, and takes no new fill request until it has. A memory reset alone drops the memory side's state, and the core side requests its outstanding fill again once the memory side has left reset. ``mem_rst_n`` resets the memory agent on the far side of the port as well, and no beat of a fill requested before it arrives after it.
+
+Clocking
+--------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - clock
+     - period
+     - pin
+     - serves
+   * - ``core_clk``
+     - 0.909 ns
+     - west, centre
+     - request and response ports, pipeline, macros
+   * - ``mem_clk``
+     - 1.818 ns
+     - south, centre
+     - memory port (``u_mem_port``)
+
+Both clocks come from the same source, and every rising edge of ``mem_clk`` coincides with a rising edge of ``core_clk``. The crossing is timed, not synchronized. The core side learns the ``mem_clk`` phase from a toggle register in the memory domain. Each crossing path is timed at its closest pair of edges, one ``core_clk`` period, and no multicycle path is planned. The chip must deliver the two clock pins within 25 ps of each other, and the constraints model this as 25 ps of inter-clock uncertainty on the crossing. Crossing paths are timed with 55 ps of setup and 33 ps of hold uncertainty. In shift mode both clocks run at 10 ns.
+
+Cells
+-----
+
+Only cells on the approved list may be used. A script builds the list from the installed Liberty files and cell netlists at build time, and the list binds synthesis, timing repair, clock tree synthesis and hold fixing alike.
+
+.. list-table:: Excluded cells
+   :header-rows: 1
+   :widths: 30 70
+
+   * - rule
+     - excluded
+   * - drive strength
+     - cells whose drive is not a whole number (xp33, xp5, x1p5, x2p67 and the like). Physical cells without signal pins are not drive-rated.
+   * - series stack
+     - complex gates (combinational cells other than INV, BUF, NAND, NOR, AND, OR, XOR, XNOR and TIE) with three or more transistors in series in either network, as read from the kit's cell netlists
+   * - SLVT
+     - SLVT sequential and clock cells, and SLVT cells on a clock net
+
+SLVT instances are at most 25% of the standard-cell instances other than tap, fill and decap cells. SLVT is planned only where timing needs it, in the replay loop, the crossbar and the address compares. Hold is fixed with whole-drive buffers, because the HB delay cells have fractional drives.
+
+Timing budgets
+--------------
+
+All budgets are at the slow corner with 5% OCV. The SRAM model gives a clock-to-output of 218 ps and a setup of 50 ps at its typical view only, which sign-off derates by 10% to 240 ps and 55 ps. These figures are estimates until a corner model exists.
+
+.. list-table:: Stage budgets
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - path
+     - stages
+     - time for logic and wire
+   * - macro to macro
+     - TC (tag macro to banks)
+     - 909 - 30 - 240 - 55 = 584 ps, about 556 ps after the 5% late derate
+   * - macro to register
+     - DC, XB
+     - 909 - 30 - 240 = 639 ps, less the register's setup and derate
+   * - register to macro
+     - DR, TR
+     - 909 - 30 - 55 = 824 ps, less clock-to-output and derate
+   * - register to register
+     - AS, LP
+     - 879 ps, less clock-to-output, setup and derate
+
+Each port has one buffer between the pin and its register, which takes about 40 ps of the port budget. Inputs are driven by a BUFx2 (RVT). Each output drives 5 fF, which stands for a receiving flop and about 20 um of wire.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 28 12 14 22 24
+
+   * - ports
+     - clock
+     - outside delay
+     - inside, after uncertainty
+     - left after the port buffer
+   * - request inputs
+     - ``core_clk``
+     - 410 ps
+     - 469 ps
+     - about 429 ps
+   * - ``req_ready`` and response outputs
+     - ``core_clk``
+     - 500 ps
+     - 379 ps
+     - about 339 ps
+   * - memory port, in and out
+     - ``mem_clk``
+     - 730 ps
+     - 1,058 ps
+     - about 1,018 ps
+   * - scan ports (shift)
+     - both, 10 ns
+     - 4 ns
+     - 5.97 ns
+     - about 5.93 ns
+
+Size and area
+-------------
+
+The first estimate is made at ``DWORDS_PER_PASS`` = 16. The planned size is measured as the placed standard cells other than tap, fill and decap cells.
+
+.. list-table:: Size estimate
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - estimate
+   * - flip-flops
+     - about 7,800
+   * - crossbar cells
+     - about 14,000
+   * - cells after synthesis
+     - about 32,000
+   * - port buffers
+     - about 1,950
+   * - hold buffers
+     - about 3,300
+   * - clock trees and timing repair (by difference)
+     - about 6,750
+   * - placed, bottom-up
+     - about 44,000
+   * - planned size
+     - 50,000
+
+At ``DWORDS_PER_PASS`` = 8 the crossbar halves and the count moves further from the planned size. The parameter is set at the first synthesis to the value that comes nearest the planned size. If the design is still off, the planned size is corrected, and no logic is added to reach it.
+
+Standard cells take about 7,000 um2 on the synthesized netlist. The macros take 9,983 um2.
+
+.. code-block:: text
+
+   macros      6 x 16.72 x 84.0 + 33.25 x 46.8 = 8,426.9 + 1,556.1 = 9,983 um2
+   cells       about 7,000 um2
+   core        (7,000 + 9,983) / 0.48 = 35,381, about 35,000 um2
+   width       sqrt(35,400 / 1.5) = about 153.6 um
+   height      1.5 x 153.6 = about 230 um
+
+Utilization is standard-cell plus macro area over core area. The core is rounded to about 153 x 229 um (848 rows of 0.27 um), which gives 48.5% on the synthesized netlist, an estimate. Port buffers, clock trees and hold buffers raise it after placement.
+
+The west edge carries the request and response pins. Counted from the port table in Coral-CC interface, Ports, each lane has 1 + 16 + 32 = 49 pins, which gives 1,568 for the 32 lanes, and the control pins (``req_valid``, ``req_ready``, ``req_cfg``, ``req_id``, ``req_handle``, ``rsp_valid``, ``rsp_cfg``, ``rsp_err``, ``rsp_id``, ``core_clk``, ``core_rst_n``) add 40, for 1,608 pins. Over 229 um the mean pitch is about 0.142 um, just under three M4 tracks (0.144 um), and the pins cannot all sit on M4 at a three-track spacing. They alternate between M4 and M6, which leaves 804 pins on each layer at about 0.285 um. A lane group takes about 7.0 um of the edge. The south edge carries 337 pins (the memory port, ``mem_clk``, ``mem_rst_n`` and the 33 scan pins) on M5 at about 0.45 um.
+
+Floorplan
+---------
+
+The data flows west to east and back. Requests enter on the west edge and go to the descriptor macros, through the replay loop to the tag macro and the data banks, and back through the crossbar to the response pins on the same edge. Fills come up from the south. Coordinates below are from the core's south-west corner, are estimates of the first cut, and are rounded to the row and placement grid by the floorplan script.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 28 72
+
+   * - region
+     - place and contents
+   * - lane band
+     - west edge, about 40 um wide and full height, holding each lane's pins, input registers, bound check, crossbar select and collector
+   * - AS and loop region
+     - about 90 um of band height centred on the control pins, holding the AS registers, skid buffer, replay loop and pass register, with the loop cells in the middle
+   * - tag channel
+     - about 14 um between bank column B and the tag macro, holding the way compare and bank address
+   * - miss region
+     - west of the descriptor macros, holding the DC compare and the miss and fill control
+   * - memory port
+     - south edge, centre, below the bank columns
+   * - keep-out
+     - 15 x 15 um at the die's north-east corner
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 26 10 18 46
+
+   * - instance
+     - orient
+     - origin (um)
+     - place
+   * - ``u_bank0``, ``u_bank1``
+     - R0
+     - (42, 28), (42, 116)
+     - column A, against the lane band, pins west
+   * - ``u_bank2``, ``u_bank3``
+     - R0
+     - (74, 28), (74, 116)
+     - column B, 15 um east of column A, pins west
+   * - ``u_tag_ram``
+     - R0
+     - (105, 93)
+     - east of column B at mid-height, pins west
+   * - ``u_desc_ram0``, ``u_desc_ram1``
+     - R0
+     - (105, 5), (131, 5)
+     - south-east, beside the memory port, pins west
+
+Each macro has a halo of at least 2 um and sits flush to the rows. Narrow channels carry soft placement blockages. The channel between the two descriptor macros is about 9 um wide, which gives the west-facing pins of way 1 room to reach M5 and M6.
+
+The keep-out is reserved for the chip's process and thermal monitor. It is a placement blockage with no metal of any net on M1 to M4. The M1 rails and M2 followpins are cut there, and no via stack lands in it. Straps on M5 and above may pass over it.
+
+The macros block M1 to M4, and M5 and M7 run vertically. M6 is therefore the only horizontal signal layer that can cross a bank column. Column B's read data (256 bits) crosses column A on M6. The bank address from the tag channel crosses both columns on M6 to reach the west-facing pins. M6 straps are kept sparse over the bank columns to leave these tracks free. The M6 crossing, the tag channel and the lane band are the places to watch at global route.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - layer
+     - use
+   * - M1
+     - standard-cell rails
+   * - M2
+     - followpins over the rails
+   * - M5, M6
+     - straps over the standard-cell area, with M6 sparse over the bank columns
+   * - M5 over macros
+     - macro grid over the macros' M4 supply pins
+   * - M8, M9
+     - main mesh, with the M9 straps as the block's supply pins
+
+The M9 straps are the feed points for IR analysis. Static drop is at most 2% of the supply on each of VDD and VSS, which is 14 mV at the typical 0.7 V. The analysis counts 6 mW for each of the six 256x128 macros and 5 mW for the 64x256 macro, 41 mW in all, or about 59 mA. Standard-cell power comes from the sustained workload of the testbench, which has not been run.
+
+Clock trees and clock gates
+---------------------------
+
+The ``core_clk`` tree is built in LVT cells from the pin at the centre of the west edge. Clock gates are instantiated by hand through ``coral_clock_gate`` (one ICG, instance names starting with ``u_cg_``) on the collector lanes and the lane input registers. A collector lane's gate is enabled by its match bit or by the warp's first pass. The macros' clock pins hang on the ungated register tree. The ``mem_clk`` tree serves the memory port in the south. The insertion delays of the two trees are matched so that the timed crossing needs little hold repair. Port registers are balanced on their tree, because port budgets count from the mean clock arrival at the registers.
+
+Each clock gate takes ``scan_en`` on its test enable, and all gated clocks run in shift. In functional mode ``scan_en`` is held at 0.
+
+Scan
+----
+
+The block has full scan in 16 chains, 14 on ``core_clk`` (``scan_in[0]`` to ``scan_in[13]``) and 2 on ``mem_clk`` (``scan_in[14]`` and ``scan_in[15]``). No chain mixes clocks. The flops are mux-D scan flops (SDFH), swapped in and stitched by the project's own script after placement, in chains ordered by location. Chains of one clock are balanced in length. Until stitching, ``scan_out`` is tied low in the RTL. The eight reset synchronizer flops stay out of the chains, because no ASAP7 scan flop has an asynchronous reset. The macros are not scanned. Shift runs at 10 ns on both clocks.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - layer
+     - use
+   * - M1
+     - cell pins only
+   * - M2 to M7
+     - signal and clock routing
+   * - M4, M6
+     - west-edge pins
+   * - M5
+     - south-edge pins
+   * - M8, M9
+     - power only
