@@ -218,7 +218,7 @@ A miss stops the pipeline until its fill is done. Later requests wait, and respo
 Memory port
 -----------
 
-Each cache miss fetches one 64-byte line. ``mem_req_addr`` gives the line, and the memory answers with exactly two beats on the response channel, bytes 0 to 31 first. At most one fetch is outstanding: the block raises ``mem_req_valid`` for a new line only after both beats of the previous fetch were taken. ``mem_rsp_ready`` is high whenever the memory side is out of reset. The memory may hold back the request and the beats for any number of cycles.
+Each cache miss fetches one 64-byte line. ``mem_req_addr`` gives the line, and the memory answers with exactly two beats on the response channel, bytes 0 to 31 first. At most one fetch is outstanding: the block raises ``mem_req_valid`` for a new line only after both beats of the previous fetch were taken. Once raised, ``mem_req_valid`` stays high with the same address until the request is taken, unless ``mem_rst_n`` falls. ``mem_rsp_ready`` is high whenever the memory side is out of reset. The memory may hold back the request and the beats for any number of cycles.
 
 The block does not watch memory writes. Table entries and buffer contents must not change while they may be cached. Software changes them and then sends an invalidate, or a table base write for the table alone.
 
@@ -289,7 +289,7 @@ Core reset
 
 ``core_rst_n`` must be asserted together with the reset of the request tracking in the warp scheduler and register file. No request accepted before the reset is answered after it, and the scheduler must not wait for one. The configuration registers return to their reset values, and both caches are invalidated by a sweep that starts when the core domain leaves reset. ``req_ready`` rises after the sweep, within 300 ``core_clk`` cycles of ``core_rst_n`` rising, and a request accepted in that first cycle is served normally.
 
-A fetch that the memory has already taken when ``core_rst_n`` falls is completed on the memory side: its two beats are taken and dropped. The block makes no new memory request until they have been taken, so a later fetch never receives the beats of an earlier one.
+A fetch that the memory has already taken when ``core_rst_n`` falls is completed on the memory side: its two beats are taken and dropped. The same holds for a fetch raised in the first three ``core_clk`` cycles after the pin falls, before the reset has reached the core registers that start fetches. The block makes no new memory request until they have been taken, so a later fetch never receives the beats of an earlier one.
 
 Memory reset
 ~~~~~~~~~~~~

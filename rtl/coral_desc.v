@@ -1,0 +1,239 @@
+module coral_desc (
+  input  wire         clk,
+  input  wire         reset_n,
+  input  wire         scan_en,
+  input  wire         head_valid,
+  input  wire         head_cfg,
+  input  wire [5:0]   head_id,
+  input  wire [19:0]  head_handle,
+  input  wire [31:0]  head_mask,
+  input  wire [447:0] head_offset,
+  output wire         pop,
+  output wire         cfg_write,
+  input  wire         enable,
+  input  wire [20:0]  table_size,
+  input  wire         downstream_idle,
+  input  wire         sweeping,
+  input  wire [7:0]   sweep_index,
+  input  wire         skid_full,
+  input  wire         fill_done,
+  input  wire [511:0] fill_data,
+  output wire         ram0_enable,
+  output wire         ram0_write,
+  output wire [7:0]   ram0_address,
+  output wire [127:0] ram0_write_data,
+  input  wire [127:0] ram0_read_data,
+  output wire         ram1_enable,
+  output wire         ram1_write,
+  output wire [7:0]   ram1_address,
+  output wire [127:0] ram1_write_data,
+  input  wire [127:0] ram1_read_data,
+  output wire         dc_valid,
+  output wire         dc_cfg,
+  output wire         dc_err,
+  output wire [5:0]   dc_id,
+  output wire [45:0]  dc_base,
+  output wire [14:0]  dc_size_dwords,
+  output wire [31:0]  dc_mask,
+  output wire [447:0] dc_offset,
+  output wire         miss,
+  output wire [17:0]  miss_index
+);
+
+  reg         dr_valid;
+  reg         dr_fresh;
+  reg         dr_cfg;
+  reg         dr_err;
+  reg [5:0]   dr_id;
+  reg [19:0]  dr_handle;
+
+  reg         dc_valid_q;
+  reg         dc_miss_q;
+  reg         dc_cfg_q;
+  reg         dc_err_q;
+  reg         dc_entry_valid;
+  reg         dc_way;
+  reg         dc_way0_valid;
+  reg         dc_way1_valid;
+  reg [5:0]   dc_id_q;
+  reg [19:0]  dc_handle;
+  reg [45:0]  dc_base_q;
+  reg [14:0]  dc_size_q;
+
+  reg [255:0] lru;
+
+  wire        head_err;
+  wire        dr_lookup;
+  wire        dc_lookup;
+  wire        dc_stall;
+  wire        dc_go;
+  wire        dr_go;
+  wire        cfg_clear;
+  wire        port_busy;
+  wire        head_read;
+  wire        refresh;
+  wire        read;
+  wire [7:0]  read_set;
+  wire        hit0;
+  wire        hit1;
+  wire        victim;
+  wire [127:0] fill_word;
+
+  // the cache word holds only these fields
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [127:0] hit_word;
+  wire [127:0] fill_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // issue from the input buffer
+  assign head_err = ~enable | ({1'b0, head_handle} >= table_size);
+  assign dr_lookup = ~dr_cfg & ~dr_err;
+  assign dc_lookup = ~dc_cfg_q & ~dc_err_q;
+  assign dc_stall = dc_valid_q & (dc_miss_q | skid_full);
+  assign dc_go = dc_valid_q & ~dc_miss_q & ~skid_full;
+  assign dr_go = dr_valid & (dr_fresh | ~dr_lookup) & ~dc_stall;
+  assign cfg_clear = ~dr_valid & ~dc_valid_q & downstream_idle;
+  assign pop = head_valid & (~dr_valid | dr_go) & ~sweeping & (~head_cfg | cfg_clear);
+  assign cfg_write = pop & head_cfg;
+
+  // a held entry reads again so that its word is current when it moves on
+  assign port_busy = sweeping | fill_done;
+  assign head_read = pop & ~head_cfg & ~head_err & ~port_busy;
+  assign refresh = dr_valid & dr_lookup & ~dr_go & ~dc_miss_q & ~port_busy;
+  assign read = head_read | refresh;
+  assign read_set = refresh ? dr_handle[7:0] : head_handle[7:0];
+
+  // tag compare
+  assign hit0 = ram0_read_data[0] & (ram0_read_data[13:2] == dr_handle[19:8]);
+  assign hit1 = ram1_read_data[0] & (ram1_read_data[13:2] == dr_handle[19:8]);
+  assign hit_word = hit0 ? ram0_read_data : ram1_read_data;
+
+  // fill
+  assign fill_entry = fill_data[128*dc_handle[1:0] +: 128];
+  assign fill_word = {51'd0, fill_entry[80:64], fill_entry[47:2], dc_handle[19:8], fill_entry[96], 1'b1};
+  assign victim = dc_way0_valid & (~dc_way1_valid | lru[dc_handle[7:0]]);
+
+  // macro ports
+  assign ram0_enable = sweeping | (fill_done & ~victim) | read;
+  assign ram0_write = sweeping | fill_done;
+  assign ram0_address = sweeping ? sweep_index : (fill_done ? dc_handle[7:0] : read_set);
+  assign ram0_write_data = sweeping ? 128'd0 : fill_word;
+  assign ram1_enable = sweeping | (fill_done & victim) | read;
+  assign ram1_write = sweeping | fill_done;
+  assign ram1_address = ram0_address;
+  assign ram1_write_data = ram0_write_data;
+
+  // read stage
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      dr_valid <= 1'b0;
+      dr_fresh <= 1'b0;
+    end else begin
+      dr_valid <= pop | (dr_valid & ~dr_go);
+      dr_fresh <= read;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pop) begin
+      dr_cfg <= head_cfg;
+      dr_err <= ~head_cfg & head_err;
+      dr_id <= head_id;
+      dr_handle <= head_handle;
+    end
+  end
+
+  // compare stage
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      dc_valid_q <= 1'b0;
+      dc_miss_q <= 1'b0;
+    end else if (dr_go) begin
+      dc_valid_q <= 1'b1;
+      dc_miss_q <= dr_lookup & ~hit0 & ~hit1;
+    end else if (dc_go) begin
+      dc_valid_q <= 1'b0;
+    end else if (fill_done) begin
+      dc_miss_q <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (dr_go) begin
+      dc_cfg_q <= dr_cfg;
+      dc_err_q <= dr_err;
+      dc_id_q <= dr_id;
+      dc_handle <= dr_handle;
+      dc_entry_valid <= hit_word[1];
+      dc_base_q <= hit_word[59:14];
+      dc_size_q <= hit_word[76:62];
+      dc_way <= ~hit0;
+      dc_way0_valid <= ram0_read_data[0];
+      dc_way1_valid <= ram1_read_data[0];
+    end else if (fill_done) begin
+      dc_entry_valid <= fill_entry[96];
+      dc_base_q <= fill_entry[47:2];
+      dc_size_q <= fill_entry[80:66];
+      dc_way <= victim;
+    end
+  end
+
+  // least recently used way
+  always @(posedge clk) begin
+    if (sweeping) begin
+      lru[sweep_index] <= 1'b0;
+    end else if (dc_go & dc_lookup) begin
+      lru[dc_handle[7:0]] <= ~dc_way;
+    end
+  end
+
+  // lane registers
+  genvar group;
+  generate
+    for (group = 0; group < 4; group = group + 1) begin : g_group
+      wire         read_clk;
+      wire         compare_clk;
+      reg  [7:0]   read_mask;
+      reg  [111:0] read_offset;
+      reg  [7:0]   compare_mask;
+      reg  [111:0] compare_offset;
+
+      coral_clock_gate u_cg_read (
+        .clk(clk),
+        .enable(pop),
+        .test_enable(scan_en),
+        .gated_clk(read_clk)
+      );
+
+      coral_clock_gate u_cg_compare (
+        .clk(clk),
+        .enable(dr_go),
+        .test_enable(scan_en),
+        .gated_clk(compare_clk)
+      );
+
+      always @(posedge read_clk) begin
+        read_mask <= head_mask[8*group +: 8];
+        read_offset <= head_offset[112*group +: 112];
+      end
+
+      always @(posedge compare_clk) begin
+        compare_mask <= read_mask;
+        compare_offset <= read_offset;
+      end
+
+      assign dc_mask[8*group +: 8] = compare_mask;
+      assign dc_offset[112*group +: 112] = compare_offset;
+    end
+  endgenerate
+
+  assign dc_valid = dc_valid_q & ~dc_miss_q;
+  assign dc_cfg = dc_cfg_q;
+  assign dc_err = dc_err_q | (~dc_cfg_q & ~dc_entry_valid);
+  assign dc_id = dc_id_q;
+  assign dc_base = dc_base_q;
+  assign dc_size_dwords = dc_size_q;
+  assign miss = dc_valid_q & dc_miss_q;
+  assign miss_index = dc_handle[19:2];
+
+endmodule
