@@ -30,3 +30,31 @@ function:
 
 clean:
 	rm -rf build/flow build/signoff build/cells
+
+# four-state simulation after reset
+FOURSTATE_DIR = build/fourstate
+FOURSTATE_RTL_DIR ?= rtl
+FOURSTATE_RTL = $(sort $(wildcard $(FOURSTATE_RTL_DIR)/*.v))
+KIT_SEQ_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: fourstate fourstate-bad
+
+$(FOURSTATE_DIR)/cells.v: $(KIT_SEQ_MODELS)
+	mkdir -p $(FOURSTATE_DIR)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+fourstate: $(FOURSTATE_DIR)/cells.v
+	iverilog -g2012 -o $(FOURSTATE_DIR)/sim -s coral_cc_fourstate_tb \
+	    tests/fourstate/coral_cc_fourstate_tb.v $(FOURSTATE_RTL) model/sram/*.v $(FOURSTATE_DIR)/cells.v
+	vvp -n $(FOURSTATE_DIR)/sim | tee $(FOURSTATE_DIR)/run.log
+	grep -q '^FOURSTATE PASS' $(FOURSTATE_DIR)/run.log
+
+# the same run on a copy whose ready register has lost its reset must fail
+fourstate-bad: $(FOURSTATE_DIR)/cells.v
+	rm -rf $(FOURSTATE_DIR)/bad
+	mkdir -p $(FOURSTATE_DIR)/bad/rtl
+	cp rtl/*.v $(FOURSTATE_DIR)/bad/rtl/
+	sed -i -f tests/cases/fourstate/ready_without_reset.sed $(FOURSTATE_DIR)/bad/rtl/coral_request.v
+	! $(MAKE) --no-print-directory fourstate FOURSTATE_DIR=$(FOURSTATE_DIR)/bad FOURSTATE_RTL_DIR=$(FOURSTATE_DIR)/bad/rtl \
+	    >$(FOURSTATE_DIR)/bad.log 2>&1
+	grep -q 'FOURSTATE unknown' $(FOURSTATE_DIR)/bad/run.log
