@@ -63,7 +63,7 @@ module coral_tag #(
   reg  [PASS_BITS-1:0]  replay1;
   reg                   replay1_valid;
   reg  [147:0]          miss_ways;
-  reg  [191:0]          plru;
+  wire [191:0]          plru;
 
   wire [PASS_BITS-1:0]  pass_word;
   wire                  stall;
@@ -86,6 +86,7 @@ module coral_tag #(
   wire [5:0]            tc_set;
   wire [2:1]            tc_plru;
   wire [2:0]            touched_plru;
+  wire                  plru_update;
   wire [5:0]            miss_set;
   wire [35:0]           miss_tag;
   wire [3:0]            miss_valid;
@@ -248,13 +249,25 @@ module coral_tag #(
   assign touched_plru[1] = tc_way[1] ? tc_plru[1] : ~tc_way[0];
   assign touched_plru[2] = tc_way[1] ? ~tc_way[0] : tc_plru[2];
 
-  always @(posedge clk) begin
-    if (sweep_write) begin
-      plru[3*sweep_index[5:0] +: 3] <= 3'd0;
-    end else if (tc_valid & tc_hit & ~tc_noread) begin
-      plru[3*tc_set +: 3] <= touched_plru;
+  assign plru_update = tc_valid & tc_hit & ~tc_noread;
+
+  // one register a set, written through a decoded select
+  genvar set;
+  generate
+    for (set = 0; set < 64; set = set + 1) begin : g_plru
+      reg [2:0] plru_q;
+
+      always @(posedge clk) begin
+        if (sweep_write && sweep_index[5:0] == set) begin
+          plru_q <= 3'd0;
+        end else if (plru_update && tc_set == set) begin
+          plru_q <= touched_plru;
+        end
+      end
+
+      assign plru[3*set +: 3] = plru_q;
     end
-  end
+  endgenerate
 
   assign miss = miss_pending;
   assign miss_line = replay0[53:12];
