@@ -58,3 +58,35 @@ fourstate-bad: $(FOURSTATE_DIR)/cells.v
 	! $(MAKE) --no-print-directory fourstate FOURSTATE_DIR=$(FOURSTATE_DIR)/bad FOURSTATE_RTL_DIR=$(FOURSTATE_DIR)/bad/rtl \
 	    >$(FOURSTATE_DIR)/bad.log 2>&1
 	grep -q 'FOURSTATE unknown' $(FOURSTATE_DIR)/bad/run.log
+
+# scan shift simulation through every chain of a netlist
+SCAN_DIR = build/scansim
+SCAN_DB ?= $(FLOW_RESULTS)/3_place.odb
+KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+
+.PHONY: scan-shift scan-shift-bad
+
+$(SCAN_DIR)/cells.v: $(KIT_MODELS)
+	mkdir -p $(SCAN_DIR)
+	for flavour in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(KIT_MODELS); done > $@
+	for flavour in R L SL; do for cell in TAPCELL TAPCELL_WITH_FILLER FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10; do \
+	    echo "module $${cell}_ASAP7_75t_$$flavour; endmodule"; done; done >> $@
+
+$(SCAN_DIR)/netlist.v: $(SCAN_DB)
+	mkdir -p $(SCAN_DIR)
+	echo "read_db $(SCAN_DB); write_verilog $@" | openroad -no_init -exit >$(SCAN_DIR)/netlist.log 2>&1
+	test -s $@
+
+scan-shift: $(SCAN_DIR)/cells.v $(SCAN_DIR)/netlist.v
+	iverilog -g2012 -o $(SCAN_DIR)/sim -s coral_cc_scan_tb \
+	    tests/scan/coral_cc_scan_tb.v $(SCAN_DIR)/netlist.v model/sram/*.v $(SCAN_DIR)/cells.v
+	vvp -n $(SCAN_DIR)/sim +flops=$$(grep -cE '^ *SDFHx[0-9]+_ASAP7_75t_[A-Z]+ ' $(SCAN_DIR)/netlist.v) | tee $(SCAN_DIR)/run.log
+	grep -q '^SCAN PASS' $(SCAN_DIR)/run.log
+
+# one scan input of the netlist tied low must fail the run
+scan-shift-bad: $(SCAN_DIR)/cells.v $(SCAN_DIR)/netlist.v
+	mkdir -p $(SCAN_DIR)/bad
+	sed -f tests/cases/scan/first_si_tied.sed $(SCAN_DIR)/netlist.v > $(SCAN_DIR)/bad/netlist.v
+	cp $(SCAN_DIR)/cells.v $(SCAN_DIR)/bad/cells.v
+	! $(MAKE) --no-print-directory scan-shift SCAN_DIR=$(SCAN_DIR)/bad >$(SCAN_DIR)/bad.log 2>&1
+	grep -q 'does not shift' $(SCAN_DIR)/bad/run.log
