@@ -47,6 +47,7 @@
     "files": [
       "model/coral_cc_model.sv",
       "tb/coral_cc_memory_agent.sv",
+      "tb/coral_cc_stimulus.sv",
       "tb/coral_cc_tb.sv"
     ],
     "inc": [],
@@ -64,7 +65,8 @@
       "+test=core_reset +seed=8",
       "+test=mem_reset +seed=9",
       "+test=both_resets +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
