@@ -1,7 +1,7 @@
 Coral-CC design review
 ======================
 
-The plan was reviewed by reading it against the requirements, in separate passes on ordinary operation, on limits, errors and mode changes, and on the timing, area, pin and power budgets. A finding was reported only with a case that fails, worked through the plan step by step. Rows R1 to R12 are the findings of that review. Rows R13 to R15 are further failing cases against the revised plan and specification. The fixes are in Coral-CC design plan and Coral-CC interface. None of the tests or runs that cover them has been run yet.
+The plan was reviewed by reading it against the requirements, in separate passes on ordinary operation, on limits, errors and mode changes, and on the timing, area, pin and power budgets. A finding was reported only with a case that fails, worked through the plan step by step. Rows R1 to R12 are the findings of that review. Rows R13 to R15 are further failing cases against the revised plan and specification. The fixes are in Coral-CC design plan and Coral-CC interface. The last column gives each covering test or run with its result, or says that it has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -16,32 +16,32 @@ The plan was reviewed by reading it against the requirements, in separate passes
      - Latency was counted with a register after the banks. A single-line hit is then sampled at edge 9 or 10, and at 8 dwords per pass a load touching both halves of a line needs 10 or 11 cycles, over the limit of 9.
      - high
      - Latency is counted edge to edge. The banks take their address from the way compare, and no register sits between the banks and the collector. A hit takes 8 cycles, 9 at 8 dwords per pass.
-     - Bench run of isolated single-line hits, both halves of a line included, measuring hit latency. Placed timing of the bank-to-collector path at SS. Not run yet.
+     - Bench run workload measures hit latency on isolated single-line hits in both halves of a line: 8 cycles (sign-off run function, commit 1402c1d). Placed timing of the bank-to-collector path: see the run table.
    * - R2
      - A base aligned to 64 bytes but not to 256 (0x4000_0040) read the wrong line, and a base ending in 0x4 put lanes of two lines into one pass.
      - high
      - The base is dword aligned. Each lane adds ``base[5:2]`` to ``offset[15:2]``, and lanes are grouped by their 11-bit relative line.
-     - Bench cases with the base at each dword position in a line and lanes on both sides of a line boundary. Not run yet.
+     - Bench run align, with the base at every dword position and lanes across a line edge: passes (run function, commit 1402c1d).
    * - R3
      - A table entry fetched with its valid bit clear was either fetched again on each access or served as valid.
      - medium
      - The cache word keeps the entry's valid bit apart from the cache valid bit. An invalid entry is cached and answers zeros with ``rsp_err``.
-     - Bench case on an invalid entry, first and repeated access, with the memory requests counted. Not run yet.
+     - Bench runs replace and errors, invalid entry accessed again with the fetch count checked: pass (run function, commit 1402c1d).
    * - R4
      - A memory reset between the beats of a fill left the second beat with the memory agent. It was then taken as the first beat of the re-issued fill, and all later fills stayed one beat out of step.
      - high
      - ``mem_rst_n`` resets the whole memory-port domain, the agent on the far side included. The testbench's memory model follows that rule.
-     - Bench run with a memory reset between beats and between request and first beat, with the data checked afterwards. Not run yet.
+     - Bench runs mem_reset and both_resets, memory reset between beats and before the first beat: pass (run function, commit 1402c1d).
    * - R5
      - A fill for line A still in flight at a core reset was written as the line of the next miss, B.
      - high
      - The memory side marks the fill orphaned while the core side is in reset or sweeping, takes and drops its beats, and takes no new request until it has.
-     - Bench run with a fill slower than reset and sweep together, followed by a miss to another line. Not run yet.
+     - Bench run core_reset, a fill of 200 to 220 memory cycles across a core reset and sweep, then a miss to another line: passes (run function, commit 1402c1d).
    * - R6
      - A table base change left stale descriptors, an unaligned table base split entries across lines, and neither the reset values nor a table of 2^20 entries were defined.
      - medium
      - A base write sweeps the descriptor cache. The base is 64-byte aligned, the size register has 21 bits, the registers reset to base 0, size 0 and disabled, and addresses wrap modulo 2^48.
-     - Bench cases for each operation among loads, and a load in the first cycle after reset. Not run yet.
+     - Bench runs config, errors and core_reset, every operation among loads and a load in the first cycle of req_ready after reset: pass (run function, commit 1402c1d).
    * - R7
      - The timed crossing between ``core_clk`` and ``mem_clk`` depends on the skew between two chip clock pins, which the block's timing model cannot show.
      - medium
@@ -51,12 +51,12 @@ The plan was reviewed by reading it against the requirements, in separate passes
      - Ports went on accepting for two or three cycles after a reset pin fell, and the first refused cycle depended on where the pin fell in the cycle.
      - medium
      - The synchronizers clear at once when the pin falls, and their output gates the handshake outputs.
-     - Bench run with each reset pin falling while requests and fill beats are offered, and the four-state run. Not run yet.
+     - Bench runs core_reset, mem_reset and both_resets with requests and beats offered as the pin falls: pass (run function, commit 1402c1d). Four-state run: passes, and fails on a copy whose ready register has no reset.
    * - R9
      - Pick, select, compare, clear and the next warp's load took about 980 ps at SS in LVT cells, longer than the 909 ps period before uncertainty and derate, and the loop cells spread over 87 um of the lane band.
      - high
      - AS precomputes the next warp's first leader, line and match mask, and the loop holds the leader's line. The loop has its own placement region and may use SLVT. The equality matrix in AS is kept in reserve.
-     - Placed timing of the replay loop at SS, and the bench throughput figure in cycles per pass. Not run yet.
+     - Bench throughput figure: 1.0 cycle a pass (run function, commit 1402c1d). Placed timing of the replay loop at SS: see the run table.
    * - R10
      - A port register wired straight to its pin leaves the port without the buffer that sign-off requires, on all of about 1,950 ports.
      - low
@@ -66,7 +66,7 @@ The plan was reviewed by reading it against the requirements, in separate passes
      - The flop count was given as about 6,000, while the units add up to about 7,800.
      - low
      - The estimates were corrected.
-     - Flop and cell counts of the first synthesis. Not run yet.
+     - First synthesis: 7,952 flip-flops and 48,350 cells at 16 dwords a pass (run synthesis, commit 1402c1d).
    * - R12
      - Column B's read data and the bank address can cross column A only on M6, because the macros block M1 to M4 and M5 and M7 are vertical.
      - low
@@ -76,14 +76,14 @@ The plan was reviewed by reading it against the requirements, in separate passes
      - A reset asserted near a clock edge reaches ordinary registers inside their setup window while the other, running domain samples them.
      - high
      - Two plain flops follow each asynchronously cleared pair. Ordinary registers reset synchronously from them, and the other domain samples the reset state as a timed path.
-     - Clock-domain crossing check of both synchronizers, timing of the synchronous reset nets in both domains, and bench runs of each reset alone in mid-traffic. Not run yet.
+     - Bench runs of each reset alone in mid-traffic: pass (run function, commit 1402c1d). Clock-domain crossing check and timing of the synchronous reset nets: not run yet.
    * - R14
      - A core reset alone leaves accepted loads unanswered, and nothing said whether the scheduler forgets them.
      - medium
      - The specification now requires ``core_rst_n`` to be asserted together with the reset of the request tracking in the scheduler and register file, in Coral-CC interface and Coral-CC integration notes.
-     - Bench run core reset in mid-traffic, with the scheduler model dropping its outstanding requests at the same time. Not run yet.
+     - Bench run core_reset, whose scoreboard drops the outstanding requests with the reset: passes (run function, commit 1402c1d).
    * - R15
      - The in-memory descriptor had no bit positions, so the block and the reference model could read different fields.
      - medium
      - The specification gives base at bits 47:0, size at 80:64 and valid at 96, little-endian bytes, with reserved bits ignored.
-     - Bench cases with the reserved descriptor bits set, against the reference model. Not run yet.
+     - Every bench run sets the reserved descriptor bits at random, checked against the reference model: pass (run function, commit 1402c1d).

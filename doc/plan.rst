@@ -145,10 +145,10 @@ The tag macro word at address ``set`` holds the four ways of that set, way w at 
 
    * - bits
      - field
-   * - 35:0
-     - tag, line address bits 41:6
-   * - 36
+   * - 0
      - valid
+   * - 36:1
+     - tag, line address bits 41:6
    * - 63:37
      - unused
 
