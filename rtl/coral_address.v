@@ -11,7 +11,7 @@ module coral_address #(
   input  wire                     dc_err,
   input  wire [5:0]               dc_id,
   input  wire [45:0]              dc_base,
-  input  wire [14:0]              dc_size_dwords,
+  input  wire [31:0]              dc_in_bound,
   input  wire [31:0]              dc_mask,
   input  wire [447:0]             dc_offset,
   output wire                     skid_full,
@@ -77,7 +77,7 @@ module coral_address #(
 
       assign offset = dc_offset[14*lane +: 14];
       assign sum = {11'd0, dc_base[3:0]} + {1'b0, offset};
-      assign active[lane] = serve & dc_mask[lane] & ({1'b0, offset} < dc_size_dwords);
+      assign active[lane] = serve & dc_mask[lane] & dc_in_bound[lane];
       assign rel[REL_BITS*lane +: REL_BITS] = sum[14:DWORD_BITS];
       assign dword[DWORD_BITS*lane +: DWORD_BITS] = sum[DWORD_BITS-1:0];
     end

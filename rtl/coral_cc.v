@@ -90,7 +90,7 @@ module coral_cc #(
   wire         dc_err;
   wire [5:0]   dc_id;
   wire [45:0]  dc_base;
-  wire [14:0]  dc_size_dwords;
+  wire [31:0]  dc_in_bound;
   wire [31:0]  dc_mask;
   wire [447:0] dc_offset;
   wire         desc_miss;
@@ -239,7 +239,7 @@ module coral_cc #(
     .dc_err(dc_err),
     .dc_id(dc_id),
     .dc_base(dc_base),
-    .dc_size_dwords(dc_size_dwords),
+    .dc_in_bound(dc_in_bound),
     .dc_mask(dc_mask),
     .dc_offset(dc_offset),
     .miss(desc_miss),
@@ -275,7 +275,7 @@ module coral_cc #(
     .dc_err(dc_err),
     .dc_id(dc_id),
     .dc_base(dc_base),
-    .dc_size_dwords(dc_size_dwords),
+    .dc_in_bound(dc_in_bound),
     .dc_mask(dc_mask),
     .dc_offset(dc_offset),
     .skid_full(skid_full),

@@ -33,7 +33,7 @@ module coral_desc (
   output wire         dc_err,
   output wire [5:0]   dc_id,
   output wire [45:0]  dc_base,
-  output wire [14:0]  dc_size_dwords,
+  output wire [31:0]  dc_in_bound,
   output wire [31:0]  dc_mask,
   output wire [447:0] dc_offset,
   output wire         miss,
@@ -58,7 +58,7 @@ module coral_desc (
   reg [5:0]   dc_id_q;
   reg [19:0]  dc_handle;
   reg [45:0]  dc_base_q;
-  reg [14:0]  dc_size_q;
+  reg [31:0]  dc_in_bound_q;
 
   reg [255:0] lru;
 
@@ -78,6 +78,10 @@ module coral_desc (
   wire        hit1;
   wire        victim;
   wire [127:0] fill_word;
+  wire [14:0] way0_size;
+  wire [14:0] way1_size;
+  wire [31:0] in_bound0;
+  wire [31:0] in_bound1;
 
   // the cache word holds only these fields
   /* verilator lint_off UNUSEDSIGNAL */
@@ -112,6 +116,10 @@ module coral_desc (
   assign fill_entry = fill_data[128*dc_handle[1:0] +: 128];
   assign fill_word = {51'd0, fill_entry[80:64], fill_entry[47:2], dc_handle[19:8], fill_entry[96], 1'b1};
   assign victim = dc_way0_valid & (~dc_way1_valid | lru[dc_handle[7:0]]);
+
+  // lane bounds against both ways' sizes, and against the fill's when a miss is filled
+  assign way0_size = fill_done ? fill_entry[80:66] : ram0_read_data[76:62];
+  assign way1_size = ram1_read_data[76:62];
 
   // macro ports
   assign ram0_enable = sweeping | (fill_done & ~victim) | read;
@@ -166,14 +174,14 @@ module coral_desc (
       dc_handle <= dr_handle;
       dc_entry_valid <= hit_word[1];
       dc_base_q <= hit_word[59:14];
-      dc_size_q <= hit_word[76:62];
+      dc_in_bound_q <= hit0 ? in_bound0 : in_bound1;
       dc_way <= ~hit0;
       dc_way0_valid <= ram0_read_data[0];
       dc_way1_valid <= ram1_read_data[0];
     end else if (fill_done) begin
       dc_entry_valid <= fill_entry[96];
       dc_base_q <= fill_entry[47:2];
-      dc_size_q <= fill_entry[80:66];
+      dc_in_bound_q <= in_bound0;
       dc_way <= victim;
     end
   end
@@ -224,6 +232,15 @@ module coral_desc (
 
       assign dc_mask[8*group +: 8] = compare_mask;
       assign dc_offset[112*group +: 112] = compare_offset;
+
+      genvar lane;
+      for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
+        wire [13:0] offset0;
+
+        assign offset0 = fill_done ? compare_offset[14*lane +: 14] : read_offset[14*lane +: 14];
+        assign in_bound0[8*group+lane] = {1'b0, offset0} < way0_size;
+        assign in_bound1[8*group+lane] = {1'b0, read_offset[14*lane +: 14]} < way1_size;
+      end
     end
   endgenerate
 
@@ -232,7 +249,7 @@ module coral_desc (
   assign dc_err = dc_err_q | (~dc_cfg_q & ~dc_entry_valid);
   assign dc_id = dc_id_q;
   assign dc_base = dc_base_q;
-  assign dc_size_dwords = dc_size_q;
+  assign dc_in_bound = dc_in_bound_q;
   assign miss = dc_valid_q & dc_miss_q;
   assign miss_index = dc_handle[19:2];
 
