@@ -119,7 +119,7 @@ Each run prints the review findings of Coral-CC design review that it exercises.
      - disabled, handle at and past the table size, table size 0, buffer sizes 0 to 8 and sizes just past a dword edge, invalid entries fetched once, a changed entry still refused until an invalidate, two lanes on one dword, an empty mask
      - R3, R6, R15
    * - ``+test=collide +seed=7``
-     - loads behind a miss that touch the same line or the same entry, a buffer that is the descriptor table itself, slow fills with heavy request and beat backpressure
+     - loads behind a miss that touch the same line or the same entry, a buffer that is the descriptor table itself, a line miss followed zero to three cycles later by a descriptor miss (from an idle pipeline and behind hits or misses that are still in the replay loop), slow fills with heavy request and beat backpressure
      - R15
    * - ``+test=core_reset +seed=8``
      - core reset with a request offered as the pin falls: during a fill slower than the reset and the sweep, in random traffic, during an invalidate sweep, between two beats, and during the sweep of the previous reset. The request offered through the reset is taken in the first cycle with ``req_ready`` high, then a new table and a miss to another line follow.

@@ -104,6 +104,36 @@ package coral_cc_stimulus_pkg;
       return offsets;
     endfunction
 
+    // lanes on lines 1 to `warm` and on line `fresh`, whose pass comes first (0), anywhere (1) or last (2)
+    function bit [511:0] with_fresh_line(bit [47:0] base, int fresh, int warm, bit [31:0] mask, int position);
+      bit [511:0] offsets;
+      int first_lane;
+      int last_lane;
+      int fresh_lane;
+      first_lane = 0;
+      while (first_lane < 31 && !mask[first_lane])
+        first_lane++;
+      last_lane = 31;
+      while (last_lane > 0 && !mask[last_lane])
+        last_lane--;
+      case (position)
+        0: fresh_lane = first_lane;
+        2: fresh_lane = last_lane;
+        default: begin
+          fresh_lane = first_lane + below(last_lane - first_lane + 1);
+          while (fresh_lane > first_lane && !mask[fresh_lane])
+            fresh_lane--;
+        end
+      endcase
+      for (int i = 0; i < 32; i++) begin
+        if (i == fresh_lane || (position != 2 && chance(25)))
+          offsets[16*i +: 16] = lane_offset(line_start(base, fresh) + 4 * below(16));
+        else
+          offsets[16*i +: 16] = lane_offset(line_start(base, 1 + below(warm)) + 4 * below(16));
+      end
+      return offsets;
+    endfunction
+
     function bit [511:0] consecutive(int start);
       bit [511:0] offsets;
       for (int i = 0; i < 32; i++)

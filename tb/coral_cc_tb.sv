@@ -13,6 +13,7 @@ module coral_cc_tb;
     coral_cc_request_t request;
     bit probe;
     bit window;
+    int gap;
   } pending_t;
 
   typedef struct {
@@ -114,6 +115,7 @@ module coral_cc_tb;
   int        gap_percent;
   int        decoy_percent;
   bit        junk_when_idle;
+  int        idle_before;
   bit [5:0]  next_id;
 
   // scoreboard
@@ -220,8 +222,13 @@ module coral_cc_tb;
       offering = 0;
     offer_taken = 0;
     if (!offering && request_queue.size() > 0 && !pacing.chance(gap_percent)) begin
-      offer = request_queue.pop_front();
-      offering = 1;
+      if (idle_before < request_queue[0].gap)
+        idle_before++;
+      else begin
+        offer = request_queue.pop_front();
+        offering = 1;
+        idle_before = 0;
+      end
     end
     driving_offer = 0;
     if (offering && (req_ready || hold_offer_in_reset || !pacing.chance(decoy_percent))) begin
@@ -372,6 +379,7 @@ module coral_cc_tb;
       model.reset();
       agent.core_reset(mem_rst_n);
       request_queue.delete();
+      idle_before = 0;
       sweeps_needed = 0;
       sweep_runs = 0;
       sweep_confirmed = 0;
@@ -437,13 +445,14 @@ module coral_cc_tb;
   endtask
 
   // request builders
-  function automatic void send(coral_cc_request_t r, bit probe = 0, bit window = 0);
+  function automatic void send(coral_cc_request_t r, bit probe = 0, bit window = 0, int gap = 0);
     pending_t p;
     p.request = r;
     p.request.id = next_id;
     next_id++;
     p.probe = probe;
     p.window = window;
+    p.gap = gap;
     request_queue.push_back(p);
   endfunction
 
@@ -455,6 +464,11 @@ module coral_cc_tb;
 
   function automatic void load(bit [19:0] handle, bit [31:0] mask, bit [511:0] offsets, bit probe = 0, bit window = 0);
     send(stimulus.load_request(handle, mask, offsets), probe, window);
+  endfunction
+
+  // offered after `gap` idle cycles of the driver
+  function automatic void load_after(int gap, bit [19:0] handle, bit [31:0] mask, bit [511:0] offsets);
+    send(stimulus.load_request(handle, mask, offsets), 0, 0, gap);
   endfunction
 
   function automatic void set_descriptor(bit [19:0] handle, bit [47:0] base, bit [16:0] size, bit valid);
@@ -994,6 +1008,87 @@ module coral_cc_tb;
       load(chance(50) ? 70 : below(64), stimulus.random_mask(), stimulus.random_offsets(2048));
     wait_idle();
 
+    // a line miss with a descriptor miss right behind it, from an idle or draining pipe
+    begin
+      bit [19:0] young [200];
+      bit [31:0] mask;
+      bit [511:0] offsets;
+      int resident;
+      int fresh;
+      int gap;
+      for (int h = 100; h < 109; h++)
+        set_descriptor(h, random_base(), 17'h10000, 1);
+      // handles never used before, in descriptor sets apart from the resident ones
+      foreach (young[k]) begin
+        young[k] = 20'(((k + 1) << 8) | (128 + below(128)));
+        set_descriptor(young[k], random_base(), chance(85) ? 17'h10000 : stimulus.random_size(), chance(90));
+      end
+      memory_knobs(100, 100, 0, 2);
+      for (int h = 100; h < 108; h++)
+        load(h, 32'hffff_ffff, stimulus.interleaved(buffer_base[h], 8));
+      load(108, 32'hffff_ffff, stimulus.interleaved(buffer_base[108], 16));
+      wait_idle();
+
+      fresh = 16;
+      foreach (young[round]) begin
+        if (round % 40 == 0) begin
+          case (round / 40)
+            0: memory_knobs(100, 100, 0, 0);
+            1: memory_knobs(100, 100, 1, 4);
+            2: memory_knobs(70, 70, 0, 6);
+            3: memory_knobs(100, 100, 8, 16);
+            default: memory_knobs(50, 60, 2, 12);
+          endcase
+        end
+
+        // ahead of the pair, with a distance that finds the replay loop busy, draining or idle
+        resident = 100 + below(8);
+        gap = 0;
+        case (below(6))
+          0, 1: ;
+          2: begin
+            load(108, stimulus.random_mask() | 32'h1, stimulus.single_line(buffer_base[108], 1 + below(16)));
+            gap = below(9);
+          end
+          3: begin
+            load(108, 32'hffff_ffff, stimulus.interleaved(buffer_base[108], 2 + below(7)));
+            gap = 2 + below(13);
+          end
+          4: begin
+            load(108, stimulus.random_mask() | 32'h1, stimulus.interleaved(buffer_base[108], 2 + below(15)));
+            gap = below(20);
+          end
+          default: begin
+            load(resident, stimulus.random_mask() | 32'h1, stimulus.single_line(buffer_base[resident], fresh));
+            fresh++;
+            gap = 8 + below(25);
+          end
+        endcase
+
+        // the older load: cached descriptor, a line not fetched before
+        resident = 100 + below(8);
+        case (below(4))
+          0: mask = 32'hffff_ffff;
+          1: mask = 32'h1 << below(32);
+          default: mask = stimulus.random_mask() | (32'h1 << below(32));
+        endcase
+        if (chance(40))
+          offsets = stimulus.single_line(buffer_base[resident], fresh);
+        else
+          offsets = stimulus.with_fresh_line(buffer_base[resident], fresh, 8, mask, below(3));
+        fresh++;
+        load_after(gap, resident, mask, offsets);
+
+        // the younger load, whose descriptor misses
+        gap = chance(70) ? 0 : 1 + below(3);
+        load_after(gap, young[round], chance(10) ? 32'h0 : stimulus.random_mask(),
+                   stimulus.single_line(buffer_base[young[round]], 1 + below(4)));
+        if (chance(25))
+          load(resident, stimulus.random_mask(), stimulus.single_line(buffer_base[resident], 1 + below(8)));
+        wait_idle();
+      end
+    end
+
     // bursts of misses under heavy backpressure
     memory_knobs(20, 25, 1, 80);
     for (int n = 0; n < 200; n++) begin
@@ -1017,14 +1112,14 @@ module coral_cc_tb;
     next_id++;
     request_queue.delete();
     if (!offering || offer_taken)
-      request_queue.push_back(pending_t'{r, 0, 0});
+      request_queue.push_back(pending_t'{r, 0, 0, 0});
 
     // the pin falls just after a cycle in which the request is driven
     do begin
       @(posedge core_clk);
       #(drive_delay + period_ns * 0.05);
       if (!offering && request_queue.size() == 0)
-        request_queue.push_back(pending_t'{r, 0, 0});
+        request_queue.push_back(pending_t'{r, 0, 0, 0});
     end while (!(offering && !offer_taken && driving_offer && req_valid));
     core_rst_n = 0;
     agent.hold_first_beat = 0;
@@ -1377,6 +1472,7 @@ module coral_cc_tb;
     decoy_percent = 0;
     junk_when_idle = 1;
     hold_offer_in_reset = 0;
+    idle_before = 0;
     next_id = 0;
     table_line = 0;
 
