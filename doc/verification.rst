@@ -151,64 +151,53 @@ The bench is built from the project root with the RTL, the SRAM models and model
 Results
 -------
 
-All twelve runs pass on the RTL. The build takes about 50 s with three threads, and the twelve runs take about 24 s together with Verilator 5.046. The figures are 1.0000 cycles a pass and a hit latency of 8 cycles. The runs also pass with random start values in every register and memory (``--x-initial unique`` with ``+verilator+rand+reset+2``), at ``core_clk`` periods of 2.5 ns and 10 ns, and with seven further seeds of each test.
+The figures below come from the sign-off run of the function group at commit 8cf89dc (run function, ``signoff run signoff/coral_cc.toml --only lock,design,bench,coverage,mutants``). All twelve runs pass. The bench check took 73 s on four cores, Verilator build included, and the runs' simulation time was about 21 s together. The figures are 1.0 cycle a pass and a hit latency of 8 cycles. Coverage is 100% of lines (348) and branches (184). The mutant check caught 28 of 30 mutants over all modules and 18 of 20 in control logic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 50 20 30
 
    * - run
      - result
-     - wall time (s)
      - core cycles
    * - test=workload, seed=1
      - pass
-     - 1.60
-     - 98,547
+     - 98,538
    * - test=replay, seed=2
      - pass
-     - 2.69
-     - 174,365
+     - 174,367
    * - test=align, seed=3
      - pass
-     - 1.31
      - 80,407
    * - test=replace, seed=4
      - pass
-     - 2.16
-     - 121,548
+     - 121,552
    * - test=config, seed=5
      - pass
-     - 3.45
      - 220,514
    * - test=errors, seed=6
      - pass
-     - 0.57
      - 38,291
    * - test=collide, seed=7
      - pass
-     - 3.82
-     - 256,644
+     - 311,698
    * - test=core_reset, seed=8
      - pass
-     - 0.81
      - 52,262
    * - test=mem_reset, seed=9
      - pass
-     - 1.21
-     - 87,180
+     - 87,196
    * - test=both_resets, seed=10
      - pass
-     - 0.91
-     - 54,392
+     - 54,400
    * - test=random, seed=11
      - pass
-     - 2.23
-     - 158,004
+     - 158,840
    * - test=random, seed=12
      - pass
-     - 3.20
-     - 224,306
+     - 224,298
+
+Earlier runs of the bench, outside the sign-off tool, also passed with random start values in every register and memory (``--x-initial unique`` with ``+verilator+rand+reset+2``), at ``core_clk`` periods of 2.5 ns and 10 ns, and with further seeds of each test.
 
 Limits
 ------
@@ -219,7 +208,7 @@ The bench does not check the following:
 - ``rsp_cfg``, ``rsp_err``, ``rsp_id`` and ``rsp_data`` in cycles without ``rsp_valid``, and ``mem_req_addr`` without ``mem_req_valid``, which the specification leaves undefined.
 - ``scan_out`` and scan shift, because the chains are stitched after placement.
 - Skew between the two clock pins, since a zero-delay simulation cannot show it, and a reset pin that moves exactly at a clock edge.
-- Four-state values. Verilator is a two-state simulator.
+- Four-state values, since Verilator is a two-state simulator. A separate short Icarus run (``make fourstate``) checks that no control output is unknown after reset.
 - The exact cycle at which ``mem_rsp_ready`` rises after a memory reset, before the sixth edge.
 - The length of an invalidate sweep when fills are slow, because a stalled pipe also holds ``req_ready`` low for long stretches.
 - A second fetch of the line that was next in the model's list at a core reset, taken once after the reset. It is accepted as an orphan.
