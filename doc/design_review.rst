@@ -1,7 +1,7 @@
 Coral-CC design review
 ======================
 
-The plan was reviewed by reading it against the requirements, in separate passes on ordinary operation, on limits, errors and mode changes, and on the timing, area, pin and power budgets. A finding was reported only with a case that fails, worked through the plan step by step. Rows R1 to R12 are the findings of that review. Rows R13 to R15 are further failing cases against the revised plan and specification. The fixes are in Coral-CC design plan and Coral-CC interface. The last column gives each covering test or run with its result, or says that it has not been run.
+The plan was reviewed by reading it against the requirements, in separate passes on ordinary operation, on limits, errors and mode changes, and on the timing, area, pin and power budgets. A finding was reported only with a case that fails, worked through the plan step by step. Rows R1 to R12 are the findings of that review. Rows R13 to R16 are further failing cases against the revised plan and specification, R16 found by a probe of the testbench. The fixes are in Coral-CC design plan and Coral-CC interface. The last column gives each covering test or run with its result, or says that it has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,8 @@ The plan was reviewed by reading it against the requirements, in separate passes
      - medium
      - The specification gives base at bits 47:0, size at 80:64 and valid at 96, little-endian bytes, with reserved bits ignored.
      - Every bench run sets the reserved descriptor bits at random, checked against the reference model: pass (run function, commit 1402c1d).
+   * - R16
+     - A ``mem_rst_n`` pulse one ``core_clk`` cycle long made the block raise a second fetch of a line while the first was outstanding, and a ``core_rst_n`` pulse that spans no clock edge skipped the sweep. The specification gave no minimum pulse width.
+     - medium
+     - The interface now requires ``core_rst_n`` low across at least one ``core_clk`` edge and ``mem_rst_n`` across at least two ``mem_clk`` edges. The RTL is unchanged. A block that tolerates shorter pulses would need the memory side to wait for the core side's acknowledgement of its reset.
+     - Bench run core_reset with pulses of one and two cycles: passes. The short-pulse failures were seen only in a probe outside the bench.

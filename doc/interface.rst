@@ -282,7 +282,7 @@ The packet takes effect after every earlier request has been answered and before
 Resets
 ------
 
-Each reset pin is synchronized in its own domain. From the moment a reset pin falls until its domain has left reset, that domain's ports take no transfer: ``core_rst_n`` forces ``req_ready`` and ``rsp_valid`` low, and ``mem_rst_n`` forces ``mem_req_valid`` and ``mem_rsp_ready`` low, without waiting for a clock edge.
+Each reset pin is synchronized in its own domain. ``core_rst_n`` must stay low across at least one rising edge of ``core_clk``, and ``mem_rst_n`` across at least two rising edges of ``mem_clk``. A shorter pulse leaves the block's state undefined. From the moment a reset pin falls until its domain has left reset, that domain's ports take no transfer: ``core_rst_n`` forces ``req_ready`` and ``rsp_valid`` low, and ``mem_rst_n`` forces ``mem_req_valid`` and ``mem_rsp_ready`` low, without waiting for a clock edge.
 
 Core reset
 ~~~~~~~~~~

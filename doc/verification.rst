@@ -45,7 +45,7 @@ The agent takes one request at a time with random ``mem_req_ready``, waits a ran
 
 The agent obeys ``mem_rst_n`` as the specification requires. A reset clears its state, so a fetch that it had taken is forgotten and must be requested again. Its outputs keep their values until the first ``mem_clk`` edge with the pin low, so requests and beats are still offered when the pin falls.
 
-At a core reset the outstanding fetch becomes an orphan whose beats are still delivered. The line that was next in the model's list may be taken once after the reset as an orphan as well, because the block may already have passed it to the memory side.
+At a core reset the outstanding fetch becomes an orphan whose beats are still delivered. The line that was next in the model's list may be taken once after the reset as an orphan as well, because the block may already have passed it to the memory side. The agent accepts it only if it was raised within three ``core_clk`` cycles of ``core_rst_n`` falling, the window that Coral-CC interface, Core reset, allows.
 
 Checks
 ------
@@ -122,7 +122,7 @@ Each run prints the review findings of Coral-CC design review that it exercises.
      - loads behind a miss that touch the same line or the same entry, a buffer that is the descriptor table itself, a line miss followed zero to three cycles later by a descriptor miss (from an idle pipeline and behind hits or misses that are still in the replay loop), slow fills with heavy request and beat backpressure
      - R15
    * - ``+test=core_reset +seed=8``
-     - core reset with a request offered as the pin falls: during a fill slower than the reset and the sweep, in random traffic, during an invalidate sweep, between two beats, and during the sweep of the previous reset. The request offered through the reset is taken in the first cycle with ``req_ready`` high, then a new table and a miss to another line follow.
+     - core reset with a request offered as the pin falls: during a fill slower than the reset and the sweep, in random traffic, during an invalidate sweep, between two beats, and during the sweep of the previous reset. The request offered through the reset is taken in the first cycle with ``req_ready`` high, then a new table and a miss to another line follow. Pulses of exactly one or two cycles fall 0 to 13 cycles after a line miss is accepted, so that its fetch is raised just before or just after the pin falls.
      - R5, R6, R8, R13, R14, R15
    * - ``+test=mem_reset +seed=9``
      - memory reset between request and first beat, between the beats, with either beat offered as the pin falls, with a request held back as the pin falls, and at random. The fetch is requested again and taken in its first cycle. Hits are answered while the memory side is held in reset, and a miss waits for it.
@@ -183,7 +183,7 @@ The figures below come from the sign-off run of the function group at commit 8cf
      - 311,698
    * - test=core_reset, seed=8
      - pass
-     - 52,262
+     - 53,894
    * - test=mem_reset, seed=9
      - pass
      - 87,196
@@ -211,5 +211,6 @@ The bench does not check the following:
 - Four-state values, since Verilator is a two-state simulator. A separate short Icarus run (``make fourstate``) checks that no control output is unknown after reset.
 - The exact cycle at which ``mem_rsp_ready`` rises after a memory reset, before the sixth edge.
 - The length of an invalidate sweep when fills are slow, because a stalled pipe also holds ``req_ready`` low for long stretches.
-- A second fetch of the line that was next in the model's list at a core reset, taken once after the reset. It is accepted as an orphan.
+- A second fetch of the line that was next in the model's list at a core reset, raised within three cycles of the pin falling. It is accepted once as an orphan.
+- Reset pulses shorter than the minimum width in Coral-CC interface, Resets. A probe outside the bench showed that a ``mem_rst_n`` pulse of one ``core_clk`` cycle makes the block raise a second fetch while the first is outstanding, and that a ``core_rst_n`` pulse that spans no clock edge skips the sweep.
 - Memory that changes while an entry or line is cached, except for the one case in the errors run.

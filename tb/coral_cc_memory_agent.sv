@@ -39,11 +39,20 @@ module coral_cc_memory_agent
   // a fetch that was on its way when the core side was reset
   bit        orphan_allowed;
   bit [41:0] orphan_line;
+  realtime   core_fall_time;
+  realtime   orphan_window;
+
+  // edge after which the current request was raised
+  bit        request_seen;
+  realtime   request_raised_time;
+  realtime   previous_edge_time;
+  realtime   orphan_delay_max;
 
   // counts
   longint unsigned edge_count;
   int unsigned fetch_count;
   int unsigned orphan_count;
+  int unsigned raised_orphan_count;
   int unsigned reissue_count;
   int unsigned beat_count;
   int          edges_since_release;
@@ -91,9 +100,16 @@ module coral_cc_memory_agent
     wait_cycles = 0;
     orphan_allowed = 0;
     orphan_line = 0;
+    core_fall_time = 0;
+    orphan_window = 0;
+    request_seen = 0;
+    request_raised_time = 0;
+    previous_edge_time = 0;
+    orphan_delay_max = 0;
     edge_count = 0;
     fetch_count = 0;
     orphan_count = 0;
+    raised_orphan_count = 0;
     reissue_count = 0;
     beat_count = 0;
     edges_since_release = 0;
@@ -120,11 +136,13 @@ module coral_cc_memory_agent
     orphan = 0;
     beats_taken = 0;
     orphan_allowed = 0;
+    request_seen = 0;
     edges_since_release = 0;
   end
 
   // called when core_rst_n falls
   function automatic void core_reset(bit memory_running);
+    core_fall_time = $realtime;
     if (busy) begin
       if (!orphan)
         orphan_count++;
@@ -168,6 +186,10 @@ module coral_cc_memory_agent
       end
 
       // requests
+      if (mem_req_valid && !request_seen) begin
+        request_seen = 1;
+        request_raised_time = previous_edge_time;
+      end
       if (mem_req_valid) begin
         if (was_busy)
           fail($sformatf("request for line %h raised while line %h is outstanding", mem_req_addr, line));
@@ -183,8 +205,15 @@ module coral_cc_memory_agent
             end
           end
           else if (orphan_allowed && mem_req_addr == orphan_line) begin
+            // only a fetch raised before the reset reached the core side may be an orphan
+            if (request_raised_time - core_fall_time > orphan_window)
+              fail($sformatf("fetch of line %h raised %0.3f ns after core_rst_n fell, too late for an orphan",
+                             mem_req_addr, request_raised_time - core_fall_time));
+            if (request_raised_time - core_fall_time > orphan_delay_max)
+              orphan_delay_max = request_raised_time - core_fall_time;
             orphan = 1;
             orphan_count++;
+            raised_orphan_count++;
           end
           else if (expected.size() > 0)
             fail($sformatf("fetch of line %h, expected line %h", mem_req_addr, expected[0]));
@@ -192,6 +221,7 @@ module coral_cc_memory_agent
             fail($sformatf("fetch of line %h, none expected", mem_req_addr));
           orphan_allowed = 0;
           reissue_pending = 0;
+          request_seen = 0;
           busy = 1;
           line = mem_req_addr;
           line_data = memory.read_line(mem_req_addr);
@@ -203,6 +233,7 @@ module coral_cc_memory_agent
       else if (busy && beats_taken == 0 && wait_cycles > 0)
         wait_cycles--;
     end
+    previous_edge_time = $realtime;
   end
 
   // outputs change after the edge, never at it

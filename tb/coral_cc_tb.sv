@@ -1193,6 +1193,25 @@ module coral_cc_tb;
         core_reset_pulse(between(1, 5), 1);
       end
     end
+    // the pin falls while a line miss travels to the memory port, so that its fetch is raised just before or after the fall
+    memory_knobs(100, 100, 0, 2);
+    for (int delay = 0; delay < 14; delay++) begin
+      setup_table({8'h8e, random32(), 2'b00, 6'd0}, 8);
+      for (int h = 0; h < 8; h++)
+        load(h, 32'hffff_ffff, stimulus.single_line(buffer_base[h], 1));
+      wait_idle();
+      load(below(8), stimulus.random_mask() | 32'h1, stimulus.single_line(buffer_base[below(8)], 2 + below(60)));
+      wait (expected.size() > 0);
+      wait_cycles(delay);
+      // a pulse of exactly one or two cycles
+      #(period_ns * (0.3 + 0.1 * below(2)));
+      core_rst_n = 0;
+      #(period_ns * between(1, 2));
+      core_rst_n = 1;
+      wait_ready_after_reset();
+      wait_idle();
+    end
+
     // traffic after the last reset, on a fresh table
     setup_table({8'h8f, random32(), 2'b00, 6'd0}, 32);
     traffic(200, 32, 64);
@@ -1434,6 +1453,8 @@ module coral_cc_tb;
     void'(random64());
     agent.random_state = random64() | 64'h1;
     agent.drive_delay = period_ns / 4.0;
+    // a fetch raised in the first three cycles after core_rst_n falls may still go out
+    agent.orphan_window = 3.0 * period_ns;
     memory = new(random64());
     model = new(memory);
     agent.memory = memory;
@@ -1532,6 +1553,9 @@ module coral_cc_tb;
              model.count_descriptor_misses, model.count_line_misses, model.count_line_hits, model.count_invalid_entries, model.count_multi_line);
     $display("bench: %0d fetches, %0d beats, %0d orphaned, %0d re-issued, %0d core resets, %0d memory resets, %0d sweeps checked, slowest ready after reset %0d cycles",
              agent.fetch_count, agent.beat_count, agent.orphan_count, agent.reissue_count, core_reset_count, mem_reset_count, sweep_checks, ready_delay_max);
+    if (agent.raised_orphan_count > 0)
+      $display("bench: %0d fetches raised around a core reset taken as orphans, the latest raised %0.2f cycles after core_rst_n fell",
+               agent.raised_orphan_count, agent.orphan_delay_max / period_ns);
     if (agent.reissue_edge_max > 0)
       $display("bench: first fetch after a memory reset taken at mem_clk edge %0d to %0d after mem_rst_n rose",
                agent.reissue_edge_min, agent.reissue_edge_max);
