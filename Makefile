@@ -3,7 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 export TMPDIR := /tmp
 
-SIGNOFF = signoff run signoff/coral_cc.toml
+SIGNOFF = signoff run signoff/coral_cc.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 CELLS_DIR = build/cells
 
 .PHONY: all cells cell-report function ci early signoff clean
@@ -26,7 +26,7 @@ cell-report: $(CELLS_DIR)/approved.txt
 
 # sign-off tool on the sources
 function:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 clean:
 	rm -rf build/flow build/signoff build/cells
@@ -90,3 +90,15 @@ scan-shift-bad: $(SCAN_DIR)/cells.v $(SCAN_DIR)/netlist.v
 	cp $(SCAN_DIR)/cells.v $(SCAN_DIR)/bad/cells.v
 	! $(MAKE) --no-print-directory scan-shift SCAN_DIR=$(SCAN_DIR)/bad >$(SCAN_DIR)/bad.log 2>&1
 	grep -q 'does not shift' $(SCAN_DIR)/bad/run.log
+
+# continuous integration
+EARLY_DB ?= $(FLOW_GLOBAL)
+
+early:
+	$(SIGNOFF) --early $(EARLY_DB) --out build/signoff/early
+
+ci: cells function
+	$(MAKE) --no-print-directory fourstate fourstate-bad
+	$(MAKE) --no-print-directory flow-ci
+	$(MAKE) --no-print-directory cell-report CELL_REPORT_DB=$(FLOW_GLOBAL)
+	$(MAKE) --no-print-directory early

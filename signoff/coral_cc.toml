@@ -28,3 +28,59 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# scan pins in functional mode, held to the budget of a port of their chain's clock
+[[timing.port]]
+name = "scan_in[14]"
+modes = ["func"]
+input_ns = [0.0, 0.730]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [0.0, 0.730]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out[14]"
+modes = ["func"]
+output_ns = [0.0, 0.730]
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func"]
+output_ns = [0.0, 0.730]
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# functional pins in shift mode keep their functional budgets
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["shift"]
+output_ns = [0.0, 0.500]
+load_ff = 5.0
+
+[[timing.port]]
+name = "mem_*"
+modes = ["shift"]
+input_ns = [0.0, 0.730]
+output_ns = [0.0, 0.730]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,89 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK = build/flow/orfs
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/coral_cc/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/coral_cc/base
+FLOW_CORES = 8
+FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
+FLOW_CELLS = build/cells/dont_use.txt
+FLOW_GLOBAL = $(FLOW_RESULTS)/3_3_place_gp.odb
+FLOW_PLACED = $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+
+FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/coral_cc/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+	CORAL_ROOT=$(CURDIR) \
+	CORAL_RTL="$(abspath $(FLOW_RTL))" \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS="$$(cat $(CURDIR)/$(FLOW_CELLS))"
+
+# an OpenROAD script in the flow's environment: log name, script, then any variables
+FLOW_RUN = $(FLOW_ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/$(2) $(3)
+
+# check_floorplan once for each mode: log name, database, stage
+FLOW_CHECK = $(foreach mode,func shift,$(call FLOW_RUN,$(1)_$(mode),scripts/check_floorplan.tcl, \
+	CHECK_ODB=$(CURDIR)/$(2) CHECK_STAGE=$(3) CHECK_MODE=$(mode) CHECK_SDC=$(CURDIR)/constraints/coral_cc_$(mode).sdc) &&) true
+
+.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-check-global flow-check flow-ci \
+	flow-check-cases flow-report flow-picture
+
+# The stock flow tracks neither its hook scripts nor the cell list, so a change in one of them restarts it.
+$(FLOW_WORK)/synth.stamp: $(FLOW_CELLS) flow/coral_cc/config.mk flow/coral_cc/synth_keep.tcl
+	$(FLOW_ORFS) clean_synth
+	@mkdir -p $(@D)
+	touch $@
+
+flow-synth: $(FLOW_WORK)/synth.stamp
+	$(FLOW_ORFS) synth
+
+FLOW_HOOKS = flow/coral_cc/config.mk flow/coral_cc/outline.tcl flow/coral_cc/floorplan.tcl \
+	flow/coral_cc/tapcell.tcl flow/coral_cc/pdn.tcl flow/coral_cc/grid_check.tcl flow/coral_cc/detail_place.tcl \
+	flow/coral_cc/dont_use.tcl scripts/scan_swap.tcl scripts/scan_stitch.tcl scripts/scan_trace.tcl
+
+$(FLOW_WORK)/hooks.stamp: $(FLOW_HOOKS)
+	$(FLOW_ORFS) clean_floorplan clean_place
+	@mkdir -p $(@D)
+	touch $@
+
+flow-floorplan: flow-synth $(FLOW_WORK)/hooks.stamp
+	$(call FLOW_RUN,outline,flow/coral_cc/outline.tcl)
+	$(FLOW_ORFS) floorplan
+
+flow-global-place: flow-floorplan
+	$(FLOW_ORFS) $(CURDIR)/$(FLOW_GLOBAL)
+
+flow-place: flow-floorplan
+	$(FLOW_ORFS) place place_repair_timing
+
+flow-check-global: flow-global-place
+	$(call FLOW_CHECK,check_global,$(FLOW_GLOBAL),global)
+
+flow-check: flow-place
+	$(call FLOW_CHECK,check_placed,$(FLOW_PLACED),placed)
+
+flow-ci: flow-check-global
+
+# Each case damages a copy of the placed database or of the constraints, and check_floorplan must fail on it.
+flow-check-cases: flow-place
+	@mkdir -p build/flow/cases
+	set -e; for case in tests/cases/floorplan/*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  out=$(CURDIR)/build/flow/cases/$$name.odb; \
+	  rm -f $$out $$out.sdc; \
+	  $(call FLOW_RUN,case_$$name,$$case,CASE_IN=$(CURDIR)/$(FLOW_PLACED) CASE_OUT=$$out) > /dev/null; \
+	  sdc=$(CURDIR)/constraints/coral_cc_func.sdc; \
+	  if [ -f $$out.sdc ]; then sdc=$$out.sdc; fi; \
+	  if $(call FLOW_RUN,check_$$name,scripts/check_floorplan.tcl,CHECK_ODB=$$out CHECK_STAGE=placed CHECK_MODE=func CHECK_SDC=$$sdc) \
+	       > build/flow/cases/$$name.log 2>&1; then \
+	    echo "case $$name: check_floorplan passed a bad input"; exit 1; \
+	  fi; \
+	  grep -E "^FAIL" build/flow/cases/$$name.log | sed "s/^/case $$name: /"; \
+	done
+
+flow-report: flow-place
+	$(call FLOW_RUN,report_timing,flow/coral_cc/report_timing.tcl,REPORT_ODB=$(CURDIR)/$(FLOW_PLACED)) \
+	  > $(FLOW_REPORTS)/coral_timing.rpt
+
+flow-picture: flow-place
+	@mkdir -p build/flow/picture
+	$(call FLOW_RUN,write_def,flow/coral_cc/write_def.tcl,DEF_IN=$(CURDIR)/$(FLOW_PLACED) DEF_OUT=$(CURDIR)/build/flow/picture/placed.def)
+	$(PYTHON_EXE) flow/coral_cc/picture.py build/flow/picture/placed.def build/flow/picture/placed.png 480
