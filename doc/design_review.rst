@@ -16,7 +16,7 @@ The plan was reviewed by reading it against the requirements, in separate passes
      - Latency was counted with a register after the banks. A single-line hit is then sampled at edge 9 or 10, and at 8 dwords per pass a load touching both halves of a line needs 10 or 11 cycles, over the limit of 9.
      - high
      - Latency is counted edge to edge. The banks take their address from the way compare, and no register sits between the banks and the collector. A hit takes 8 cycles, 9 at 8 dwords per pass.
-     - Bench run workload measures hit latency on isolated single-line hits in both halves of a line: 8 cycles (sign-off run function, commit 1402c1d). Placed timing of the bank-to-collector path: see the run table.
+     - Bench run workload measures hit latency on isolated single-line hits in both halves of a line: 8 cycles (sign-off run function, commit 1402c1d). Placed timing of the bank-to-collector path at SS with ideal clocks: +250.9 ps (run placement-3, commit 449b330).
    * - R2
      - A base aligned to 64 bytes but not to 256 (0x4000_0040) read the wrong line, and a base ending in 0x4 put lanes of two lines into one pass.
      - high
@@ -56,7 +56,7 @@ The plan was reviewed by reading it against the requirements, in separate passes
      - Pick, select, compare, clear and the next warp's load took about 980 ps at SS in LVT cells, longer than the 909 ps period before uncertainty and derate, and the loop cells spread over 87 um of the lane band.
      - high
      - AS precomputes the next warp's first leader, line and match mask, and the loop holds the leader's line. The loop has its own placement region and may use SLVT. The equality matrix in AS is kept in reserve.
-     - Bench throughput figure: 1.0 cycle a pass (run function, commit 1402c1d). Placed timing of the replay loop at SS: see the run table.
+     - Bench throughput figure: 1.0 cycle a pass (run function, commit 1402c1d). Placed timing of the replay loop at SS with ideal clocks: +73.2 ps (run placement-3, commit 449b330).
    * - R10
      - A port register wired straight to its pin leaves the port without the buffer that sign-off requires, on all of about 1,950 ports.
      - low

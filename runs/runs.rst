@@ -1,0 +1,64 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 30 ps setup uncertainty and the functional SDC. Before the clock tree, clocks are ideal and parasitics are estimated from placement. Area is standard cells and macros as the flow reports them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - synthesis
+     - 1402c1d
+     - synthesis, 16 and 8 dwords a pass
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 16,048 um2 (16 dwords)
+   * - placement-1
+     - 2f03f57
+     - detailed placement, failed (72 cells without a site)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not reported
+   * - placement-2
+     - 7a83f79
+     - detailed placement, failed (fence off the site grid); a later repair of the same netlist
+     - -1.6 after that repair
+     - -5.3
+     - +10.3 ps, ideal clocks
+     - not run
+     - not run
+     - 17,252 um2, 51%
+   * - placement-3
+     - 449b330
+     - repair after detailed placement
+     - -22.1
+     - -386.6
+     - 1,368 hold buffers against ideal clocks
+     - placer estimate 1.99% of tiles
+     - not run
+     - 52,376 cells
+   * - ci-1
+     - 35be4fe
+     - global placement
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 50,957 cells
+
+The placement-2 timing figures come from a timing run outside the flow's own report, on the database that the flow's repair step wrote for that netlist once the fence was legal. That repair step had no dont-use list, and its hold repair put in 522 fractional HB4xp67 delay cells, which the cell report flagged as outside the approved list. The flow now sets the list before that step.
