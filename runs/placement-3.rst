@@ -50,3 +50,5 @@ The picture (made by flow/coral_cc/picture.py from the placed DEF) shows the cel
 The global placer's own congestion estimate ended with 1.99% of its tiles over capacity (the top 0.5% at 1.09) and stopped short of its target (GPL-0089). Global routing has not been run, so that estimate is the only figure for congestion so far.
 
 Not run: clock tree, routing, and timing at the fast corner. Hold and every slack here are before the clock tree.
+
+A rerun of ``make flow-place`` with the files of commit 35be4fe, whose post-placement repair sets the approved list first, gave the same 52,376 cells and the same timing. The cell report on its repaired database reads 0 cells outside the approved list and an SLVT share of 11.76% (RVT 31,457, LVT 14,758, SLVT 6,161).

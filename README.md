@@ -18,8 +18,8 @@ The block is **not signed off**. The flow reaches placement with timing repair. 
 | keep-out, 15 x 15 um at the north-east corner | no cells, no M1 to M4 | floorplan check passes | ci-1, 35be4fe |
 | hit latency, single-line warp | at most 9 cycles | 8 | function, 8cf89dc |
 | cycles a pass on hits | at most 1.0 | 1.0 | function, 8cf89dc |
-| instances outside the approved list | 0 | 0 at global placement | ci-1, 35be4fe |
-| SLVT share | at most 25% | 11.2% at global placement, 11.8% after repair | ci-1, 35be4fe; placement-3, 449b330 |
+| instances outside the approved list | 0 | 0 at global placement and after repair | ci-1, 35be4fe; placement-3 rerun, 35be4fe |
+| SLVT share | at most 25% | 11.2% at global placement, 11.8% after repair | ci-1, 35be4fe; placement-3 rerun, 35be4fe |
 | static IR drop per rail | at most 2% | not run | |
 | placed size | about 50,000 planned | 52,376 standard cells after repair, before the clock tree | placement-3, 449b330 |
 | DRC, LVS, antennas, routing | clean | not run (no routed database) | |
