@@ -51,4 +51,4 @@ The global placer's own congestion estimate ended with 1.99% of its tiles over c
 
 Not run: clock tree, routing, and timing at the fast corner. Hold and every slack here are before the clock tree.
 
-A rerun of ``make flow-place`` with the files of commit 35be4fe, whose post-placement repair sets the approved list first, gave the same 52,376 cells and the same timing. The cell report on its repaired database reads 0 cells outside the approved list and an SLVT share of 11.76% (RVT 31,457, LVT 14,758, SLVT 6,161).
+A rerun of ``make flow-place`` with the files of commit 35be4fe, whose post-placement repair sets the approved list first, gave the same 52,376 cells, and a separate timing run on its repaired database at SS read the same WNS (-22.1 ps) and TNS (-386.6 ps). The cell report on its repaired database reads 0 cells outside the approved list and an SLVT share of 11.76% (RVT 31,457, LVT 14,758, SLVT 6,161).
