@@ -18,7 +18,7 @@ cells: $(CELLS_DIR)/approved.txt
 $(CELLS_DIR)/approved.txt $(CELLS_DIR)/dont_use.txt: scripts/approved_cells.tcl
 	tclsh scripts/approved_cells.tcl -out $(CELLS_DIR)
 
-CELL_REPORT_DB ?= $(FLOW_RESULTS)/3_place.odb
+CELL_REPORT_DB ?= $(FLOW_PLACED)
 
 cell-report: $(CELLS_DIR)/approved.txt
 	CELL_REPORT_ARGS="-odb $(CELL_REPORT_DB) -approved $(CELLS_DIR)/approved.txt -out $(CELLS_DIR)/cell_report.txt" \
@@ -61,7 +61,7 @@ fourstate-bad: $(FOURSTATE_DIR)/cells.v
 
 # scan shift simulation through every chain of a netlist
 SCAN_DIR = build/scansim
-SCAN_DB ?= $(FLOW_RESULTS)/3_place.odb
+SCAN_DB ?= $(FLOW_PLACED)
 KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
 
 .PHONY: scan-shift scan-shift-bad

@@ -3,7 +3,7 @@ design = "design.json"
 related_clocks = [["core_clk", "mem_clk"]]
 
 [files]
-synth = "build/flow/orfs/results/asap7/coral_cc/base/1_synth.v"
+synth = "build/flow/orfs/results/asap7/coral_cc/base/1_2_yosys.v"
 odb = "build/flow/orfs/results/asap7/coral_cc/base/6_final.odb"
 gds = "build/flow/orfs/results/asap7/coral_cc/base/6_final.gds"
 
