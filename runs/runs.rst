@@ -62,3 +62,5 @@ Each run that decided something has a record beside this table. Timing is at the
      - 50,957 cells
 
 The placement-2 timing figures come from a timing run outside the flow's own report, on the database that the flow's repair step wrote for that netlist once the fence was legal. That repair step had no dont-use list, and its hold repair put in 522 fractional HB4xp67 delay cells, which the cell report flagged as outside the approved list. The flow now sets the list before that step.
+
+scan-1 (files of commit 35be4fe) simulated a scan shift through all 16 chains of the repaired placement and passed.

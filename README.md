@@ -22,6 +22,7 @@ The block is **not signed off**. The flow reaches placement with timing repair. 
 | SLVT share | at most 25% | 11.2% at global placement, 11.8% after repair | ci-1, 35be4fe; placement-3 rerun, 35be4fe |
 | static IR drop per rail | at most 2% | not run | |
 | placed size | about 50,000 planned | 52,376 standard cells after repair, before the clock tree | placement-3, 449b330 |
+| scan chains | 16, 14 on core_clk and 2 on mem_clk | 16 chains of 529 (x14), 279 and 280 flops; shift simulation passes | scan-1, 35be4fe |
 | DRC, LVS, antennas, routing | clean | not run (no routed database) | |
 
 The bench figures are the sign-off tool's (`signoff run --only lock,design,bench,coverage,mutants`): 12 of 12 runs pass, coverage is 100% of lines and branches, and the mutant check catches 28 of 30 and 18 of 20. Runs and their records are in `runs/`.
