@@ -1,5 +1,5 @@
-CI 1: make ci on a clean clone
-==============================
+CI 1 and 2: make ci on a clean clone
+=====================================
 
 ``make ci`` ran on a fresh clone holding the files of commit 35be4fe, with an empty build folder and an empty HOME, on four cores (``SIGNOFF_CORES=4 FLOW_CORES=4``). It took about 30 minutes. The clone had no lock folder beside it, so the sign-off tool marked the lock check N/A there.
 
@@ -38,3 +38,5 @@ The configuration now holds each scan pin to the budget of a functional port of 
      - fail, then pass after the configuration fix
 
 The scan shift simulation and the placement repair are not part of CI and did not run here.
+
+A second clean clone (commit 5a6b103, with the lock folder beside it) passed the whole of ``make ci`` in 24 minutes on four cores: the function group (lock included), the four-state run and its failing case, the flow through global placement with the floorplan check in both modes, the cell report (0 outside the list, SLVT 11.21%) and the early run (lock, placement, exceptions, constrained and sdc pass). The early run passed again on commit 804a3f2, whose configuration names the synthesized netlist.
