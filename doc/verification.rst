@@ -199,6 +199,30 @@ The figures below come from the sign-off run of the function group at commit 8cf
 
 Earlier runs of the bench, outside the sign-off tool, also passed with random start values in every register and memory (``--x-initial unique`` with ``+verilator+rand+reset+2``), at ``core_clk`` periods of 2.5 ns and 10 ns, and with further seeds of each test.
 
+Mutant survivors
+----------------
+
+The default draw leaves four survivors. No test can catch any of them within the specification, and none was proved equivalent by the tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - mutant
+     - change
+     - why no run fails
+   * - 8
+     - the collector's configuration flag is loaded on every pass, not only the last
+     - it changes ``rsp_cfg`` only in cycles with ``rsp_valid`` low, which the specification leaves undefined
+   * - 10
+     - one clock gate of the loop's warp registers takes the inverted clock
+     - the registers then load half a cycle early from inputs that are already stable, which a zero-delay simulation cannot tell apart
+   * - 97, 104
+     - the descriptor macros are also read for configuration packets and refused loads
+     - the extra reads feed no output
+
+A second draw (``--seed 2``) leaves two more. Mutant 107 (the reset of the tag stage's compare-valid register lost) changes only response fields in cycles without ``rsp_valid``. Mutant 9 (``fill_ack`` stuck at 0 in the miss unit's release condition) changed no output in any cycle of the twelve runs, about 100 further seeds and directed resets around the end of a fill. No test for it was found, and the tool's proof was undecided.
+
 Limits
 ------
 
