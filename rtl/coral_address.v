@@ -10,10 +10,10 @@ module coral_address #(
   input  wire                     dc_cfg,
   input  wire                     dc_err,
   input  wire [5:0]               dc_id,
-  input  wire [45:0]              dc_base,
+  input  wire [41:0]              dc_base_line,
   input  wire [31:0]              dc_in_bound,
   input  wire [31:0]              dc_mask,
-  input  wire [447:0]             dc_offset,
+  input  wire [479:0]             dc_sum,
   output wire                     skid_full,
   input  wire                     pop,
   output wire                     head_valid,
@@ -68,15 +68,13 @@ module coral_address #(
   assign count_next = count + {1'b0, push} - {1'b0, pop};
   assign serve = ~dc_err & ~dc_cfg;
 
-  // per-lane add and bound
+  // per-lane line and bound
   genvar lane;
   generate
     for (lane = 0; lane < 32; lane = lane + 1) begin : g_lane
-      wire [13:0] offset;
       wire [14:0] sum;
 
-      assign offset = dc_offset[14*lane +: 14];
-      assign sum = {11'd0, dc_base[3:0]} + {1'b0, offset};
+      assign sum = dc_sum[15*lane +: 15];
       assign active[lane] = serve & dc_mask[lane] & dc_in_bound[lane];
       assign rel[REL_BITS*lane +: REL_BITS] = sum[14:DWORD_BITS];
       assign dword[DWORD_BITS*lane +: DWORD_BITS] = sum[DWORD_BITS-1:0];
@@ -136,7 +134,7 @@ module coral_address #(
       err0 <= dc_err;
       noread0 <= noread;
       id0 <= dc_id;
-      base_line0 <= dc_base[45:4];
+      base_line0 <= dc_base_line;
       first_line0 <= first_line;
     end
     if (write1) begin
@@ -144,7 +142,7 @@ module coral_address #(
       err1 <= dc_err;
       noread1 <= noread;
       id1 <= dc_id;
-      base_line1 <= dc_base[45:4];
+      base_line1 <= dc_base_line;
       first_line1 <= first_line;
     end
   end

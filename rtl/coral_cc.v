@@ -89,10 +89,10 @@ module coral_cc #(
   wire         dc_cfg;
   wire         dc_err;
   wire [5:0]   dc_id;
-  wire [45:0]  dc_base;
+  wire [41:0]  dc_base_line;
   wire [31:0]  dc_in_bound;
   wire [31:0]  dc_mask;
-  wire [447:0] dc_offset;
+  wire [479:0] dc_sum;
   wire         desc_miss;
   wire [17:0]  desc_miss_index;
 
@@ -238,10 +238,10 @@ module coral_cc #(
     .dc_cfg(dc_cfg),
     .dc_err(dc_err),
     .dc_id(dc_id),
-    .dc_base(dc_base),
+    .dc_base_line(dc_base_line),
     .dc_in_bound(dc_in_bound),
     .dc_mask(dc_mask),
-    .dc_offset(dc_offset),
+    .dc_sum(dc_sum),
     .miss(desc_miss),
     .miss_index(desc_miss_index)
   );
@@ -274,10 +274,10 @@ module coral_cc #(
     .dc_cfg(dc_cfg),
     .dc_err(dc_err),
     .dc_id(dc_id),
-    .dc_base(dc_base),
+    .dc_base_line(dc_base_line),
     .dc_in_bound(dc_in_bound),
     .dc_mask(dc_mask),
-    .dc_offset(dc_offset),
+    .dc_sum(dc_sum),
     .skid_full(skid_full),
     .pop(skid_pop),
     .head_valid(skid_valid),

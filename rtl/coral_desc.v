@@ -32,10 +32,10 @@ module coral_desc (
   output wire         dc_cfg,
   output wire         dc_err,
   output wire [5:0]   dc_id,
-  output wire [45:0]  dc_base,
+  output wire [41:0]  dc_base_line,
   output wire [31:0]  dc_in_bound,
   output wire [31:0]  dc_mask,
-  output wire [447:0] dc_offset,
+  output wire [479:0] dc_sum,
   output wire         miss,
   output wire [17:0]  miss_index
 );
@@ -57,7 +57,7 @@ module coral_desc (
   reg         dc_way1_valid;
   reg [5:0]   dc_id_q;
   reg [19:0]  dc_handle;
-  reg [45:0]  dc_base_q;
+  reg [41:0]  dc_base_line_q;
   reg [31:0]  dc_in_bound_q;
 
   reg [255:0] lru;
@@ -68,6 +68,7 @@ module coral_desc (
   wire        dc_stall;
   wire        dc_go;
   wire        dr_go;
+  wire        sum_load;
   wire        cfg_clear;
   wire        port_busy;
   wire        head_read;
@@ -80,6 +81,9 @@ module coral_desc (
   wire [127:0] fill_word;
   wire [14:0] way0_size;
   wire [14:0] way1_size;
+  wire [3:0]  way0_base;
+  wire [3:0]  way1_base;
+  wire        take0;
   wire [31:0] in_bound0;
   wire [31:0] in_bound1;
 
@@ -117,9 +121,12 @@ module coral_desc (
   assign fill_word = {51'd0, fill_entry[80:64], fill_entry[47:2], dc_handle[19:8], fill_entry[96], 1'b1};
   assign victim = dc_way0_valid & (~dc_way1_valid | lru[dc_handle[7:0]]);
 
-  // lane bounds against both ways' sizes, and against the fill's when a miss is filled
+  // lane bounds and base sums for both ways, and for the fill's entry when a miss is filled
   assign way0_size = fill_done ? fill_entry[80:66] : ram0_read_data[76:62];
   assign way1_size = ram1_read_data[76:62];
+  assign way0_base = fill_done ? fill_entry[5:2] : ram0_read_data[17:14];
+  assign way1_base = ram1_read_data[17:14];
+  assign take0 = fill_done | hit0;
 
   // macro ports
   assign ram0_enable = sweeping | (fill_done & ~victim) | read;
@@ -173,14 +180,14 @@ module coral_desc (
       dc_id_q <= dr_id;
       dc_handle <= dr_handle;
       dc_entry_valid <= hit_word[1];
-      dc_base_q <= hit_word[59:14];
+      dc_base_line_q <= hit_word[59:18];
       dc_in_bound_q <= hit0 ? in_bound0 : in_bound1;
       dc_way <= ~hit0;
       dc_way0_valid <= ram0_read_data[0];
       dc_way1_valid <= ram1_read_data[0];
     end else if (fill_done) begin
       dc_entry_valid <= fill_entry[96];
-      dc_base_q <= fill_entry[47:2];
+      dc_base_line_q <= fill_entry[47:6];
       dc_in_bound_q <= in_bound0;
       dc_way <= victim;
     end
@@ -196,15 +203,19 @@ module coral_desc (
   end
 
   // lane registers
+  assign sum_load = dr_go | fill_done;
+
   genvar group;
   generate
     for (group = 0; group < 4; group = group + 1) begin : g_group
       wire         read_clk;
       wire         compare_clk;
+      wire         sum_clk;
+      wire [119:0] sum_next;
       reg  [7:0]   read_mask;
       reg  [111:0] read_offset;
       reg  [7:0]   compare_mask;
-      reg  [111:0] compare_offset;
+      reg  [119:0] compare_sum;
 
       coral_clock_gate u_cg_read (
         .clk(clk),
@@ -220,6 +231,13 @@ module coral_desc (
         .gated_clk(compare_clk)
       );
 
+      coral_clock_gate u_cg_sum (
+        .clk(clk),
+        .enable(sum_load),
+        .test_enable(scan_en),
+        .gated_clk(sum_clk)
+      );
+
       always @(posedge read_clk) begin
         read_mask <= head_mask[8*group +: 8];
         read_offset <= head_offset[112*group +: 112];
@@ -227,19 +245,31 @@ module coral_desc (
 
       always @(posedge compare_clk) begin
         compare_mask <= read_mask;
-        compare_offset <= read_offset;
+      end
+
+      always @(posedge sum_clk) begin
+        compare_sum <= sum_next;
       end
 
       assign dc_mask[8*group +: 8] = compare_mask;
-      assign dc_offset[112*group +: 112] = compare_offset;
+      assign dc_sum[120*group +: 120] = compare_sum;
 
       genvar lane;
       for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
+        wire [13:0] offset;
         wire [13:0] offset0;
+        wire [14:0] sum0;
+        wire [14:0] sum1;
 
-        assign offset0 = fill_done ? compare_offset[14*lane +: 14] : read_offset[14*lane +: 14];
+        assign offset = read_offset[14*lane +: 14];
+        assign offset0 = fill_done ? compare_sum[15*lane +: 14] : offset;
         assign in_bound0[8*group+lane] = {1'b0, offset0} < way0_size;
-        assign in_bound1[8*group+lane] = {1'b0, read_offset[14*lane +: 14]} < way1_size;
+        assign in_bound1[8*group+lane] = {1'b0, offset} < way1_size;
+        assign sum0 = {11'd0, way0_base} + {1'b0, offset0};
+        assign sum1 = {11'd0, way1_base} + {1'b0, offset};
+
+        // a miss keeps the bare offset, so that the fill can add its own base to it
+        assign sum_next[15*lane +: 15] = take0 ? sum0 : (hit1 ? sum1 : {1'b0, offset});
       end
     end
   endgenerate
@@ -248,7 +278,7 @@ module coral_desc (
   assign dc_cfg = dc_cfg_q;
   assign dc_err = dc_err_q | (~dc_cfg_q & ~dc_entry_valid);
   assign dc_id = dc_id_q;
-  assign dc_base = dc_base_q;
+  assign dc_base_line = dc_base_line_q;
   assign dc_in_bound = dc_in_bound_q;
   assign miss = dc_valid_q & dc_miss_q;
   assign miss_index = dc_handle[19:2];
