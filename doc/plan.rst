@@ -8,7 +8,7 @@ The block is one flat hardened level, ``coral_cc``, with seven SRAM macros and n
 Operation
 ---------
 
-A load passes through the descriptor stage, the address stage, the replay loop, the tag stage and the data stage. The descriptor stage reads set ``handle[7:0]`` from both descriptor macros and compares each way's stored tag with ``handle[19:8]``. The address stage adds the buffer base to each lane's offset, checks each lane against the buffer size and finds the line that each lane touches. The replay loop then issues one pass for each distinct line, starting with the lowest remaining lane (the leader). A pass reads the line's tag set, compares the four ways and reads the whole line from the four data banks at one address. The crossbar routes each lane's dword out of the line, and the collector merges the passes of a warp into the response.
+A load passes through the descriptor stage, the address stage, the replay loop, the tag stage and the data stage. The descriptor stage reads set ``handle[7:0]`` from both descriptor macros and compares each way's stored tag with ``handle[19:8]``. The descriptor stage also adds the buffer base to each lane's offset and checks each lane against the buffer size, and the address stage finds the line that each lane touches. The replay loop then issues one pass for each distinct line, starting with the lowest remaining lane (the leader). A pass reads the line's tag set, compares the four ways and reads the whole line from the four data banks at one address. The crossbar routes each lane's dword out of the line, and the collector merges the passes of a warp into the response.
 
 A warp whose served lanes touch one line makes one pass, and a stream of such warps is served at one warp a cycle. Each further distinct line adds one cycle. A warp with no lane to serve, and a load refused with ``rsp_err``, make one pass without data macro reads and get one response.
 
@@ -21,11 +21,11 @@ A warp whose served lanes touch one line makes one pass, and a stream of such wa
    * - ``u_request``
      - two-entry input buffer and request register (RQ)
    * - ``u_desc``
-     - descriptor macros' address and compare (DR, DC), descriptor LRU and replay queue
+     - descriptor macros' address and compare (DR, DC), per-lane base add and bound check, descriptor LRU and replay queue
    * - ``u_config``
      - configuration registers and the invalidate sweep
    * - ``u_address``
-     - per-lane add and bound check (AS), first leader, two-entry skid buffer
+     - served mask, first leader and its match mask (AS), two-entry skid buffer
    * - ``u_replay_loop``
      - the single-cycle loop and the pass register (LP)
    * - ``u_tag``
@@ -67,10 +67,10 @@ Edge n in the table is the n-th ``core_clk`` rising edge after the edge that acc
      - both descriptor macros take the set index
    * - DC
      - 2
-     - tag compare, way select, table and enable checks, registered descriptor miss
+     - tag compare, way select, table and enable checks, per-lane base add and bound check for both ways, registered descriptor miss
    * - AS
      - 3
-     - per-lane add and bound check, relative line and dword, served mask, the warp's first leader and its match mask
+     - relative line and dword from the registered sum, served mask, the warp's first leader and its match mask
    * - LP
      - 4
      - replay loop, one pass a cycle into the pass register
@@ -154,7 +154,7 @@ The tag macro word at address ``set`` holds the four ways of that set, way w at 
 
 Data bank b (b = 0 to 3) holds dwords 4b to 4b+3 of every line, dword 4b+k at bits 32k+31:32k of the word at address ``4 * set + way``. A whole line is one read of all four banks at one address. Fill beat 0 (bytes 0 to 31) holds dwords 0 to 7 and goes to banks 0 and 1, and beat 1 goes to banks 2 and 3.
 
-A lane's position in the buffer is found relative to the base's line. With ``sum = base[5:2] + offset[15:2]`` (15 bits), the lane's relative line is ``sum[14:4]`` (11 bits) and its dword in that line is ``sum[3:0]``. The line address is ``base[47:6]`` plus the relative line, modulo 2^42, and its bits 5:0 give the set. Two lanes share a line exactly when their relative lines are equal. The loop therefore compares 11-bit numbers rather than 42-bit line addresses. For example, base 0x4000_0044 and offset 0x3C give ``sum`` = 16, relative line 1 and dword 0, which is byte 0x4000_0080. The bound check uses the offset alone, as specified in Coral-CC interface, Lane data.
+A lane's position in the buffer is found relative to the base's line. With ``sum = base[5:2] + offset[15:2]`` (15 bits), the lane's relative line is ``sum[14:4]`` (11 bits) and its dword in that line is ``sum[3:0]``. The line address is ``base[47:6]`` plus the relative line, modulo 2^42, and its bits 5:0 give the set. Two lanes share a line exactly when their relative lines are equal. The loop therefore compares 11-bit numbers rather than 42-bit line addresses. For example, base 0x4000_0044 and offset 0x3C give ``sum`` = 16, relative line 1 and dword 0, which is byte 0x4000_0080. The bound check uses the offset alone, as specified in Coral-CC interface, Lane data. DC computes ``sum`` for both descriptor ways beside their bound compares and registers the one that hits, so the AS compares start from a register. After a descriptor miss the register holds the bare offset, and the fill adds its own base to it.
 
 Caches and replacement
 ----------------------
