@@ -258,6 +258,12 @@ module coral_desc (
       for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
         wire [13:0] offset;
         wire [13:0] offset0;
+        wire [10:0] line0;
+        wire [10:0] line1;
+        wire [10:0] next_line0;
+        wire [10:0] next_line1;
+        wire [4:0]  low0;
+        wire [4:0]  low1;
         wire [14:0] sum0;
         wire [14:0] sum1;
 
@@ -265,8 +271,17 @@ module coral_desc (
         assign offset0 = fill_done ? compare_sum[15*lane +: 14] : offset;
         assign in_bound0[8*group+lane] = {1'b0, offset0} < way0_size;
         assign in_bound1[8*group+lane] = {1'b0, offset} < way1_size;
-        assign sum0 = {11'd0, way0_base} + {1'b0, offset0};
-        assign sum1 = {11'd0, way1_base} + {1'b0, offset};
+
+        // the base only reaches the low four bits, whose carry picks the offset's line or the next one, both taken
+        // from registers ahead of the macro read
+        assign line0 = {1'b0, offset0[13:4]};
+        assign line1 = {1'b0, offset[13:4]};
+        assign next_line0 = line0 + 11'd1;
+        assign next_line1 = line1 + 11'd1;
+        assign low0 = {1'b0, way0_base} + {1'b0, offset0[3:0]};
+        assign low1 = {1'b0, way1_base} + {1'b0, offset[3:0]};
+        assign sum0 = {low0[4] ? next_line0 : line0, low0[3:0]};
+        assign sum1 = {low1[4] ? next_line1 : line1, low1[3:0]};
 
         // a miss keeps the bare offset, so that the fill can add its own base to it
         assign sum_next[15*lane +: 15] = take0 ? sum0 : (hit1 ? sum1 : {1'b0, offset});
