@@ -11,8 +11,7 @@ module coral_address #(
   input  wire                     dc_err,
   input  wire [5:0]               dc_id,
   input  wire [41:0]              dc_base_line,
-  input  wire [31:0]              dc_in_bound,
-  input  wire [31:0]              dc_mask,
+  input  wire [31:0]              dc_active,
   input  wire [479:0]             dc_sum,
   output wire                     skid_full,
   input  wire                     pop,
@@ -39,7 +38,6 @@ module coral_address #(
   wire                    write0;
   wire                    write1;
   wire [1:0]              count_next;
-  wire                    serve;
   wire [31:0]             active;
   wire [31:0]             leader;
   wire [31:0]             leader_match;
@@ -66,16 +64,15 @@ module coral_address #(
   assign write0 = push & ~write_ptr;
   assign write1 = push & write_ptr;
   assign count_next = count + {1'b0, push} - {1'b0, pop};
-  assign serve = ~dc_err & ~dc_cfg;
 
-  // per-lane line and bound
+  // per-lane line and dword
   genvar lane;
   generate
     for (lane = 0; lane < 32; lane = lane + 1) begin : g_lane
       wire [14:0] sum;
 
       assign sum = dc_sum[15*lane +: 15];
-      assign active[lane] = serve & dc_mask[lane] & dc_in_bound[lane];
+      assign active[lane] = dc_active[lane];
       assign rel[REL_BITS*lane +: REL_BITS] = sum[14:DWORD_BITS];
       assign dword[DWORD_BITS*lane +: DWORD_BITS] = sum[DWORD_BITS-1:0];
     end

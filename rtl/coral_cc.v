@@ -90,8 +90,7 @@ module coral_cc #(
   wire         dc_err;
   wire [5:0]   dc_id;
   wire [41:0]  dc_base_line;
-  wire [31:0]  dc_in_bound;
-  wire [31:0]  dc_mask;
+  wire [31:0]  dc_active;
   wire [479:0] dc_sum;
   wire         desc_miss;
   wire [17:0]  desc_miss_index;
@@ -239,8 +238,7 @@ module coral_cc #(
     .dc_err(dc_err),
     .dc_id(dc_id),
     .dc_base_line(dc_base_line),
-    .dc_in_bound(dc_in_bound),
-    .dc_mask(dc_mask),
+    .dc_active(dc_active),
     .dc_sum(dc_sum),
     .miss(desc_miss),
     .miss_index(desc_miss_index)
@@ -275,8 +273,7 @@ module coral_cc #(
     .dc_err(dc_err),
     .dc_id(dc_id),
     .dc_base_line(dc_base_line),
-    .dc_in_bound(dc_in_bound),
-    .dc_mask(dc_mask),
+    .dc_active(dc_active),
     .dc_sum(dc_sum),
     .skid_full(skid_full),
     .pop(skid_pop),

@@ -33,8 +33,7 @@ module coral_desc (
   output wire         dc_err,
   output wire [5:0]   dc_id,
   output wire [41:0]  dc_base_line,
-  output wire [31:0]  dc_in_bound,
-  output wire [31:0]  dc_mask,
+  output wire [31:0]  dc_active,
   output wire [479:0] dc_sum,
   output wire         miss,
   output wire [17:0]  miss_index
@@ -58,7 +57,7 @@ module coral_desc (
   reg [5:0]   dc_id_q;
   reg [19:0]  dc_handle;
   reg [41:0]  dc_base_line_q;
-  reg [31:0]  dc_in_bound_q;
+  reg [31:0]  dc_active_q;
 
   reg [255:0] lru;
 
@@ -86,6 +85,10 @@ module coral_desc (
   wire        take0;
   wire [31:0] in_bound0;
   wire [31:0] in_bound1;
+  wire [31:0] read_masks;
+  wire [31:0] compare_masks;
+  wire        dr_serve;
+  wire        fill_serve;
 
   // the cache word holds only these fields
   /* verilator lint_off UNUSEDSIGNAL */
@@ -127,6 +130,10 @@ module coral_desc (
   assign way0_base = fill_done ? fill_entry[5:2] : ram0_read_data[17:14];
   assign way1_base = ram1_read_data[17:14];
   assign take0 = fill_done | hit0;
+
+  // served lanes, registered here so that AS starts its leader search from a register
+  assign dr_serve = ~dr_cfg & ~dr_err & hit_word[1];
+  assign fill_serve = ~dc_cfg_q & ~dc_err_q & fill_entry[96];
 
   // macro ports
   assign ram0_enable = sweeping | (fill_done & ~victim) | read;
@@ -181,14 +188,14 @@ module coral_desc (
       dc_handle <= dr_handle;
       dc_entry_valid <= hit_word[1];
       dc_base_line_q <= hit_word[59:18];
-      dc_in_bound_q <= hit0 ? in_bound0 : in_bound1;
+      dc_active_q <= {32{dr_serve}} & read_masks & (hit0 ? in_bound0 : in_bound1);
       dc_way <= ~hit0;
       dc_way0_valid <= ram0_read_data[0];
       dc_way1_valid <= ram1_read_data[0];
     end else if (fill_done) begin
       dc_entry_valid <= fill_entry[96];
       dc_base_line_q <= fill_entry[47:6];
-      dc_in_bound_q <= in_bound0;
+      dc_active_q <= {32{fill_serve}} & compare_masks & in_bound0;
       dc_way <= victim;
     end
   end
@@ -251,7 +258,8 @@ module coral_desc (
         compare_sum <= sum_next;
       end
 
-      assign dc_mask[8*group +: 8] = compare_mask;
+      assign read_masks[8*group +: 8] = read_mask;
+      assign compare_masks[8*group +: 8] = compare_mask;
       assign dc_sum[120*group +: 120] = compare_sum;
 
       genvar lane;
@@ -294,7 +302,7 @@ module coral_desc (
   assign dc_err = dc_err_q | (~dc_cfg_q & ~dc_entry_valid);
   assign dc_id = dc_id_q;
   assign dc_base_line = dc_base_line_q;
-  assign dc_in_bound = dc_in_bound_q;
+  assign dc_active = dc_active_q;
   assign miss = dc_valid_q & dc_miss_q;
   assign miss_index = dc_handle[19:2];
 
