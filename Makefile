@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 SIGNOFF = signoff run signoff/coral_cc.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 CELLS_DIR = build/cells
 
-.PHONY: all cells cell-report function ci early signoff clean
+.PHONY: all cells cell-report function ci early signoff signoff-own clean
 
 all: ci
 
@@ -102,3 +102,23 @@ ci: cells function
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory cell-report CELL_REPORT_DB=$(FLOW_GLOBAL)
 	$(MAKE) --no-print-directory early
+
+# whole sign-off from a clean checkout
+# Every step runs even when an earlier one fails, so that one run gives every miss.
+SIGNOFF_OWN = flow-check-final flow-check-final-cases cell-report scan-shift scan-shift-bad fourstate fourstate-bad
+
+signoff: cells
+	$(MAKE) --no-print-directory flow-final
+	$(MAKE) --no-print-directory signoff-own; own=$$?; \
+	  $(SIGNOFF) --out build/signoff/coral_cc; tool=$$?; \
+	  echo "own checks exit $$own, signoff exit $$tool"; \
+	  test $$own -eq 0 -a $$tool -eq 0
+
+signoff-own:
+	@failed=""; \
+	for step in $(SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory $$step CELL_REPORT_DB=$(FLOW_FINAL) SCAN_DB=$(FLOW_FINAL) SCAN_DIR=build/scansim/final \
+	    || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(SIGNOFF_OWN)"

@@ -238,3 +238,4 @@ The bench does not check the following:
 - A second fetch of the line that was next in the model's list at a core reset, raised within three cycles of the pin falling. It is accepted once as an orphan.
 - Reset pulses shorter than the minimum width in Coral-CC interface, Resets. A probe outside the bench showed that a ``mem_rst_n`` pulse of one ``core_clk`` cycle makes the block raise a second fetch while the first is outstanding, and that a ``core_rst_n`` pulse that spans no clock edge skips the sweep.
 - Memory that changes while an entry or line is cached, except for the one case in the errors run.
+- The rule that a descriptor fill completes only while DC holds a looked-up miss. DC keeps the bare offsets of a miss so that the fill can add its own base, and the miss unit starts a descriptor fill only on a DC miss. No assertion checks this, and a fill at any other time would add the base twice.

@@ -7,6 +7,8 @@ FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
 FLOW_CELLS = build/cells/dont_use.txt
 FLOW_GLOBAL = $(FLOW_RESULTS)/3_3_place_gp.odb
 FLOW_PLACED = $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+FLOW_FINAL = $(FLOW_RESULTS)/6_final.odb
+FLOW_GDS = $(FLOW_RESULTS)/6_final.gds
 
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/coral_cc/config.mk \
@@ -24,7 +26,7 @@ FLOW_CHECK = $(foreach mode,func shift,$(call FLOW_RUN,$(1)_$(mode),scripts/chec
 	CHECK_ODB=$(CURDIR)/$(2) CHECK_STAGE=$(3) CHECK_MODE=$(mode) CHECK_SDC=$(CURDIR)/constraints/coral_cc_$(mode).sdc) &&) true
 
 .PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-check-global flow-check flow-ci \
-	flow-check-cases flow-report flow-picture
+	flow-check-cases flow-report flow-picture flow-cts flow-route flow-final flow-check-final flow-check-final-cases
 
 # The stock flow tracks neither its hook scripts nor the cell list, so a change in one of them restarts it.
 $(FLOW_WORK)/synth.stamp: $(FLOW_CELLS) flow/coral_cc/config.mk flow/coral_cc/synth_keep.tcl
@@ -54,6 +56,27 @@ flow-global-place: flow-floorplan
 flow-place: flow-floorplan
 	$(FLOW_ORFS) place place_repair_timing
 
+# Clock tree, routing and the final database start from the placement without its repair step, since the repair
+# after the tree times real clocks.
+FLOW_LATE_HOOKS = flow/coral_cc/late.mk flow/coral_cc/cts_pre.tcl flow/coral_cc/cts_post.tcl flow/coral_cc/final_report_pre.tcl
+
+$(FLOW_WORK)/late_hooks.stamp: $(FLOW_LATE_HOOKS) $(FLOW_WORK)/hooks.stamp
+	$(FLOW_ORFS) clean_cts clean_route clean_finish
+	@mkdir -p $(@D)
+	touch $@
+
+flow-cts: flow-floorplan $(FLOW_WORK)/late_hooks.stamp
+	$(FLOW_ORFS) cts
+
+flow-route: flow-cts
+	$(FLOW_ORFS) route
+
+flow-final: flow-route
+	$(FLOW_ORFS) finish
+
+flow-check-final: flow-final
+	$(call FLOW_CHECK,check_final,$(FLOW_FINAL),final)
+
 flow-check-global: flow-global-place
 	$(call FLOW_CHECK,check_global,$(FLOW_GLOBAL),global)
 
@@ -74,6 +97,21 @@ flow-check-cases: flow-place
 	  if [ -f $$out.sdc ]; then sdc=$$out.sdc; fi; \
 	  if $(call FLOW_RUN,check_$$name,scripts/check_floorplan.tcl,CHECK_ODB=$$out CHECK_STAGE=placed CHECK_MODE=func CHECK_SDC=$$sdc) \
 	       > build/flow/cases/$$name.log 2>&1; then \
+	    echo "case $$name: check_floorplan passed a bad input"; exit 1; \
+	  fi; \
+	  grep -E "^FAIL" build/flow/cases/$$name.log | sed "s/^/case $$name: /"; \
+	done
+
+# The same on the final database, for what only routing adds.
+flow-check-final-cases: flow-final
+	@mkdir -p build/flow/cases
+	set -e; for case in tests/cases/floorplan_final/*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  out=$(CURDIR)/build/flow/cases/$$name.odb; \
+	  rm -f $$out; \
+	  $(call FLOW_RUN,case_$$name,$$case,CASE_IN=$(CURDIR)/$(FLOW_FINAL) CASE_OUT=$$out) > /dev/null; \
+	  if $(call FLOW_RUN,check_$$name,scripts/check_floorplan.tcl,CHECK_ODB=$$out CHECK_STAGE=final CHECK_MODE=func \
+	       CHECK_SDC=$(CURDIR)/constraints/coral_cc_func.sdc) > build/flow/cases/$$name.log 2>&1; then \
 	    echo "case $$name: check_floorplan passed a bad input"; exit 1; \
 	  fi; \
 	  grep -E "^FAIL" build/flow/cases/$$name.log | sed "s/^/case $$name: /"; \

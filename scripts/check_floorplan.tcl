@@ -77,8 +77,8 @@ proc scan_successor {net} {
 if {[catch {
   source [file join [file dirname [info script]] scan_trace.tcl]
   set stage [setting CHECK_STAGE]
-  if {$stage ni {floorplan global placed}} {
-    error "CHECK_STAGE is '$stage', not floorplan, global or placed"
+  if {$stage ni {floorplan global placed final}} {
+    error "CHECK_STAGE is '$stage', not floorplan, global, placed or final"
   }
   set path [setting CHECK_ODB]
   if {![file readable $path]} {
@@ -186,8 +186,24 @@ if {[catch {
         }
       }
     }
-    if {[$net getWire] ne "NULL" && [overlaps [[$net getWire] getBBox] {*}$keepout]} {
-      error "net [$net getName] has routed wires near the keep-out, which this script does not inspect"
+    set wire [$net getWire]
+    if {$wire eq "NULL" || ![overlaps [$wire getBBox] {*}$keepout]} continue
+    if {$stage ne "final"} {
+      error "net [$net getName] has routed wires near the keep-out before routing"
+    }
+    set shape [odb::new_dbShape]
+    for {set index 0} {$index < [$wire count]} {incr index} {
+      $wire getShape $index $shape
+      if {![overlaps [$shape getBox] {*}$keepout]} continue
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set lowest [layer_number [[$via getBottomLayer] getName]]
+      } else {
+        set lowest [layer_number [[$shape getTechLayer] getName]]
+      }
+      if {$lowest >= 1 && $lowest <= 4} {
+        incr shapes
+      }
     }
   }
   foreach bterm [$block getBTerms] {
@@ -395,7 +411,7 @@ if {[catch {
       $loop $outside \
       [microns [$fence xMin]] [microns [$fence yMin]] [microns [$fence xMax]] [microns [$fence yMax]] $strangers]
 
-  if {$stage eq "placed"} {
+  if {$stage in {placed final}} {
     if {[catch {check_placement -verbose} message]} {
       result 0 legal "check_placement: $message"
     } else {

@@ -84,3 +84,16 @@ input_ns = [0.0, 0.730]
 output_ns = [0.0, 0.730]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mem_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asserted at any time and released through the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mem_rst_n"]
+modes = ["shift"]
+reason = "the synchronizer flops stay out of the scan chains, so shifting leaves the reset path as in functional mode"

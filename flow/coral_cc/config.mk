@@ -46,3 +46,7 @@ export POST_GLOBAL_PLACE_TCL = $(CORAL_ROOT)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(CORAL_ROOT)/flow/coral_cc/detail_place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CORAL_ROOT)/flow/coral_cc/detail_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(CORAL_ROOT)/flow/coral_cc/dont_use.tcl
+
+
+# clock tree, routing and the final report
+include $(CORAL_ROOT)/flow/coral_cc/late.mk

@@ -1,0 +1,172 @@
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# macros on the register tree
+# Each macro gets a buffer of its own beside its clock pin, driven from the net that feeds the nearest leaf buffer
+# of its clock's register tree, so it sees one buffer stage below the same branch point as the registers around it.
+# The tree builder names that tree after the root net with _regs appended, apart from its tree for the clock gates.
+foreach entry $::coral_macro_clocks {
+  lassign $entry macro_name root_name
+  set macro [$block findInst $macro_name]
+  set clock_pin [$macro findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+
+  set nearest ""
+  set nearest_distance 1e12
+  foreach net [$block getNets] {
+    if {![string match "clknet_leaf_*_${root_name}_regs" [$net getName]]} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest_distance $distance
+        set nearest [$driver getInst]
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf buffer of $root_name found for $macro_name"
+  }
+
+  set feed [[$nearest findITerm A] getNet]
+  set master [$nearest getMaster]
+  set buffer [odb::dbInst_create $block $master ${macro_name}_clock_buffer]
+  set net [odb::dbNet_create $block ${macro_name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  $buffer setLocation [expr {int($pin_x - 3 * $micron)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts "$macro_name: [$master getName] from [$feed getName], [expr {$nearest_distance / double($micron)}] um from the leaf buffer"
+}
+global_connect
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(CORAL_SDC)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# leaf balancing
+# The tree's leaf nets arrive over a spread of about 100 ps at the slow corner, through unequal detours around the
+# macros. On each leaf net whose registers arrive more than 20 ps before the clock's upper quartile, the registers move
+# behind one more buffer, for up to three rounds. Other loads of the net, and the macros, keep their arrival.
+proc leaf_arrivals {clock} {
+  set nets {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    dict lappend nets [[$iterm getNet] getName] [list $iterm [get_property $pin arrival_max_rise]]
+  }
+  return $nets
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [lindex $pin 1]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set leaf_added 0
+foreach clock {core_clk mem_clk} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set nets [leaf_arrivals $clock]
+    set means [lsort -real [lmap net [dict keys $nets] {mean_arrival [dict get $nets $net]}]]
+    set target [lindex $means [expr {[llength $means] * 3 / 4}]]
+    set early 0
+    dict for {net_name pins} $nets {
+      if {[mean_arrival $pins] > $target - 20.0} continue
+      set net [$block findNet $net_name]
+      set loads [lmap pin $pins {lindex $pin 0}]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set buffer [odb::dbInst_create $block $leaf_master leaf_delay_$leaf_added]
+      set delayed [odb::dbNet_create $block leaf_delay_net_$leaf_added]
+      $delayed setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $delayed
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delayed
+      $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+      $buffer setPlacementStatus PLACED
+      incr leaf_added
+      incr early
+    }
+    puts [format "%s leaf balancing round %d: target %.1f ps, %d of %d leaf nets delayed" $clock $round $target \
+      $early [dict size $nets]]
+    if {!$early} break
+    estimate_parasitics -placement
+  }
+}
+global_connect
+estimate_parasitics -placement
+
+# mem_clk insertion delay
+# The mem_clk tree is small and arrives well ahead of the core tree, so buffers go between the pin and its root
+# until the mean register arrivals match at the slow corner. Paths between the clocks then see no systematic skew.
+set core_mean [mean_clock_arrival core_clk slow]
+set mem_mean [mean_clock_arrival mem_clk slow]
+puts [format "mean register arrival at slow: core_clk %.1f ps, mem_clk %.1f ps" $core_mean $mem_mean]
+set port_net [$block findNet mem_clk]
+set root_pins {}
+foreach iterm [$port_net getITerms] {
+  lappend root_pins $iterm
+}
+set root_pin [lindex $root_pins 0]
+if {[llength $root_pins] != 1} {
+  error "mem_clk drives [llength $root_pins] pins, not one tree root"
+}
+set root_name "[[$root_pin getInst] getName]/[[$root_pin getMTerm] getName]"
+set start [get_property [get_pins $root_name] arrival_max_rise]
+set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+lassign [$root_pin getAvgXY] found root_x root_y
+set added 0
+while {[get_property [get_pins $root_name] arrival_max_rise] - $start < $core_mean - $mem_mean - 10.0} {
+  set buffer [odb::dbInst_create $block $master mem_clk_delay_$added]
+  set net [odb::dbNet_create $block mem_clk_delay_net_$added]
+  $net setSigType CLOCK
+  $root_pin disconnect
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $root_pin connect $net
+  set root_pin [$buffer findITerm A]
+  $buffer setLocation [expr {int($root_x)}] [expr {int($root_y)}]
+  $buffer setPlacementStatus PLACED
+  incr added
+  estimate_parasitics -placement
+  if {$added > 8} {
+    error "mem_clk still early after $added buffers"
+  }
+}
+global_connect
+estimate_parasitics -placement
+puts [format "mem_clk delay buffers: %d, mean register arrival at slow now %.1f ps" $added [mean_clock_arrival mem_clk slow]]
+orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
+report_clock_skew -setup
+report_clock_skew -hold
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_worst_slack -max
+report_tns
+
+# setup and hold repair
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
