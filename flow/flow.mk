@@ -26,7 +26,7 @@ FLOW_CHECK = $(foreach mode,func shift,$(call FLOW_RUN,$(1)_$(mode),scripts/chec
 	CHECK_ODB=$(CURDIR)/$(2) CHECK_STAGE=$(3) CHECK_MODE=$(mode) CHECK_SDC=$(CURDIR)/constraints/coral_cc_$(mode).sdc) &&) true
 
 .PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-check-global flow-check flow-ci \
-	flow-check-cases flow-report flow-picture flow-cts flow-route flow-final flow-check-final flow-check-final-cases
+	flow-check-cases flow-report flow-picture flow-cts flow-route flow-final flow-check-final flow-check-final-cases flow-picture-final
 
 # The stock flow tracks neither its hook scripts nor the cell list, so a change in one of them restarts it.
 $(FLOW_WORK)/synth.stamp: $(FLOW_CELLS) flow/coral_cc/config.mk flow/coral_cc/synth_keep.tcl
@@ -125,3 +125,8 @@ flow-picture: flow-place
 	@mkdir -p build/flow/picture
 	$(call FLOW_RUN,write_def,flow/coral_cc/write_def.tcl,DEF_IN=$(CURDIR)/$(FLOW_PLACED) DEF_OUT=$(CURDIR)/build/flow/picture/placed.def)
 	$(PYTHON_EXE) flow/coral_cc/picture.py build/flow/picture/placed.def build/flow/picture/placed.png 480
+
+flow-picture-final: flow-final
+	@mkdir -p build/flow/picture
+	$(call FLOW_RUN,write_def,flow/coral_cc/write_def.tcl,DEF_IN=$(CURDIR)/$(FLOW_FINAL) DEF_OUT=$(CURDIR)/build/flow/picture/final.def)
+	$(PYTHON_EXE) flow/coral_cc/picture.py build/flow/picture/final.def build/flow/picture/final.png 480

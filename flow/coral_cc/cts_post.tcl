@@ -160,8 +160,15 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -d
 report_worst_slack -max
 report_tns
 
-# setup and hold repair
+# scan enable
+# The functional SDC holds scan_en at 0, and the resizer leaves a net under case analysis alone, which left its
+# 8,062 loads on the input pin. The flow times it free from here on, so that it gets a buffer tree.
+unset_case_analysis [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design
+detailed_placement
+
+# setup and hold repair
 repair_timing_helper
 detailed_placement
 check_placement -verbose
