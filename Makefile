@@ -104,13 +104,14 @@ ci: cells function
 	$(MAKE) --no-print-directory early
 
 # whole sign-off from a clean checkout
-# Every step runs even when an earlier one fails, so that one run gives every miss.
+# Every step runs even when an earlier one fails, so that one run gives every miss. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_OWN = flow-check-final flow-check-final-cases cell-report scan-shift scan-shift-bad fourstate fourstate-bad
 
 signoff: cells
 	$(MAKE) --no-print-directory flow-final
 	$(MAKE) --no-print-directory signoff-own; own=$$?; \
-	  $(SIGNOFF) --out build/signoff/coral_cc; tool=$$?; \
+	  $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/coral_cc; tool=$$?; \
 	  echo "own checks exit $$own, signoff exit $$tool"; \
 	  test $$own -eq 0 -a $$tool -eq 0
 

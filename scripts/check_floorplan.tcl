@@ -498,7 +498,7 @@ if {[catch {
   dict for {name unused} $scan_flops {
     set net [[[$block findInst $name] findITerm SE] getNet]
     set port ""
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 512 && $net ne "NULL"} {incr depth} {
       lassign [scan_driver $net] kind driver
       if {$kind eq "port"} {
         set port [$driver getName]

@@ -97,3 +97,18 @@ scheme = "reset"
 from = ["core_rst_n", "mem_rst_n"]
 modes = ["shift"]
 reason = "the synchronizer flops stay out of the scan chains, so shifting leaves the reset path as in functional mode"
+
+# unread request bits
+[[allow]]
+what = "unread_input"
+names = ["req_offset[48]", "req_offset[49]", "req_offset[64]", "req_offset[65]", "req_offset[80]",
+  "req_offset[81]", "req_offset[96]", "req_offset[97]", "req_offset[112]", "req_offset[113]", "req_offset[128]",
+  "req_offset[129]", "req_offset[144]", "req_offset[145]", "req_offset[160]", "req_offset[161]", "req_offset[176]",
+  "req_offset[177]", "req_offset[192]", "req_offset[193]", "req_offset[208]", "req_offset[209]", "req_offset[224]",
+  "req_offset[225]", "req_offset[240]", "req_offset[241]", "req_offset[256]", "req_offset[257]", "req_offset[272]",
+  "req_offset[273]", "req_offset[288]", "req_offset[289]", "req_offset[304]", "req_offset[305]", "req_offset[320]",
+  "req_offset[321]", "req_offset[336]", "req_offset[337]", "req_offset[352]", "req_offset[353]", "req_offset[368]",
+  "req_offset[369]", "req_offset[384]", "req_offset[385]", "req_offset[400]", "req_offset[401]", "req_offset[416]",
+  "req_offset[417]", "req_offset[432]", "req_offset[433]", "req_offset[448]", "req_offset[449]", "req_offset[464]",
+  "req_offset[465]", "req_offset[480]", "req_offset[481]", "req_offset[496]", "req_offset[497]"]
+reason = "bits 1:0 of each lane offset are ignored, since loads are dword aligned, and only lanes 0 to 2 carry them in a configuration packet"

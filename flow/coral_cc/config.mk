@@ -1,3 +1,5 @@
+CORAL_FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
 export DESIGN_NAME = coral_cc
 export DESIGN_NICKNAME = coral_cc
 export PLATFORM = asap7
@@ -49,4 +51,4 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(CORAL_ROOT)/flow/coral_cc/dont_use.t
 
 
 # clock tree, routing and the final report
-include $(CORAL_ROOT)/flow/coral_cc/late.mk
+include $(CORAL_FLOW_DIR)late.mk
