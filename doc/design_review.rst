@@ -46,7 +46,7 @@ The plan was reviewed by reading it against the requirements, in separate passes
      - The timed crossing between ``core_clk`` and ``mem_clk`` depends on the skew between two chip clock pins, which the block's timing model cannot show.
      - medium
      - Coral-CC integration notes give a 25 ps pin-to-pin allowance, and the constraints add it as inter-clock uncertainty.
-     - Sign-off timing of the crossing at each corner with the added uncertainty. Not run yet.
+     - The clock-tree stage buffers ``mem_clk`` ahead of its root to match the core tree. After it the mean register arrivals at SS differ by about 30 ps (run cts-1, commit fd297bb). Sign-off timing of the crossing at each corner has not been run.
    * - R8
      - Ports went on accepting for two or three cycles after a reset pin fell, and the first refused cycle depended on where the pin fell in the cycle.
      - medium
@@ -66,17 +66,17 @@ The plan was reviewed by reading it against the requirements, in separate passes
      - The flop count was given as about 6,000, while the units add up to about 7,800.
      - low
      - The estimates were corrected.
-     - First synthesis: 7,952 flip-flops and 48,350 cells at 16 dwords a pass (run synthesis, commit 1402c1d).
+     - First synthesis: 7,952 flip-flops and 48,350 cells at 16 dwords a pass (run synthesis, commit 1402c1d). At commit 36ce995: 8,001 registers and 52,442 cells (run checks-grt).
    * - R12
      - Column B's read data and the bank address can cross column A only on M6, because the macros block M1 to M4 and M5 and M7 are vertical.
      - low
      - The crossing is budgeted on M6, and the M6 straps are kept sparse over the bank columns.
-     - Global-route congestion map over the banks. Not run yet.
+     - Global route of commit 36ce995: no overflow on any layer, M6 at 17.2% of its derated capacity and M7 at 12.4% (run route-1). The router's report from its fifth pass showed single overflowed tiles at the replay-loop fence and none over the banks.
    * - R13
      - A reset asserted near a clock edge reaches ordinary registers inside their setup window while the other, running domain samples them.
      - high
      - Two plain flops follow each asynchronously cleared pair. Ordinary registers reset synchronously from them, and the other domain samples the reset state as a timed path.
-     - Bench runs of each reset alone in mid-traffic: pass (run function, commit 1402c1d). Clock-domain crossing check and timing of the synchronous reset nets: not run yet.
+     - Bench runs of each reset alone in mid-traffic: pass (run function, commit 1402c1d). The crossings check on the global-route netlist finds only the two reset pins into their synchronizers' first flops and passes (run checks-grt, commit fd297bb). Timing of the synchronous reset nets at extracted parasitics: not run yet.
    * - R14
      - A core reset alone leaves accepted loads unanswered, and nothing said whether the scheduler forgets them.
      - medium

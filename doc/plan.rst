@@ -3,7 +3,7 @@ Coral-CC design plan
 
 Coral-CC is the bindless constant cache of the shader core. It accepts a warp's constant load, finds the buffer's descriptor in its own descriptor cache, reads the dword of every active lane from a 16 KB line cache and returns all 32 lanes in one 1,024-bit response. What is seen at the ports is specified in Coral-CC interface. This plan describes how the block is built to meet it on ASAP7 at 1.1 GHz with the approved cell subset.
 
-The block is one flat hardened level, ``coral_cc``, with seven SRAM macros and no partitions. There is no hierarchy to time flat. Each size, delay and margin in this plan is an estimate from hand counts, hand sums of cell delays and SRAM models that have a typical view only. No measured result exists yet.
+The block is one flat hardened level, ``coral_cc``, with seven SRAM macros and no partitions. There is no hierarchy to time flat. Each size, delay and margin in this plan is an estimate from hand counts, hand sums of cell delays and SRAM models that have a typical view only. Measured figures are in the run records, and those that rest on the SRAMs' typical view are estimates too.
 
 Operation
 ---------
