@@ -60,7 +60,38 @@ Each run that decided something has a record beside this table. Timing is at the
      - not run
      - not run
      - 50,957 cells
+   * - cts-1
+     - fd297bb
+     - clock trees and repair with propagated clocks
+     - -68.3
+     - -1,621
+     - +6.5 ps at FF, 8,922 hold buffers
+     - not run
+     - not run
+     - 62,737 cells
+   * - route-1
+     - fd297bb
+     - global route and its repair; detailed route not finished
+     - -14.5
+     - -35.2
+     - -1.2 ps, 732 more hold buffers
+     - 0 at global route
+     - 20,842 router markers after the first pass, 3,174 after the second; stopped in the third
+     - 66,601 cells, 54.4%
+   * - checks-grt
+     - fd297bb
+     - sign-off checks without routing, on the global-route database
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 66,601 cells
+
+The figures of cts-1 are at placement parasitics and those of route-1 at global-route parasitics, both the flow's own with propagated clocks. No run has read extracted parasitics yet.
 
 The placement-2 timing figures come from a timing run outside the flow's own report, on the database that the flow's repair step wrote for that netlist once the fence was legal. That repair step had no dont-use list, and its hold repair put in 522 fractional HB4xp67 delay cells, which the cell report flagged as outside the approved list. The flow now sets the list before that step.
 
 scan-1 (files of commit 35be4fe) simulated a scan shift through all 16 chains of the repaired placement and passed.
+
+``make ci`` on a clean clone of commit 204926d, with an empty HOME on 4 cores, passed in 26 minutes 39 seconds. Its global placement reads an SLVT share of 13.08% and no cell outside the approved list.
