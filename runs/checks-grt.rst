@@ -51,3 +51,5 @@ The project's own checks on the same database:
 The floorplan and scan check fails on the same 1,590 supply pins in both modes and passes its other items. Its first run also failed ``scan_enable`` on 3,981 scan flops. ``repair_design`` had built ``scan_en`` as chains of more than 32 buffers, deeper than the check's trace went, and the trace now follows up to 512.
 
 Not run on this database: routing, antenna, power, ir, drc, lvs, timing (corners, parasitics, slack, clocks, electrical), which need the routed database and its GDS.
+
+The check's final stage reads routed wires in the keep-out with the wire decoder. On a copy of this database with one M2 segment drawn across the keep-out (tests/cases/floorplan_final), it fails ``keepout_metal`` with one shape, as it should. It has not yet read a fully routed database, whose wires may hold patches and opcodes that this copy lacked.

@@ -48,6 +48,59 @@ proc west_group {name} {
 }
 
 # The scan flops and scan_out ports that a net reaches directly or through buffers.
+# segments and vias of a routed wire on M1 to M4 that reach into a box
+proc wire_shapes_inside {wire box} {
+  lassign $box x0 y0 x1 y1
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set found 0
+  set previous {}
+  set layer ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                  $odb::dbWireDecoder_VWIRE]} {
+      set layer [layer_number [[$decoder getLayer] getName]]
+      set previous {}
+      if {$op == $odb::dbWireDecoder_JUNCTION} {
+        set previous [lrange [$decoder getPoint] 0 1]
+      }
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous]} {
+        lassign $previous ax ay
+        lassign $point bx by
+        if {$layer >= 1 && $layer <= 4 && min($ax, $bx) < $x1 && $x0 < max($ax, $bx) && min($ay, $by) < $y1 && $y0 < max($ay, $by)} {
+          incr found
+        }
+      }
+      set previous $point
+    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set bottom [layer_number [[$via getBottomLayer] getName]]
+      if {[llength $previous]} {
+        lassign $previous px py
+        if {$bottom >= 1 && $bottom <= 4 && $px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+          incr found
+        }
+      }
+      set layer [layer_number [[$decoder getLayer] getName]]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      lassign [$decoder getRect] dx0 dy0 dx1 dy1
+      if {[llength $previous] && $layer >= 1 && $layer <= 4} {
+        lassign $previous px py
+        if {$px + $dx0 < $x1 && $x0 < $px + $dx1 && $py + $dy0 < $y1 && $y0 < $py + $dy1} {
+          incr found
+        }
+      }
+    } elseif {$op ni [list $odb::dbWireDecoder_ITERM $odb::dbWireDecoder_BTERM $odb::dbWireDecoder_RULE]} {
+      error "wire of [[$wire getNet] getName] has opcode $op, which this script does not read"
+    }
+  }
+  return $found
+}
+
 proc scan_successor {net} {
   set found {}
   set nets [list $net]
@@ -187,24 +240,11 @@ if {[catch {
       }
     }
     set wire [$net getWire]
-    if {$wire eq "NULL" || ![overlaps [$wire getBBox] {*}$keepout]} continue
+    if {$wire eq "NULL"} continue
     if {$stage ne "final"} {
-      error "net [$net getName] has routed wires near the keep-out before routing"
+      error "net [$net getName] has routed wires before routing"
     }
-    set shape [odb::new_dbShape]
-    for {set index 0} {$index < [$wire count]} {incr index} {
-      $wire getShape $index $shape
-      if {![overlaps [$shape getBox] {*}$keepout]} continue
-      if {[$shape isVia]} {
-        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        set lowest [layer_number [[$via getBottomLayer] getName]]
-      } else {
-        set lowest [layer_number [[$shape getTechLayer] getName]]
-      }
-      if {$lowest >= 1 && $lowest <= 4} {
-        incr shapes
-      }
-    }
+    incr shapes [wire_shapes_inside $wire $keepout]
   }
   foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
@@ -447,8 +487,8 @@ if {[catch {
           }
         }
       }
-    } elseif {[$net getWire] ne "NULL"} {
-      error "net [$net getName] is routed, and this script checks placed databases only"
+    } elseif {$stage ne "final" && [$net getWire] ne "NULL"} {
+      error "net [$net getName] is routed before the final stage"
     }
   }
   result [expr {![llength $high]}] layer_use "supply pins on M9, signal pins on M2 to M7 [lrange $high 0 4]"
