@@ -3,12 +3,17 @@ FLOW_WORK = build/flow/orfs
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/coral_cc/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/coral_cc/base
 FLOW_CORES = 8
+# Detailed routing takes most of the run and scales with threads, so the route stage gets 14 of the 15 cores. Each
+# count is fixed, since a run repeats exactly only at the same count.
+FLOW_ROUTE_CORES = 14
 FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
 FLOW_CELLS = build/cells/dont_use.txt
 FLOW_GLOBAL = $(FLOW_RESULTS)/3_3_place_gp.odb
 FLOW_PLACED = $(FLOW_RESULTS)/3_6_place_repair_timing.odb
-FLOW_FINAL = $(FLOW_RESULTS)/6_final.odb
-FLOW_GDS = $(FLOW_RESULTS)/6_final.gds
+FLOW_ROUTED = $(FLOW_RESULTS)/6_final.odb
+FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/coral_cc/eco
+FLOW_FINAL = $(FLOW_ECO_RESULTS)/6_final.odb
+FLOW_GDS = $(FLOW_ECO_RESULTS)/6_final.gds
 
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/coral_cc/config.mk \
@@ -26,7 +31,7 @@ FLOW_CHECK = $(foreach mode,func shift,$(call FLOW_RUN,$(1)_$(mode),scripts/chec
 	CHECK_ODB=$(CURDIR)/$(2) CHECK_STAGE=$(3) CHECK_MODE=$(mode) CHECK_SDC=$(CURDIR)/constraints/coral_cc_$(mode).sdc) &&) true
 
 .PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-check-global flow-check flow-ci \
-	flow-check-cases flow-report flow-picture flow-cts flow-route flow-final flow-check-final flow-check-final-cases flow-picture-final
+	flow-check-cases flow-report flow-picture flow-cts flow-route flow-routed flow-final flow-report-final flow-check-final flow-check-final-cases flow-picture-final
 
 # The stock flow tracks neither its hook scripts nor the cell list, so a change in one of them restarts it.
 $(FLOW_WORK)/synth.stamp: $(FLOW_CELLS) flow/coral_cc/config.mk flow/coral_cc/synth_keep.tcl
@@ -69,10 +74,28 @@ flow-cts: flow-floorplan $(FLOW_WORK)/late_hooks.stamp
 	$(FLOW_ORFS) cts
 
 flow-route: flow-cts
-	$(FLOW_ORFS) route
+	$(FLOW_ORFS) route NUM_CORES=$(FLOW_ROUTE_CORES)
 
-flow-final: flow-route
-	$(FLOW_ORFS) finish
+# The routed database needs only the final report's database and parasitics, since the GDS is streamed after the
+# last repair.
+flow-routed: flow-route
+	$(FLOW_ORFS) $(CURDIR)/$(FLOW_WORK)/logs/asap7/coral_cc/base/6_report.log
+
+# The last timing repair runs on the routed database with its extracted parasitics, reroutes only the nets that it
+# touched, and gives the final database and GDS as the flow's variant eco.
+ECO_SETUP_MARGIN = 5
+ECO_HOLD_MARGIN = 5
+# slow-corner slew at a register clock pin that keeps the typical corner within its 60 ps
+ECO_CLOCK_SLEW = 70
+
+flow-final: flow-routed
+	rm -rf $(FLOW_ECO_RESULTS)
+	mkdir -p $(FLOW_ECO_RESULTS)
+	$(call FLOW_RUN,eco,flow/coral_cc/eco.tcl,FLOW_VARIANT=eco ECO_IN=$(CURDIR)/$(FLOW_ROUTED) \
+	  ECO_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef ECO_OUT=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_1_fill.odb \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW))
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_1_fill.sdc
+	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 flow-check-final: flow-final
 	$(call FLOW_CHECK,check_final,$(FLOW_FINAL),final)
@@ -121,6 +144,10 @@ flow-report: flow-place
 	$(call FLOW_RUN,report_timing,flow/coral_cc/report_timing.tcl,REPORT_ODB=$(CURDIR)/$(FLOW_PLACED)) \
 	  > $(FLOW_REPORTS)/coral_timing.rpt
 
+flow-report-final: flow-final
+	$(call FLOW_RUN,report_timing_final,flow/coral_cc/report_timing.tcl,REPORT_ODB=$(CURDIR)/$(FLOW_FINAL) \
+	  REPORT_SPEF=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_final.spef) > $(FLOW_ECO_RESULTS)/coral_timing.rpt
+
 flow-picture: flow-place
 	@mkdir -p build/flow/picture
 	$(call FLOW_RUN,write_def,flow/coral_cc/write_def.tcl,DEF_IN=$(CURDIR)/$(FLOW_PLACED) DEF_OUT=$(CURDIR)/build/flow/picture/placed.def)
@@ -130,3 +157,28 @@ flow-picture-final: flow-final
 	@mkdir -p build/flow/picture
 	$(call FLOW_RUN,write_def,flow/coral_cc/write_def.tcl,DEF_IN=$(CURDIR)/$(FLOW_FINAL) DEF_OUT=$(CURDIR)/build/flow/picture/final.def)
 	$(PYTHON_EXE) flow/coral_cc/picture.py build/flow/picture/final.def build/flow/picture/final.png 480
+
+# hand-off views
+# Liberty comes from one corner a run, from an SDC without driving cells. The SDC of each mode is written back out
+# of a session on the final database, so that its port delays hold the tree's arrival as numbers.
+HANDOFF_DIR = build/handoff
+HANDOFF_RUN = $(call FLOW_RUN,handoff_$(1),flow/coral_cc/handoff.tcl,HANDOFF_ODB=$(CURDIR)/$(FLOW_FINAL) \
+	HANDOFF_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) $(2))
+
+.PHONY: handoff
+
+handoff: flow-final
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_GDS) $(HANDOFF_DIR)/coral_cc.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/coral_cc.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/coral_cc.spef
+	grep -v '^set_driving_cell' constraints/coral_cc_func.sdc > $(HANDOFF_DIR)/model.sdc
+	$(call HANDOFF_RUN,lef,HANDOFF_VIEW=lef)
+	$(foreach corner,slow fast,$(call HANDOFF_RUN,$(corner),HANDOFF_VIEW=liberty CORNERS=$(corner) \
+	  HANDOFF_SDC=$(CURDIR)/$(HANDOFF_DIR)/model.sdc) &&) true
+	$(foreach mode,func shift,$(call HANDOFF_RUN,$(mode),HANDOFF_VIEW=sdc \
+	  HANDOFF_SDC=$(CURDIR)/constraints/coral_cc_$(mode).sdc) &&) true
+	rm $(HANDOFF_DIR)/model.sdc
+	test -s $(HANDOFF_DIR)/coral_cc.lef -a -s $(HANDOFF_DIR)/coral_cc_slow.lib -a -s $(HANDOFF_DIR)/coral_cc_fast.lib
+	ls -l $(HANDOFF_DIR)

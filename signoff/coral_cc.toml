@@ -1,6 +1,8 @@
 include = "signoff/coral_cc.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "mem_clk"]]
+# time-outs at three times the defaults for a block of 70,000 cells
+patience = 3
 
 [files]
 synth = "build/flow/orfs/results/asap7/coral_cc/base/1_2_yosys.v"

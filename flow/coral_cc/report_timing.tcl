@@ -1,9 +1,19 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_ODB)
-read_sdc $::env(CORAL_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# extracted parasitics and propagated clocks on a routed database, else placement estimates with ideal clocks
+if {[info exists ::env(REPORT_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(CORAL_SDC)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(REPORT_SPEF)
+  }
+} else {
+  read_sdc $::env(CORAL_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # setup slack by capturing clock at the slow corner
 proc clock_slack {clock} {
@@ -33,7 +43,7 @@ proc worst_path {label args} {
     -from [get_property $path startpoint] -to [get_property $path endpoint]
 }
 
-puts "placed timing, slow corner, [file tail $::env(REPORT_ODB)]"
+puts "timing at the slow corner, [file tail $::env(REPORT_ODB)]"
 foreach clock {core_clk mem_clk} {
   puts [clock_slack $clock]
 }

@@ -63,6 +63,6 @@ The project needs the `signoff` command installed on the build machine, which is
 
 It builds the approved cell list, runs `signoff run signoff/coral_cc.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation and its failing case, synthesis and the flow through global placement with the floorplan and scan check in both modes, the approved-list report, and `signoff run --early` on the placed database.
 
-Other targets: `make flow-place` runs the flow through the repair after detailed placement, `make flow-report` reports its timing, `make flow-final` runs clock trees, routing, fill and the GDS from the placement without that repair step, `make scan-shift` (and `scan-shift-bad`) simulates the chains of a netlist, and `make cell-report` reports any database against the approved list.
+Other targets: `make flow-place` runs the flow through the repair after detailed placement, `make flow-report` reports its timing, `make flow-final` runs clock trees, routing, fill and the GDS from the placement without that repair step, `make scan-shift` (and `scan-shift-bad`) simulates the chains of a netlist, `make cell-report` reports any database against the approved list, and `make handoff` writes the hand-off views of the final database to `build/handoff/`: GDS, LEF abstract with the west-edge pin order, Verilog netlist, SPEF, Liberty at the slow and the fast corner, and the SDC of each mode with the clock-tree arrivals written as numbers.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS (here the stages up to global route took about 75 minutes on 8 threads, and detailed routing had not ended after pin access and two passes, 100 minutes), then runs the project's own checks and `signoff run signoff/coral_cc.toml` with every check, both modes and every corner. The own checks are the floorplan and scan check on the final database with its failing case, the approved-list and SLVT report, the scan shift simulation through all 16 chains with its failing case, and the four-state reset simulation with its failing case. It takes hours, so CI does not run it.
