@@ -16,7 +16,7 @@ The plan was reviewed by reading it against the requirements, in separate passes
      - Latency was counted with a register after the banks. A single-line hit is then sampled at edge 9 or 10, and at 8 dwords per pass a load touching both halves of a line needs 10 or 11 cycles, over the limit of 9.
      - high
      - Latency is counted edge to edge. The banks take their address from the way compare, and no register sits between the banks and the collector. A hit takes 8 cycles, 9 at 8 dwords per pass.
-     - Bench run workload measures hit latency on isolated single-line hits in both halves of a line: 8 cycles (sign-off run function, commit 1402c1d). Placed timing of the bank-to-collector path at SS with ideal clocks: +250.9 ps (run placement-3, commit 449b330).
+     - Bench run workload measures hit latency on isolated single-line hits in both halves of a line: 8 cycles (sign-off run function, commit 1402c1d). Placed timing of the bank-to-collector path at SS with ideal clocks: +250.9 ps (run placement-3, commit 449b330). On the final database with extracted parasitics and propagated clocks: +124.2 ps (run eco-1).
    * - R2
      - A base aligned to 64 bytes but not to 256 (0x4000_0040) read the wrong line, and a base ending in 0x4 put lanes of two lines into one pass.
      - high
@@ -46,7 +46,7 @@ The plan was reviewed by reading it against the requirements, in separate passes
      - The timed crossing between ``core_clk`` and ``mem_clk`` depends on the skew between two chip clock pins, which the block's timing model cannot show.
      - medium
      - Coral-CC integration notes give a 25 ps pin-to-pin allowance, and the constraints add it as inter-clock uncertainty.
-     - The clock-tree stage buffers ``mem_clk`` ahead of its root to match the core tree. After it the mean register arrivals at SS differ by about 30 ps (run cts-1, commit fd297bb). Sign-off timing of the crossing at each corner has not been run.
+     - The clock-tree stage buffers ``mem_clk`` ahead of its root to match the core tree. On the routed database the mean register arrivals at SS are 349 ps on ``core_clk`` and 307 ps on ``mem_clk``. Hold is met at every corner, and the worst path of each of the 72 setup misses starts at a ``core_clk`` register or port, so no miss is a crossing path (run signoff-2).
    * - R8
      - Ports went on accepting for two or three cycles after a reset pin fell, and the first refused cycle depended on where the pin fell in the cycle.
      - medium
@@ -56,12 +56,12 @@ The plan was reviewed by reading it against the requirements, in separate passes
      - Pick, select, compare, clear and the next warp's load took about 980 ps at SS in LVT cells, longer than the 909 ps period before uncertainty and derate, and the loop cells spread over 87 um of the lane band.
      - high
      - AS precomputes the next warp's first leader, line and match mask, and the loop holds the leader's line. The loop has its own placement region and may use SLVT. The equality matrix in AS is kept in reserve.
-     - Bench throughput figure: 1.0 cycle a pass (run function, commit 1402c1d). Placed timing of the replay loop at SS with ideal clocks: +73.2 ps (run placement-3, commit 449b330).
+     - Bench throughput figure: 1.0 cycle a pass (run function, commit 1402c1d). Placed timing of the replay loop at SS with ideal clocks: +73.2 ps (run placement-3, commit 449b330). On the routed database of run route-2: -22.7 ps, and +5.9 ps inside the loop after the repair of run eco-1. Sign-off still lists three ``u_replay_loop`` endpoints among its 72 setup misses (run signoff-2).
    * - R10
      - A port register wired straight to its pin leaves the port without the buffer that sign-off requires, on all of about 1,950 ports.
      - low
      - Each port has one buffer and then its register. The buffers are counted in the size estimate.
-     - Sign-off electrical check and placed port timing. Not run yet.
+     - Sign-off electrical check: no port meets logic without a buffer (run signoff-2).
    * - R11
      - The flop count was given as about 6,000, while the units add up to about 7,800.
      - low
@@ -76,7 +76,7 @@ The plan was reviewed by reading it against the requirements, in separate passes
      - A reset asserted near a clock edge reaches ordinary registers inside their setup window while the other, running domain samples them.
      - high
      - Two plain flops follow each asynchronously cleared pair. Ordinary registers reset synchronously from them, and the other domain samples the reset state as a timed path.
-     - Bench runs of each reset alone in mid-traffic: pass (run function, commit 1402c1d). The crossings check on the global-route netlist finds only the two reset pins into their synchronizers' first flops and passes (run checks-grt, commit fd297bb). Timing of the synchronous reset nets at extracted parasitics: not run yet.
+     - Bench runs of each reset alone in mid-traffic: pass (run function, commit 1402c1d). The crossings check on the global-route netlist finds only the two reset pins into their synchronizers' first flops and passes (run checks-grt, commit fd297bb). At extracted parasitics, the reset synchronizers' paths from the pins have 887 ps of slack, and hold is met at every register (run signoff-2).
    * - R14
      - A core reset alone leaves accepted loads unanswered, and nothing said whether the scheduler forgets them.
      - medium

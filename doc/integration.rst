@@ -6,41 +6,41 @@ Coral-CC is the constant cache of one shader core, and the chip carries 144 copi
 Hand-off views
 --------------
 
-None of the views below exists yet. The block has not been synthesized, placed or routed, and no figure in these notes has been measured. The outline and pin figures are the estimates of Coral-CC design plan.
+``make handoff`` writes the views below from the final database to ``build/handoff/``. The block is not signed off yet, and the README lists its open items. Figures that rest on the SRAM macros' typical-only views are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 56 20
+   :widths: 24 22 54
 
    * - view
+     - file
      - contents
-     - state
    * - GDS
-     - the routed layout
-     - not produced yet
+     - ``coral_cc.gds``
+     - the routed layout, with the SRAM macros as black boxes
    * - netlist
-     - the final Verilog netlist, scan chains stitched
-     - not produced yet
+     - ``coral_cc.v``
+     - the final Verilog netlist with the scan chains stitched, without fill and tap cells
    * - parasitics
-     - extracted parasitics (SPEF) of the routed block
-     - not produced yet
+     - ``coral_cc.spef``
+     - extracted with the flow's rule set, which serves both corners
    * - timing model
-     - Liberty model of the block at the sign-off corners
-     - not produced yet
+     - ``coral_cc_slow.lib``, ``coral_cc_fast.lib``
+     - Liberty at SS and FF, each written in a session of its own from an SDC without driving cells, so that the chip's own drivers count once
    * - LEF abstract
-     - outline, pins in the west-edge order below, obstructions and the keep-out
-     - not produced yet
+     - ``coral_cc.lef``
+     - outline, pins in the west-edge order below, obstructions on every routed layer and the keep-out
    * - constraints
-     - SDC for each mode, functional and scan shift
-     - not produced yet
+     - ``coral_cc_func.sdc``, ``coral_cc_shift.sdc``
+     - the block's constraints of each mode as sign-off read them, with the reference register of each port budget written out
    * - approved cells
-     - the script that builds the approved cell list from the installed libraries, and a report of the instances outside the list (required to be zero) and the final SLVT share
-     - not produced yet
+     - ``scripts/approved_cells.tcl``, ``make cell-report``
+     - the script that builds the approved cell list from the installed libraries, and the report of instances outside the list (required to be zero) with the SLVT share
 
 Outline and pins
 ----------------
 
-The planned core is about 153 um wide and 229 um tall, a rectangle 1.5 times taller than wide. The block is planned in R0 only. Another orientation would move the keep-out from the north-east corner and reverse the lane order.
+The die is 155.70 um wide and 233.55 um tall, a rectangle 1.5 times taller than wide, around a core of 151.36 x 229.23 um. The block is placed in R0 only. Another orientation would move the keep-out from the north-east corner and reverse the lane order.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +65,7 @@ The planned core is about 153 um wide and 229 um tall, a rectangle 1.5 times tal
 
 The west edge is ordered by lane, lane 0 at the south end. Each lane group holds, from south to north, ``req_mask[i]``, the 16 bits of ``req_offset`` lane i and the 32 bits of ``rsp_data`` lane i, each from its lowest bit up. The control pins sit together between lanes 15 and 16, from south to north ``req_valid``, ``req_ready``, ``req_cfg``, ``req_id``, ``req_handle``, ``rsp_valid``, ``rsp_cfg``, ``rsp_err``, ``rsp_id``, ``core_clk`` and ``core_rst_n``. The chip should route the scheduler's and register file's lane signals in the same order to keep its own channel short.
 
-The south edge holds the memory port at its centre, with ``mem_clk`` and ``mem_rst_n`` among its pins, and the scan pins beside it. The LEF abstract will give the exact positions.
+The south edge holds the memory port at its centre, with ``mem_clk`` and ``mem_rst_n`` among its pins, and the scan pins beside it. The LEF abstract gives the exact positions.
 
 The chip's process and thermal monitor takes a keep-out of 15 x 15 um at the block's north-east corner. The block places no cells there and puts no metal of any net on M1 to M4. The chip may use the area for the monitor and its wiring on those layers. The block's own power straps on M5 and above may pass over it.
 
@@ -131,9 +131,9 @@ The budgets below are the chip's share of each cycle at the slow corner. Delays 
 Power
 -----
 
-The block's supply pins are its VDD and VSS straps on M9, and the chip connects to them there. The block keeps its own static IR drop within 2% of the supply on each rail, measured from those pins. Drops in a hierarchy add, so this 2% is part of the chip's budget, and the chip's grid must keep its own drop to the block's pins within the rest. The block's power per copy is not known yet, because the workload that gives its activity has not been run.
+The block's supply pins are its VDD and VSS straps on M9, and the chip connects to them there. The block keeps its own static IR drop within 2% of the supply on each rail, measured from those pins. Drops in a hierarchy add, so this 2% is part of the chip's budget, and the chip's grid must keep its own drop to the block's pins within the rest. On the testbench's sustained workload the block draws 74.8 mW at the typical corner, of which 63.2 mW are in the macros, 5.3 mW in the clock tree and 1.06 mW leakage (run signoff-2). The macro figures rest on the typical-only SRAM views and the macro allowances of the specification, so they are estimates. The static drop is 1.96% on each rail.
 
 Scan
 ----
 
-The block has 16 scan chains, with ``scan_in[k]`` and ``scan_out[k]`` at the ends of chain k. Chains 0 to 13 are clocked by ``core_clk`` and chains 14 and 15 by ``mem_clk``. No chain mixes clocks. Shift runs at 10 ns (100 MHz) on both clock pins. ``scan_en`` selects shift and is also the test enable of every clock gate in the block, so all gated clocks run while it is high. The chip must hold ``scan_en`` at 0 in functional mode. The chain lengths are known only after the chains are stitched, and the netlist will give them.
+The block has 16 scan chains, with ``scan_in[k]`` and ``scan_out[k]`` at the ends of chain k. Chains 0 to 13 are clocked by ``core_clk`` and chains 14 and 15 by ``mem_clk``. No chain mixes clocks. Shift runs at 10 ns (100 MHz) on both clock pins. ``scan_en`` selects shift and is also the test enable of every clock gate in the block, so all gated clocks run while it is high. The chip must hold ``scan_en`` at 0 in functional mode. Chains 0 to 13 hold 531 flops each, chain 14 holds 279 and chain 15 holds 280, 7,993 in all. A shift through every chain of the final netlist was simulated and passes (run signoff-2).

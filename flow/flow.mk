@@ -81,21 +81,26 @@ flow-route: flow-cts
 flow-routed: flow-route
 	$(FLOW_ORFS) $(CURDIR)/$(FLOW_WORK)/logs/asap7/coral_cc/base/6_report.log
 
-# The last timing repair runs on the routed database with its extracted parasitics, reroutes only the nets that it
-# touched, and gives the final database and GDS as the flow's variant eco.
+# The last timing repair runs on the routed database with its extracted parasitics, routes the block again from its
+# guides, and gives the final database and GDS as the flow's variant eco.
 ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN = 5
 # slow-corner slew at a register clock pin that keeps the typical corner within its 60 ps
 ECO_CLOCK_SLEW = 70
 
 flow-final: flow-routed
+	$(MAKE) --no-print-directory $(FLOW_GDS)
+
+$(FLOW_GDS): $(FLOW_ROUTED) flow/coral_cc/eco.tcl
 	rm -rf $(FLOW_ECO_RESULTS)
 	mkdir -p $(FLOW_ECO_RESULTS)
 	$(call FLOW_RUN,eco,flow/coral_cc/eco.tcl,FLOW_VARIANT=eco ECO_IN=$(CURDIR)/$(FLOW_ROUTED) \
 	  ECO_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef ECO_OUT=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_1_fill.odb \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW))
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	  NUM_CORES=$(FLOW_ROUTE_CORES))
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_1_fill.sdc
-	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO_RESULTS)/6_final.sdc
+	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 flow-check-final: flow-final
 	$(call FLOW_CHECK,check_final,$(FLOW_FINAL),final)
@@ -123,6 +128,8 @@ flow-check-cases: flow-place
 	    echo "case $$name: check_floorplan passed a bad input"; exit 1; \
 	  fi; \
 	  grep -E "^FAIL" build/flow/cases/$$name.log | sed "s/^/case $$name: /"; \
+	  grep -E "^FAIL " build/flow/cases/$$name.log | grep -qv "^FAIL check_floorplan:" \
+	    || { echo "case $$name: check_floorplan stopped without a failing item"; exit 1; }; \
 	done
 
 # The same on the final database, for what only routing adds.
@@ -138,6 +145,8 @@ flow-check-final-cases: flow-final
 	    echo "case $$name: check_floorplan passed a bad input"; exit 1; \
 	  fi; \
 	  grep -E "^FAIL" build/flow/cases/$$name.log | sed "s/^/case $$name: /"; \
+	  grep -E "^FAIL " build/flow/cases/$$name.log | grep -qv "^FAIL check_floorplan:" \
+	    || { echo "case $$name: check_floorplan stopped without a failing item"; exit 1; }; \
 	done
 
 flow-report: flow-place
@@ -160,10 +169,11 @@ flow-picture-final: flow-final
 
 # hand-off views
 # Liberty comes from one corner a run, from an SDC without driving cells. The SDC of each mode is written back out
-# of a session on the final database, so that its port delays hold the tree's arrival as numbers.
+# of a session on the final database, so that it names the reference register of each port budget itself and needs
+# no helper script.
 HANDOFF_DIR = build/handoff
 HANDOFF_RUN = $(call FLOW_RUN,handoff_$(1),flow/coral_cc/handoff.tcl,HANDOFF_ODB=$(CURDIR)/$(FLOW_FINAL) \
-	HANDOFF_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) $(2))
+	HANDOFF_SPEF=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_final.spef HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) $(2))
 
 .PHONY: handoff
 
@@ -171,8 +181,8 @@ handoff: flow-final
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_GDS) $(HANDOFF_DIR)/coral_cc.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/coral_cc.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/coral_cc.spef
+	cp $(FLOW_ECO_RESULTS)/6_final.v $(HANDOFF_DIR)/coral_cc.v
+	cp $(FLOW_ECO_RESULTS)/6_final.spef $(HANDOFF_DIR)/coral_cc.spef
 	grep -v '^set_driving_cell' constraints/coral_cc_func.sdc > $(HANDOFF_DIR)/model.sdc
 	$(call HANDOFF_RUN,lef,HANDOFF_VIEW=lef)
 	$(foreach corner,slow fast,$(call HANDOFF_RUN,$(corner),HANDOFF_VIEW=liberty CORNERS=$(corner) \

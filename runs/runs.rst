@@ -87,11 +87,47 @@ Each run that decided something has a record beside this table. Timing is at the
      - not run
      - not run
      - 66,601 cells
+   * - route-2
+     - 4024190, route stage on 14 threads
+     - the whole flow from a clean build to the routed database, detailed route clean
+     - -44.7
+     - -2,862
+     - -11.0 ps, 11 endpoints
+     - 0 at global route
+     - 0 router markers
+     - 66,601 cells, 54.4%
+   * - signoff-1
+     - db6f9ac
+     - whole sign-off run on the database of route-2
+     - -44.7
+     - -2,880
+     - -9.9 ps at FF, 3 endpoints
+     - not applicable
+     - 0 outside the stock rules
+     - 66,601 cells
+   * - eco-1
+     - db6f9ac and this record's commit
+     - repair on the routed database, detailed route again, final database and GDS
+     - -46.9 (own report), -39.5 (flow report)
+     - -1,002
+     - +2.1 ps
+     - not applicable
+     - 0 router markers
+     - 66,670 cells
+   * - signoff-2
+     - db6f9ac and this record's commit
+     - whole sign-off run and the project's own checks on the database of eco-1
+     - -42.3
+     - -979
+     - met
+     - not applicable
+     - 0 outside the stock rules
+     - 66,670 cells
 
-The figures of cts-1 are at placement parasitics and those of route-1 at global-route parasitics, both the flow's own with propagated clocks. No run has read extracted parasitics yet.
+The figures of cts-1 are at placement parasitics and those of route-1 at global-route parasitics, both the flow's own with propagated clocks. From route-2 on, timing reads extracted parasitics. The flow's report of route-2 and eco-1 reads the flow's own extraction once for both corners, and the sign-off runs extract afresh.
 
 The placement-2 timing figures come from a timing run outside the flow's own report, on the database that the flow's repair step wrote for that netlist once the fence was legal. That repair step had no dont-use list, and its hold repair put in 522 fractional HB4xp67 delay cells, which the cell report flagged as outside the approved list. The flow now sets the list before that step.
 
 scan-1 (files of commit 35be4fe) simulated a scan shift through all 16 chains of the repaired placement and passed.
 
-``make ci`` on a clean clone of commit 204926d, with an empty HOME on 4 cores, passed in 26 minutes 39 seconds. Its global placement reads an SLVT share of 13.08% and no cell outside the approved list.
+``make ci`` on a clean clone of commit 204926d, with an empty HOME on 4 cores, passed in 26 minutes 39 seconds, and on a clean clone of db6f9ac in 16 minutes 33 seconds. Its global placement reads an SLVT share of 13.08% and no cell outside the approved list.

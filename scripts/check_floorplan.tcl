@@ -87,10 +87,11 @@ proc wire_shapes_inside {wire box} {
       }
       set layer [layer_number [[$decoder getLayer] getName]]
     } elseif {$op == $odb::dbWireDecoder_RECT} {
-      lassign [$decoder getRect] dx0 dy0 dx1 dy1
+      # The Tcl binding of getRect takes its four offsets by reference and cannot return them, so a patch counts
+      # by the point that it hangs on. Patches reach less than a track beyond that point.
       if {[llength $previous] && $layer >= 1 && $layer <= 4} {
         lassign $previous px py
-        if {$px + $dx0 < $x1 && $x0 < $px + $dx1 && $py + $dy0 < $y1 && $y0 < $py + $dy1} {
+        if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
           incr found
         }
       }

@@ -21,8 +21,8 @@ report_tns -digits 1
 
 # clock pin slew
 # A few leaf-balancing buffers drive registers spread over long wires, and their clock pins slew past the limit of
-# the typical corner. Their drivers go up one size, which moves those registers' clock by a few picoseconds ahead of
-# the timing repair below.
+# the typical corner. Their drivers go up one size before the timing repair, so that the repair sees the earlier
+# clock.
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set slow_drivers [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -54,8 +54,7 @@ global_route -start_incremental
 repair_design -verbose
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-# Cells that kept their master and place stay where they are, so that only new and resized cells move and only
-# their nets lose their wires.
+# Cells that kept their master and place stay where they are, so that only new and resized cells move.
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -78,35 +77,31 @@ if {[catch {check_placement -verbose} message]} {
   check_placement -verbose
 }
 
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     incr added
   }
 }
-puts "eco: $added instances added, [dict size $touched] nets rerouted"
+puts "eco: $added instances added"
 global_route -end_incremental
 
-# detailed route of the touched nets
+# Every signal and clock net loses its wires and is routed again from its guides. Rerouting only the touched nets
+# stopped two passes in with DRT-1231 on a scan input that the repair had not touched.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route again"
+
+# detailed route
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)

@@ -16,7 +16,7 @@ if {$view eq "liberty"} {
   write_timing_model -library_name coral_cc_$::env(CORNERS) $out/coral_cc_$::env(CORNERS).lib
 }
 
-# constraints with the clock-tree arrivals written out as numbers
+# constraints with each port budget's reference register written out
 if {$view eq "sdc"} {
   read_spef $::env(HANDOFF_SPEF)
   read_sdc $::env(HANDOFF_SDC)

@@ -2,32 +2,36 @@
 
 Coral-CC is the bindless constant cache of the GPU shader core. It takes a warp's constant load (a 20-bit buffer handle, a 32-lane active mask and a 16-bit byte offset per lane), finds the buffer's descriptor in a two-way descriptor cache, reads every active lane's dword from a 16 KB four-way line cache and returns one 1,024-bit response. It is one flat block, `coral_cc`, with seven SRAM macros, built for ASAP7 at a 1.1 GHz core clock with the yield-approved cell subset. The chip carries one copy in each of its 144 shader cores.
 
-![coral_cc after global route (run route-1): cells blue, macros dark, replay-loop fence green, keep-out red](runs/global_route.png)
+![coral_cc final layout (run eco-1): standard and fill cells blue, macros dark, replay-loop fence green, keep-out red](runs/final.png)
 
-The block is **not signed off**. The flow reaches global route with clock trees and repair. Detailed routing, the GDS and the whole sign-off run are still to come. Of the sign-off checks that need no routing, all but the supply-pin item of grid pass on the global-route database (run checks-grt). Every open item stands in `signoff/pending` with its figure. `coral_cc` is one flat hardened level with no partitions, so there is no hierarchy to time flat.
+The block is **not signed off**. The flow runs from a clean build to the GDS, and the whole sign-off run on that GDS (run signoff-2) passes every check but four: setup slack, clock-pin slew, pin slew and the record. DRC, LVS, routing, antennas, the power grid, IR drop, hold, equivalence, the netlist against the RTL and the gate-level bench all pass. Every open item stands in `signoff/pending` with its figure. `coral_cc` is one flat hardened level with no partitions, so there is no hierarchy to time flat.
 
 RTL freeze is declared at commit 36ce995. After it, an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps | slack of at least 0 | core_clk WNS -14.5 ps, TNS -35.2 ps after global route and its repair (propagated clocks, global-route parasitics), failing only at the request buffer's clock-gate enables; sign-off timing not run | route-1, fd297bb |
-| hold, SS and FF, 8 ps | slack of at least 0 | -1.2 ps on one endpoint after global route; 8,922 hold buffers after the tree and 732 after global route; sign-off timing not run | route-1, fd297bb |
-| port budgets (410 in, 500 out, 730 memory) | as locked | written in the SDC; the early sign-off run passes sdc, constrained and exceptions | early run, 36ce995 |
-| starting utilization | 48% | 48% of the synthesized netlist on a 151.36 x 229.23 um core (floorplan check) | checks-grt, fd297bb |
-| outline | 1.5 times taller than wide | die 155.70 x 233.55 um (1.50) | checks-grt, fd297bb |
-| keep-out, 15 x 15 um at the north-east corner | no cells, no M1 to M4 | floorplan check passes on the global-route database; routed wires not checked yet | checks-grt, fd297bb |
-| hit latency, single-line warp | at most 9 cycles | 8 | function, 36ce995 |
-| cycles a pass on hits | at most 1.0 | 1.0 | function, 36ce995 |
-| instances outside the approved list | 0 | 0 after global route and repair | checks-grt, fd297bb |
-| SLVT share | at most 25% | 11.56% after global route and repair | checks-grt, fd297bb |
-| static IR drop per rail | at most 2% | not run (no routed database) | |
-| placed size | about 50,000 planned | 66,601 standard cells after global route, of them 9,654 hold buffers and 930 leaf-balancing buffers; 52,442 cells after synthesis | checks-grt, fd297bb |
-| scan chains | 16, 14 on core_clk and 2 on mem_clk | 14 of 531, 279 and 280 flops; shift simulation passes on the global-route netlist | checks-grt, fd297bb |
-| DRC, LVS, antennas, routing | clean | not run: detailed routing left 20,842 markers after its first pass and 3,174 after its second, and was stopped in its third | route-1, fd297bb |
+The figures are from the final database of run eco-1 and the sign-off run signoff-2 on it, unless the row says otherwise. Both ran with the files of commit db6f9ac, with the repair stage's changes that this README's commit adds.
 
-The bench figures are the sign-off tool's (`signoff run --only lock,design,bench,coverage,mutants`): 12 of 12 runs pass, coverage is 100% of lines and branches, and the mutant check catches 28 of 30 and 18 of 20 (commit 36ce995 and its predecessors, same survivors). Runs and their records are in `runs/`.
+| target | limit | measured | run |
+|---|---|---|---|
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps | slack of at least 0 | -42.3 ps, 72 of 16,942 endpoints, 0.98 ns in all; the worst are the enables of the request buffer's clock gates from `req_valid`, then the AS match and DC sum registers | signoff-2 |
+| hold, SS and FF, 8 ps | slack of at least 0 | met in both modes at every corner | signoff-2 |
+| port budgets (410 in, 500 out, 730 memory) | as locked | sdc, constrained and exceptions pass; port-register skew 35 ps passes | signoff-2 |
+| starting utilization | 48% | 48% of the synthesized netlist on a 151.36 x 229.23 um core | checks-grt, route-2 (same floorplan) |
+| outline | 1.5 times taller than wide | die 155.70 x 233.55 um (1.50) | signoff-2 |
+| keep-out, 15 x 15 um at the north-east corner | no cells, no M1 to M4 | 0 cells and 0 routed shapes on M1 to M4 inside (floorplan check, final stage) | eco-1 |
+| hit latency, single-line warp | at most 9 cycles | 8 | signoff-2 |
+| cycles a pass on hits | at most 1.0 | 1.0 | signoff-2 |
+| instances outside the approved list | 0 | 0 in the final netlist | eco-1 |
+| SLVT share | at most 25% | 11.61% (7,739 of 66,670 standard cells) | eco-1 |
+| static IR drop per rail | at most 2% | 1.96% (13.7 mV) on VDD and VSS, fed at each rail's seven M9 pin shapes, at the workload's 74.8 mW (an estimate, as the macros have a typical view only) | signoff-2 |
+| clock-pin slew, TT | at most 60 ps | 68.0 ps on 3 of 8,001 register clock pins | signoff-2 |
+| pin slew | at most 320 ps | 34 pins over at SS, worst 349 ps | signoff-2 |
+| placed size | about 50,000 planned | 66,670 standard cells, of them 9,703 hold buffers and 930 leaf-balancing buffers; 52,442 cells after synthesis | eco-1 |
+| scan chains | 16, 14 on core_clk and 2 on mem_clk | 14 of 531, 279 and 280 flops; the shift simulation passes on the final netlist | eco-1 |
+| DRC, LVS, antennas, routing | clean | clean: no DRC marker outside the 15 rules that stock blocks break (deck on 77 of 384 windows), LVS traced to every pin, 0 router markers | signoff-2 |
+
+The bench figures are the sign-off tool's: 12 of 12 runs pass, coverage is 100% of lines and branches, and the mutant check catches 28 of 30 and 18 of 20, with the same four survivors as before. Runs and their records are in `runs/`.
 
 ## Documents
 
@@ -63,6 +67,6 @@ The project needs the `signoff` command installed on the build machine, which is
 
 It builds the approved cell list, runs `signoff run signoff/coral_cc.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation and its failing case, synthesis and the flow through global placement with the floorplan and scan check in both modes, the approved-list report, and `signoff run --early` on the placed database.
 
-Other targets: `make flow-place` runs the flow through the repair after detailed placement, `make flow-report` reports its timing, `make flow-final` runs clock trees, routing, fill and the GDS from the placement without that repair step, `make scan-shift` (and `scan-shift-bad`) simulates the chains of a netlist, `make cell-report` reports any database against the approved list, and `make handoff` writes the hand-off views of the final database to `build/handoff/`: GDS, LEF abstract with the west-edge pin order, Verilog netlist, SPEF, Liberty at the slow and the fast corner, and the SDC of each mode with the clock-tree arrivals written as numbers.
+Other targets: `make flow-place` runs the flow through the repair after detailed placement, `make flow-report` reports its timing, `make flow-final` runs clock trees, routing, fill, the repair on the routed database and the GDS from the placement without that repair step, `make flow-report-final` reports the final database's timing with its extracted parasitics, `make scan-shift` (and `scan-shift-bad`) simulates the chains of a netlist, `make cell-report` reports any database against the approved list, and `make handoff` writes the hand-off views of the final database to `build/handoff/`: GDS, LEF abstract with the west-edge pin order, Verilog netlist, SPEF, Liberty at the slow and the fast corner, and the SDC of each mode written out with the reference register of each port budget.
 
-`make signoff` rebuilds everything from a clean checkout to the GDS (here the stages up to global route took about 75 minutes on 8 threads, and detailed routing had not ended after pin access and two passes, 100 minutes), then runs the project's own checks and `signoff run signoff/coral_cc.toml` with every check, both modes and every corner. The own checks are the floorplan and scan check on the final database with its failing case, the approved-list and SLVT report, the scan shift simulation through all 16 chains with its failing case, and the four-state reset simulation with its failing case. It takes hours, so CI does not run it.
+`make signoff` rebuilds everything from a clean checkout to the GDS, then runs the project's own checks and `signoff run signoff/coral_cc.toml` with every check, both modes and every corner. Here the flow took 96 minutes to the routed database (detailed routing 49 minutes on 14 threads), the repair stage on the routed database with its second detailed route 50 minutes and its final report and GDS 10 minutes, and the sign-off run 25 minutes on 8 jobs (runs route-2, eco-1, signoff-2). In that session the stages were started one after the other with the same make targets, not by one `make signoff`. The own checks are the floorplan and scan check on the final database with its failing case, the approved-list and SLVT report, the scan shift simulation through all 16 chains with its failing case, and the four-state reset simulation with its failing case. It takes hours, so CI does not run it.
