@@ -1,7 +1,7 @@
 Sign-off 2: the whole sign-off run on the final database of run eco-1
 =====================================================================
 
-``signoff run signoff/coral_cc.toml -j 8 --record`` judged the final database, GDS and netlist of run eco-1, every check in both modes at SS, TT and FF, and wrote runs/signoff.csv. The project's own checks ran on the same database (``make signoff-own``, then the floorplan check again after the fix below). The run read the pending list of the earlier sessions, so its verdict was SIGNOFF FAIL: every failing check other than slack, clocks and electrical failed only because its old pending row had nothing left to hold. The pending list now holds only those three.
+``signoff run signoff/coral_cc.toml -j 8 --record`` judged the final database, GDS and netlist of run eco-1, every check in both modes at SS, TT and FF, and wrote runs/signoff.csv. The project's own checks ran on the same database (``make signoff-own``, then the floorplan check again after the fix below). The run read the pending list of the earlier sessions, so its verdict was SIGNOFF FAIL: every failing check other than slack, clocks and electrical failed only because its old pending row had nothing left to hold. The pending list now holds only those three. A run of ``--only lock,slack,clocks,electrical,record`` with that list gave SIGNOFF PARTIAL, with slack, clocks and electrical open under their rows and record within 2% of runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1

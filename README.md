@@ -4,7 +4,7 @@ Coral-CC is the bindless constant cache of the GPU shader core. It takes a warp'
 
 ![coral_cc final layout (run eco-1): standard and fill cells blue, macros dark, replay-loop fence green, keep-out red](runs/final.png)
 
-The block is **not signed off**. The flow runs from a clean build to the GDS, and the whole sign-off run on that GDS (run signoff-2) passes every check but four: setup slack, clock-pin slew, pin slew and the record. DRC, LVS, routing, antennas, the power grid, IR drop, hold, equivalence, the netlist against the RTL and the gate-level bench all pass. Every open item stands in `signoff/pending` with its figure. `coral_cc` is one flat hardened level with no partitions, so there is no hierarchy to time flat.
+The block is **not signed off**. The flow runs from a clean build to the GDS, and the whole sign-off run on that GDS (run signoff-2) passes every check but three: setup slack, clock-pin slew and pin slew. That run wrote runs/signoff.csv, so the record check compares its figures from the next run on. DRC, LVS, routing, antennas, the power grid, IR drop, hold, equivalence, the netlist against the RTL and the gate-level bench all pass. Every open item stands in `signoff/pending` with its figure. `coral_cc` is one flat hardened level with no partitions, so there is no hierarchy to time flat.
 
 RTL freeze is declared at commit 36ce995. After it, an RTL change needs a reason from a report, a review or a failing test.
 
