@@ -39,26 +39,12 @@ module coral_address #(
   wire                    write1;
   wire [1:0]              count_next;
   wire [31:0]             active;
-  wire [31:0]             leader;
   wire [31:0]             leader_match;
   wire [32*REL_BITS-1:0]  rel;
   wire [32*DWORD_BITS-1:0] dword;
   wire                    noread;
-  reg  [REL_BITS-1:0]     first_line;
-
-  // lowest set lane, with a log-depth prefix
-  function [31:0] lowest_lane;
-    input [31:0] lanes;
-    reg   [31:0] below;
-    integer      step;
-    begin
-      below = lanes;
-      for (step = 1; step < 32; step = step * 2) begin
-        below = below | (below << step);
-      end
-      lowest_lane = lanes & ~(below << 1);
-    end
-  endfunction
+  wire [REL_BITS-1:0]     leader_line;
+  wire [REL_BITS-1:0]     first_line;
 
   assign push = dc_valid & ~full_q;
   assign write0 = push & ~write_ptr;
@@ -78,20 +64,39 @@ module coral_address #(
     end
   endgenerate
 
-  // first leader and its lanes
-  assign leader = lowest_lane(active);
+  // line of the first active lane, by a tree of two-way selects: each node takes its lower half's line when that half
+  // has an active lane. The selects are ORs of the active bits and settle while the lines pass the levels above, so
+  // the tree is five selects deep after the sum registers, where a one-hot pick of the lowest lane would first wait for
+  // its prefix.
+  genvar level;
+  genvar node;
+  generate
+    for (level = 0; level <= 5; level = level + 1) begin : g_first
+      wire [(32 >> level)-1:0]          any;
+      wire [(32 >> level)*REL_BITS-1:0] line;
 
-  integer select_lane;
-  always @* begin
-    first_line = {REL_BITS{1'b0}};
-    for (select_lane = 0; select_lane < 32; select_lane = select_lane + 1) begin
-      first_line = first_line | (rel[REL_BITS*select_lane +: REL_BITS] & {REL_BITS{leader[select_lane]}});
+      for (node = 0; node < (32 >> level); node = node + 1) begin : g_node
+        if (level == 0) begin : g_leaf
+          assign any[node] = active[node];
+          assign line[REL_BITS*node +: REL_BITS] = rel[REL_BITS*node +: REL_BITS];
+        end else begin : g_pick
+          assign any[node] = g_first[level-1].any[2*node] | g_first[level-1].any[2*node+1];
+          assign line[REL_BITS*node +: REL_BITS] = g_first[level-1].any[2*node]
+                                                   ? g_first[level-1].line[REL_BITS*2*node +: REL_BITS]
+                                                   : g_first[level-1].line[REL_BITS*(2*node+1) +: REL_BITS];
+        end
+      end
     end
-  end
+  endgenerate
+
+  // A lane that matches is active, so the compare takes the tree's line as it is; the registered line is zero when no
+  // lane is active.
+  assign leader_line = g_first[5].line;
+  assign first_line = leader_line & {REL_BITS{g_first[5].any[0]}};
 
   generate
     for (lane = 0; lane < 32; lane = lane + 1) begin : g_match
-      assign leader_match[lane] = active[lane] & (rel[REL_BITS*lane +: REL_BITS] == first_line);
+      assign leader_match[lane] = active[lane] & (rel[REL_BITS*lane +: REL_BITS] == leader_line);
     end
   endgenerate
 

@@ -159,7 +159,7 @@ module coral_cc #(
   wire         fill_ack;
   wire [511:0] fill_data;
   wire         data_fill_done;
-  wire         desc_fill_done;
+  wire [4:0]   desc_fill_done;
   wire         miss_idle;
   wire         downstream_idle;
 

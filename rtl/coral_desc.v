@@ -16,7 +16,8 @@ module coral_desc (
   input  wire         sweeping,
   input  wire [7:0]   sweep_index,
   input  wire         skid_full,
-  input  wire         fill_done,
+  // one copy of the fill strobe for each lane group (bits 3:0) and one for the control (bit 4)
+  input  wire [4:0]   fill_done,
   input  wire [511:0] fill_data,
   output wire         ram0_enable,
   output wire         ram0_write,
@@ -67,7 +68,6 @@ module coral_desc (
   wire        dc_stall;
   wire        dc_go;
   wire        dr_go;
-  wire        sum_load;
   wire        cfg_clear;
   wire        port_busy;
   wire        head_read;
@@ -78,16 +78,14 @@ module coral_desc (
   wire        hit1;
   wire        victim;
   wire [127:0] fill_word;
-  wire [14:0] way0_size;
   wire [14:0] way1_size;
-  wire [3:0]  way0_base;
   wire [3:0]  way1_base;
-  wire        take0;
   wire [31:0] in_bound0;
   wire [31:0] in_bound1;
   wire [31:0] read_masks;
   wire [31:0] compare_masks;
   wire        dr_serve;
+  wire        fill_now;
   wire        fill_serve;
 
   // the cache word holds only these fields
@@ -108,7 +106,8 @@ module coral_desc (
   assign cfg_write = pop & head_cfg;
 
   // a held entry reads again so that its word is current when it moves on
-  assign port_busy = sweeping | fill_done;
+  assign fill_now = fill_done[4];
+  assign port_busy = sweeping | fill_now;
   assign head_read = pop & ~head_cfg & ~head_err & ~port_busy;
   assign refresh = dr_valid & dr_lookup & ~dr_go & ~dc_miss_q & ~port_busy;
   assign read = head_read | refresh;
@@ -124,24 +123,22 @@ module coral_desc (
   assign fill_word = {51'd0, fill_entry[80:64], fill_entry[47:2], dc_handle[19:8], fill_entry[96], 1'b1};
   assign victim = dc_way0_valid & (~dc_way1_valid | lru[dc_handle[7:0]]);
 
-  // lane bounds and base sums for both ways, and for the fill's entry when a miss is filled
-  assign way0_size = fill_done ? fill_entry[80:66] : ram0_read_data[76:62];
+  // lane bounds and base sums for both ways; way 0 stands for the fill's entry when a miss is filled, which each lane
+  // group selects with its own copy of the fill strobe
   assign way1_size = ram1_read_data[76:62];
-  assign way0_base = fill_done ? fill_entry[5:2] : ram0_read_data[17:14];
   assign way1_base = ram1_read_data[17:14];
-  assign take0 = fill_done | hit0;
 
   // served lanes, registered here so that AS starts its leader search from a register
   assign dr_serve = ~dr_cfg & ~dr_err & hit_word[1];
   assign fill_serve = ~dc_cfg_q & ~dc_err_q & fill_entry[96];
 
   // macro ports
-  assign ram0_enable = sweeping | (fill_done & ~victim) | read;
-  assign ram0_write = sweeping | fill_done;
-  assign ram0_address = sweeping ? sweep_index : (fill_done ? dc_handle[7:0] : read_set);
+  assign ram0_enable = sweeping | (fill_now & ~victim) | read;
+  assign ram0_write = sweeping | fill_now;
+  assign ram0_address = sweeping ? sweep_index : (fill_now ? dc_handle[7:0] : read_set);
   assign ram0_write_data = sweeping ? 128'd0 : fill_word;
-  assign ram1_enable = sweeping | (fill_done & victim) | read;
-  assign ram1_write = sweeping | fill_done;
+  assign ram1_enable = sweeping | (fill_now & victim) | read;
+  assign ram1_write = sweeping | fill_now;
   assign ram1_address = ram0_address;
   assign ram1_write_data = ram0_write_data;
 
@@ -175,7 +172,7 @@ module coral_desc (
       dc_miss_q <= dr_lookup & ~hit0 & ~hit1;
     end else if (dc_go) begin
       dc_valid_q <= 1'b0;
-    end else if (fill_done) begin
+    end else if (fill_now) begin
       dc_miss_q <= 1'b0;
     end
   end
@@ -192,7 +189,7 @@ module coral_desc (
       dc_way <= ~hit0;
       dc_way0_valid <= ram0_read_data[0];
       dc_way1_valid <= ram1_read_data[0];
-    end else if (fill_done) begin
+    end else if (fill_now) begin
       dc_entry_valid <= fill_entry[96];
       dc_base_line_q <= fill_entry[47:6];
       dc_active_q <= {32{fill_serve}} & compare_masks & in_bound0;
@@ -210,7 +207,6 @@ module coral_desc (
   end
 
   // lane registers
-  assign sum_load = dr_go | fill_done;
 
   genvar group;
   generate
@@ -218,6 +214,11 @@ module coral_desc (
       wire         read_clk;
       wire         compare_clk;
       wire         sum_clk;
+      wire         group_fill;
+      wire         sum_load;
+      wire [14:0]  way0_size;
+      wire [3:0]   way0_base;
+      wire         take0;
       wire [119:0] sum_next;
       reg  [7:0]   read_mask;
       reg  [111:0] read_offset;
@@ -258,6 +259,12 @@ module coral_desc (
         compare_sum <= sum_next;
       end
 
+      assign group_fill = fill_done[group];
+      assign sum_load = dr_go | group_fill;
+      assign way0_size = group_fill ? fill_entry[80:66] : ram0_read_data[76:62];
+      assign way0_base = group_fill ? fill_entry[5:2] : ram0_read_data[17:14];
+      assign take0 = group_fill | hit0;
+
       assign read_masks[8*group +: 8] = read_mask;
       assign compare_masks[8*group +: 8] = compare_mask;
       assign dc_sum[120*group +: 120] = compare_sum;
@@ -276,7 +283,7 @@ module coral_desc (
         wire [14:0] sum1;
 
         assign offset = read_offset[14*lane +: 14];
-        assign offset0 = fill_done ? compare_sum[15*lane +: 14] : offset;
+        assign offset0 = group_fill ? compare_sum[15*lane +: 14] : offset;
         assign in_bound0[8*group+lane] = {1'b0, offset0} < way0_size;
         assign in_bound1[8*group+lane] = {1'b0, offset} < way1_size;
 

@@ -11,7 +11,7 @@ module coral_miss (
   output wire        fill_request,
   output wire [41:0] fill_address,
   output wire        data_fill_done,
-  output wire        desc_fill_done,
+  output wire [4:0]  desc_fill_done,
   output wire        idle
 );
 
@@ -19,7 +19,6 @@ module coral_miss (
   reg        releasing;
   reg        for_data;
   reg        data_done_q;
-  reg        desc_done_q;
   reg [41:0] address_q;
 
   wire       start_data;
@@ -36,10 +35,8 @@ module coral_miss (
       releasing <= 1'b0;
       for_data <= 1'b0;
       data_done_q <= 1'b0;
-      desc_done_q <= 1'b0;
     end else begin
       data_done_q <= requesting & fill_ack & for_data;
-      desc_done_q <= requesting & fill_ack & ~for_data;
       if (start_data | start_desc) begin
         requesting <= 1'b1;
         for_data <= start_data;
@@ -52,6 +49,27 @@ module coral_miss (
     end
   end
 
+  // The descriptor fill strobe has a copy for DC's control and one for each of its four lane groups, where it selects
+  // the fill into 120 sum registers. The copies are kept apart through synthesis (keep), so that each drives only its
+  // own group.
+  genvar copy;
+  generate
+    for (copy = 0; copy < 5; copy = copy + 1) begin : g_desc_done
+      reg done_q;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (!reset_n) begin
+          done_q <= 1'b0;
+        end else begin
+          done_q <= requesting & fill_ack & ~for_data;
+        end
+      end
+
+      assign desc_fill_done[copy] = done_q;
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (start_data) begin
       address_q <= data_line;
@@ -63,7 +81,6 @@ module coral_miss (
   assign fill_request = requesting;
   assign fill_address = address_q;
   assign data_fill_done = data_done_q;
-  assign desc_fill_done = desc_done_q;
   assign idle = ~requesting & ~releasing;
 
 endmodule

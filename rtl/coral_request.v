@@ -40,6 +40,8 @@ module coral_request (
   wire       accept;
   wire       write0;
   wire       write1;
+  wire       load0;
+  wire       load1;
   wire [1:0] count_next;
   wire [5:0] low_in;
   wire [5:0] head_low;
@@ -48,6 +50,12 @@ module coral_request (
   assign accept = req_valid & req_ready;
   assign write0 = accept & ~write_ptr;
   assign write1 = accept & write_ptr;
+  // While the buffer is ready its write entry is free (ready means at most one entry is held, and that one is at the
+  // read pointer), so that entry's lane registers load on every ready cycle and an unaccepted load stays outside the
+  // count. Their clock gates are thus enabled from registers, not from req_valid: the gates sit ahead of their
+  // subtrees and are clocked early, which left no time for the input budget of req_valid.
+  assign load0 = req_ready & ~write_ptr;
+  assign load1 = req_ready & write_ptr;
   assign count_next = count + {1'b0, accept} - {1'b0, pop};
   assign low_in = {req_offset[33:32], req_offset[17:16], req_offset[1:0]};
 
@@ -101,14 +109,14 @@ module coral_request (
 
       coral_clock_gate u_cg_entry0 (
         .clk(clk),
-        .enable(write0),
+        .enable(load0),
         .test_enable(scan_en),
         .gated_clk(entry0_clk)
       );
 
       coral_clock_gate u_cg_entry1 (
         .clk(clk),
-        .enable(write1),
+        .enable(load1),
         .test_enable(scan_en),
         .gated_clk(entry1_clk)
       );
