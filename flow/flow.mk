@@ -83,7 +83,9 @@ flow-routed: flow-route
 
 # The last timing repair runs on the routed database with its extracted parasitics, routes the block again from its
 # guides, and gives the final database and GDS as the flow's variant eco.
-ECO_SETUP_MARGIN = 5
+# The second route took up to 28 ps from paths that the repair had met (runs eco-1 and signoff-2), so the repair aims
+# 15 ps past zero.
+ECO_SETUP_MARGIN = 15
 ECO_HOLD_MARGIN = 5
 # slow-corner slew at a register clock pin that keeps the typical corner within its 60 ps
 ECO_CLOCK_SLEW = 70

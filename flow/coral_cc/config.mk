@@ -44,6 +44,10 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.55
+# The design repair of each stage aims 15% under the library's slew limit and 10% under its capacitance limit, since
+# routed wires slewed up to 9% past what the placement estimate gave (run signoff-2).
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(CORAL_ROOT)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(CORAL_ROOT)/flow/coral_cc/detail_place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CORAL_ROOT)/flow/coral_cc/detail_place.tcl

@@ -71,6 +71,32 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# Registers of one leaf net can lie 50 um apart, and one buffer at their centre then drove 68 ps slews at the typical
+# corner (run signoff-2), over the 60 ps limit. The registers are split in halves along the longer side until each
+# group spans at most 30 um (half perimeter), and each group gets a buffer of its own.
+set ::coral_leaf_span [expr {30.0 * $micron}]
+proc split_by_span {loads} {
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set span_x [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set span_y [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $loads] < 2 || $span_x + $span_y <= $::coral_leaf_span} {
+    return [list $loads]
+  }
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set keyed [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]]] [split_by_span [lrange $sorted $half end]]]
+}
+
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set leaf_added 0
 foreach clock {core_clk mem_clk} {
@@ -82,26 +108,27 @@ foreach clock {core_clk mem_clk} {
     dict for {net_name pins} $nets {
       if {[mean_arrival $pins] > $target - 20.0} continue
       set net [$block findNet $net_name]
-      set loads [lmap pin $pins {lindex $pin 0}]
-      set sum_x 0
-      set sum_y 0
-      foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
+      foreach loads [split_by_span [lmap pin $pins {lindex $pin 0}]] {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+          lassign [[$iterm getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set buffer [odb::dbInst_create $block $leaf_master leaf_delay_$leaf_added]
+        set delayed [odb::dbNet_create $block leaf_delay_net_$leaf_added]
+        $delayed setSigType CLOCK
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $delayed
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delayed
+        $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+        $buffer setPlacementStatus PLACED
+        incr leaf_added
       }
-      set buffer [odb::dbInst_create $block $leaf_master leaf_delay_$leaf_added]
-      set delayed [odb::dbNet_create $block leaf_delay_net_$leaf_added]
-      $delayed setSigType CLOCK
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $delayed
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $delayed
-      $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-      $buffer setPlacementStatus PLACED
-      incr leaf_added
       incr early
     }
     puts [format "%s leaf balancing round %d: target %.1f ps, %d of %d leaf nets delayed" $clock $round $target \

@@ -48,10 +48,12 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# The routed wires of some high-fanout nets slew past the library's 320 ps, so the slew repair comes first.
+# The routed wires of some high-fanout nets slew past the library's 320 ps, so the slew repair comes first. It aims
+# 15% under the slew limit and 10% under the capacitance limit, since the second route below moved slews by up to 9%
+# (34 pins up to 349 ps in run signoff-2, after a repair without margin).
 remove_fillers
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin 15 -cap_margin 10 -verbose
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Cells that kept their master and place stay where they are, so that only new and resized cells move.
