@@ -89,19 +89,23 @@ ECO_SETUP_MARGIN = 15
 ECO_HOLD_MARGIN = 5
 # slow-corner slew at a register clock pin that keeps the typical corner within its 60 ps
 ECO_CLOCK_SLEW = 70
+# routes of the changed nets before every net goes back to its guides
+ECO_ROUTE_TRIES = 4
 
 flow-final: flow-routed
 	$(MAKE) --no-print-directory $(FLOW_GDS)
 
+# The stock flow copies 6_final.sdc from 5_route.sdc only in its finish target, which the routed database skips.
 $(FLOW_GDS): $(FLOW_ROUTED) flow/coral_cc/eco.tcl
 	rm -rf $(FLOW_ECO_RESULTS)
 	mkdir -p $(FLOW_ECO_RESULTS)
 	$(call FLOW_RUN,eco,flow/coral_cc/eco.tcl,FLOW_VARIANT=eco ECO_IN=$(CURDIR)/$(FLOW_ROUTED) \
 	  ECO_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef ECO_OUT=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_1_fill.odb \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	  ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES) \
 	  NUM_CORES=$(FLOW_ROUTE_CORES))
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_1_fill.sdc
-	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO_RESULTS)/6_final.sdc
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/6_final.sdc
 	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 flow-check-final: flow-final

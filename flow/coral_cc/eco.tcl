@@ -19,6 +19,28 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# cells and nets as routed, to find what the repair and the clock-driver sizing below change
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# the pins of each routed net, to find the nets that the repair changes
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Global route follows every change from here, the clock-driver sizing too.
+remove_fillers
+global_route -start_incremental
+
 # clock pin slew
 # A few leaf-balancing buffers drive registers spread over long wires, and their clock pins slew past the limit of
 # the typical corner. Their drivers go up one size before the timing repair, so that the repair sees the earlier
@@ -41,18 +63,10 @@ dict for {name cell} $slow_drivers {
   puts "eco: clock driver $name up to [lindex $clock_sizes [expr {$size + 1}]]"
 }
 
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
 # repair
 # The routed wires of some high-fanout nets slew past the library's 320 ps, so the slew repair comes first. It aims
-# 15% under the slew limit and 10% under the capacitance limit, since the second route below moved slews by up to 9%
-# (34 pins up to 349 ps in run signoff-2, after a repair without margin).
-remove_fillers
-global_route -start_incremental
+# 15% under the slew limit and 10% under the capacitance limit, since the full second route of run eco-1 moved slews
+# by up to 9% (34 pins up to 349 ps in run signoff-2, after a repair without margin).
 repair_design -slew_margin 15 -cap_margin 10 -verbose
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -86,26 +100,82 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $added instances added"
-global_route -end_incremental
 
-# Every signal and clock net loses its wires and is routed again from its guides. Rerouting only the touched nets
-# stopped two passes in with DRT-1231 on a scan input that the repair had not touched.
-set rerouted 0
+# routing
+# Only the nets whose pins the repair changed, or whose cells it resized or moved, lose their wires, so that every
+# other net keeps the wires that the extracted parasitics came from. A full reroute had taken up to 28 ps from
+# repaired paths (runs eco-1 and signoff-2). The router can stop with DRT-1231 on a pin of an untouched net that a
+# new cell crowds, as it did once here. That net then loses its wires too and the route runs again, up to
+# ECO_ROUTE_TRIES times, before every signal and clock net goes back to its guides.
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+set touched [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      dict set touched $name $net
+      break
+    }
   }
 }
-puts "eco: $rerouted nets to route again"
+puts "eco: [destroy_wires [dict values $touched]] of [dict size $touched] changed nets to route again"
+global_route -end_incremental
 
-# detailed route
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+for {set try 1} {1} {incr try} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    puts "eco: detailed route done at try $try"
+    break
+  }
+  set stuck {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+    set pin [string map {\\ {}} $pin]
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin of DRT-1231"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL"} {
+      lappend stuck $net
+    }
+  }
+  if {![llength $stuck]} {
+    error "eco: detailed route failed without DRT-1231 pins: $message"
+  }
+  if {$try > $::env(ECO_ROUTE_TRIES)} {
+    error "eco: detailed route failed after every wire went back to its guide: $message"
+  } elseif {$try < $::env(ECO_ROUTE_TRIES)} {
+    puts "eco: DRT-1231 at try $try on [llength $stuck] pins, their nets lose their wires: [lmap net $stuck {$net getName}]"
+    destroy_wires $stuck
+  } else {
+    set all [lmap net [$block getNets] {if {[$net getSigType] ni {SIGNAL CLOCK}} continue; set net}]
+    puts "eco: DRT-1231 at try $try, [destroy_wires $all] signal and clock nets go back to their guides"
+  }
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
