@@ -89,8 +89,11 @@ ECO_SETUP_MARGIN = 15
 ECO_HOLD_MARGIN = 5
 # slow-corner slew at a register clock pin that keeps the typical corner within its 60 ps
 ECO_CLOCK_SLEW = 70
-# routes of the changed nets before every net goes back to its guides
-ECO_ROUTE_TRIES = 4
+# Routes of the changed nets before every net goes back to its guides. The route of only the 415 changed nets stopped
+# 25 minutes in, in the router's third pass, with DRT-1231 on an AS register's D pin that the repair had not touched
+# (run signoff-3), as once before (run eco-1). Each try costs about as much as a full route, so the stage routes
+# every net again at once (0) until the nets around the changed cells lose their wires too.
+ECO_ROUTE_TRIES = 0
 
 flow-final: flow-routed
 	$(MAKE) --no-print-directory $(FLOW_GDS)

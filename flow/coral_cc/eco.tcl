@@ -106,7 +106,8 @@ puts "eco: $added instances added"
 # other net keeps the wires that the extracted parasitics came from. A full reroute had taken up to 28 ps from
 # repaired paths (runs eco-1 and signoff-2). The router can stop with DRT-1231 on a pin of an untouched net that a
 # new cell crowds, as it did once here. That net then loses its wires too and the route runs again, up to
-# ECO_ROUTE_TRIES times, before every signal and clock net goes back to its guides.
+# ECO_ROUTE_TRIES times, before every signal and clock net goes back to its guides. With ECO_ROUTE_TRIES at 0 every
+# signal and clock net goes back to its guides at once.
 proc destroy_wires {nets} {
   set count 0
   foreach net $nets {
@@ -137,7 +138,12 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "eco: [destroy_wires [dict values $touched]] of [dict size $touched] changed nets to route again"
+if {$::env(ECO_ROUTE_TRIES) > 0} {
+  puts "eco: [destroy_wires [dict values $touched]] of [dict size $touched] changed nets to route again"
+} else {
+  set all [lmap net [$block getNets] {if {[$net getSigType] ni {SIGNAL CLOCK}} continue; set net}]
+  puts "eco: [dict size $touched] changed nets, [destroy_wires $all] signal and clock nets go back to their guides"
+}
 global_route -end_incremental
 
 set_propagated_clock [all_clocks]
@@ -152,9 +158,12 @@ for {set try 1} {1} {incr try} {
   }
   set stuck {}
   foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-    set pin [string map {\\ {}} $pin]
+    # The database keeps the escapes of the names as the router prints them.
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+    }
     if {$inst eq "NULL"} {
       error "eco: no instance for pin $pin of DRT-1231"
     }
