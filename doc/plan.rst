@@ -94,7 +94,7 @@ Each signal that holds the pipe comes from a register. ``req_ready`` is the regi
 Replay loop
 -----------
 
-The replay loop is the only single-cycle loop in the block. Its state is the warp's remaining mask (32 bits) and the registered relative line of the current leader (11 bits). In each cycle it compares the 32 lanes' relative lines with the leader's, clears the matched lanes from the mask, picks the lowest remaining lane and selects that lane's line for the next cycle. The match mask goes to the pass register with the line. When no lane remains, the next warp's first leader, line and match mask, precomputed in AS, are loaded from the skid buffer in the same cycle. At ``DWORDS_PER_PASS`` = 8 the loop compares 12-bit half-line numbers (``sum[14:3]``) and the pass also carries the half to select.
+The replay loop is the only single-cycle loop in the block. Its state is the warp's remaining mask (32 bits) and the registered relative line of the current leader (11 bits). In each cycle it compares the 32 lanes' relative lines with the leader's, clears the matched lanes from the mask, picks the lowest remaining lane and selects that lane's line for the next cycle. The match mask goes to the pass register with the line. When no lane remains, the next warp's first leader, line and match mask, precomputed in AS, are loaded from the skid buffer in the same cycle. AS finds that line with a tree of two-way selects five levels deep, each taking its lower half's line when that half holds an active lane. At ``DWORDS_PER_PASS`` = 8 the loop compares 12-bit half-line numbers (``sum[14:3]``) and the pass also carries the half to select.
 
 The loop must close in one ``core_clk`` cycle, or warps that touch several lines lose throughput. Its path through compare, clear, pick and select is estimated at about 820 ps at the slow corner in LVT cells. The cycle leaves 879 ps after the 30 ps setup uncertainty. With the 5% late derate the path becomes about 861 ps, which leaves under 20 ps for wire and clock skew. The loop therefore starts with two measures and keeps one in reserve:
 
@@ -431,7 +431,7 @@ The M9 straps are the feed points for IR analysis. Static drop is at most 2% of 
 Clock trees and clock gates
 ---------------------------
 
-The ``core_clk`` tree is built in LVT cells from the pin at the centre of the west edge. Clock gates are instantiated by hand through ``coral_clock_gate`` (one ICG, instance names starting with ``u_cg_``) on the collector lanes and the lane input registers. A collector lane's gate is enabled by its match bit or by the warp's first pass. The macros' clock pins hang on the ungated register tree. The ``mem_clk`` tree serves the memory port in the south. The insertion delays of the two trees are matched so that the timed crossing needs little hold repair. Port registers are balanced on their tree, because port budgets count from the mean clock arrival at the registers.
+The ``core_clk`` tree is built in LVT cells from the pin at the centre of the west edge. Clock gates are instantiated by hand through ``coral_clock_gate`` (one ICG, instance names starting with ``u_cg_``) on the collector lanes and the lane input registers. A collector lane's gate is enabled by its match bit or by the warp's first pass. A gate sits ahead of its own subtree and so is clocked earlier than the registers, by about 175 ps at the far lane group (run signoff-2), so no gate enable comes from an input port: the request buffer's write entry is free whenever the buffer is ready, and its lane registers load on every ready cycle, with enables from ``ready_q``, ``port_enable`` and the write pointer. An unaccepted load stays outside the count. The macros' clock pins hang on the ungated register tree. The ``mem_clk`` tree serves the memory port in the south. The insertion delays of the two trees are matched so that the timed crossing needs little hold repair. Port registers are balanced on their tree, because port budgets count from the mean clock arrival at the registers.
 
 Each clock gate takes ``scan_en`` on its test enable, and all gated clocks run in shift. In functional mode ``scan_en`` is held at 0.
 

@@ -2,36 +2,36 @@
 
 Coral-CC is the bindless constant cache of the GPU shader core. It takes a warp's constant load (a 20-bit buffer handle, a 32-lane active mask and a 16-bit byte offset per lane), finds the buffer's descriptor in a two-way descriptor cache, reads every active lane's dword from a 16 KB four-way line cache and returns one 1,024-bit response. It is one flat block, `coral_cc`, with seven SRAM macros, built for ASAP7 at a 1.1 GHz core clock with the yield-approved cell subset. The chip carries one copy in each of its 144 shader cores.
 
-![coral_cc final layout (run eco-1): standard and fill cells blue, macros dark, replay-loop fence green, keep-out red](runs/final.png)
+![coral_cc final layout (run signoff-3): standard and fill cells blue, macros dark, replay-loop fence green, keep-out red](runs/final.png)
 
-The block is **not signed off**. The flow runs from a clean build to the GDS, and the whole sign-off run on that GDS (run signoff-2) passes every check but three: setup slack, clock-pin slew and pin slew. That run wrote runs/signoff.csv, so the record check compares its figures from the next run on. DRC, LVS, routing, antennas, the power grid, IR drop, hold, equivalence, the netlist against the RTL and the gate-level bench all pass. Every open item stands in `signoff/pending` with its figure. `coral_cc` is one flat hardened level with no partitions, so there is no hierarchy to time flat.
+The block is **not signed off**. `make signoff` took the RTL changed after freeze from a clean build to the GDS and ran the whole sign-off on it (run signoff-3). Every check passes but three: setup slack (-13.6 ps on 14 endpoints), the port-register skew of core_clk at SS (51.7 ps against 45.5) and static IR drop on VSS (2.02% against 2%). Clock-pin slew and pin slew, open after run signoff-2, now pass. DRC, LVS, routing, the power grid, hold, equivalence, the netlist against the RTL and the gate-level bench all pass. Every open item stands in `signoff/pending` with its figure. `coral_cc` is one flat hardened level with no partitions, so there is no hierarchy to time flat.
 
-RTL freeze is declared at commit 36ce995. After it, an RTL change needs a reason from a report, a review or a failing test.
+RTL freeze is declared at commit 36ce995. After it, an RTL change needs a reason from a report, a review or a failing test. One change came after it, at commit 150d022, for the three worst setup misses of run signoff-2: the request buffer's clock-gate enables now come from registers rather than from `req_valid`, AS finds the first active lane's line with a tree of two-way selects, and the descriptor fill strobe has a registered copy for each DC lane group.
 
 ## Targets
 
-The figures are from the final database of run eco-1 and the sign-off run signoff-2 on it, unless the row says otherwise. Both ran with the files of commit db6f9ac, with the repair stage's changes that this README's commit adds.
+The figures are from the final database of run signoff-3 and its sign-off run, with the files of commit dd648f0 (the stages before the repair stage ran with the same inputs at d1392db), unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps | slack of at least 0 | -42.3 ps, 72 of 16,942 endpoints, 0.98 ns in all; the worst are the enables of the request buffer's clock gates from `req_valid`, then the AS match and DC sum registers | signoff-2 |
-| hold, SS and FF, 8 ps | slack of at least 0 | met in both modes at every corner | signoff-2 |
-| port budgets (410 in, 500 out, 730 memory) | as locked | sdc, constrained and exceptions pass; port-register skew 35 ps passes | signoff-2 |
-| starting utilization | 48% | 48% of the synthesized netlist on a 151.36 x 229.23 um core | checks-grt, route-2 (same floorplan) |
-| outline | 1.5 times taller than wide | die 155.70 x 233.55 um (1.50) | signoff-2 |
-| keep-out, 15 x 15 um at the north-east corner | no cells, no M1 to M4 | 0 cells and 0 routed shapes on M1 to M4 inside (floorplan check, final stage) | eco-1 |
-| hit latency, single-line warp | at most 9 cycles | 8 | signoff-2 |
-| cycles a pass on hits | at most 1.0 | 1.0 | signoff-2 |
-| instances outside the approved list | 0 | 0 in the final netlist | eco-1 |
-| SLVT share | at most 25% | 11.61% (7,739 of 66,670 standard cells) | eco-1 |
-| static IR drop per rail | at most 2% | 1.96% (13.7 mV) on VDD and VSS, fed at each rail's seven M9 pin shapes, at the workload's 74.8 mW (an estimate, as the macros have a typical view only) | signoff-2 |
-| clock-pin slew, TT | at most 60 ps | 68.0 ps on 3 of 8,001 register clock pins | signoff-2 |
-| pin slew | at most 320 ps | 34 pins over at SS, worst 349 ps | signoff-2 |
-| placed size | about 50,000 planned | 66,670 standard cells, of them 9,703 hold buffers and 930 leaf-balancing buffers; 52,442 cells after synthesis | eco-1 |
-| scan chains | 16, 14 on core_clk and 2 on mem_clk | 14 of 531, 279 and 280 flops; the shift simulation passes on the final netlist | eco-1 |
-| DRC, LVS, antennas, routing | clean | clean: no DRC marker outside the 15 rules that stock blocks break (deck on 77 of 384 windows), LVS traced to every pin, 0 router markers | signoff-2 |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps | slack of at least 0 | -13.6 ps, 14 of 16,950 endpoints, 54.6 ps in all: AS match registers from the DC served mask (4), DC sum registers from a descriptor macro's read data (9), the DC served mask from the handle (1) | signoff-3 |
+| hold, SS and FF, 8 ps | slack of at least 0 | +3.3 ps, met in both modes at every corner | signoff-3 |
+| port budgets (410 in, 500 out, 730 memory) | as locked | sdc, constrained and exceptions pass; port-register skew of core_clk 51.7 ps at SS against 45.5 (32 of 2,077 port registers), within at TT and FF; mem_clk 19.0 ps | signoff-3 |
+| starting utilization | 48% | 48% of the synthesized netlist, die 155.88 x 233.82 um | signoff-3 |
+| outline | 1.5 times taller than wide | die 155.88 x 233.82 um (1.50) | signoff-3 |
+| keep-out, 15 x 15 um at the north-east corner | no cells, no M1 to M4 | 0 cells and 0 routed shapes on M1 to M4 inside (floorplan check, final stage) | signoff-3 |
+| hit latency, single-line warp | at most 9 cycles | 8 | signoff-3 |
+| cycles a pass on hits | at most 1.0 | 1.0 | signoff-3 |
+| instances outside the approved list | 0 | 0 in the final netlist | signoff-3 |
+| SLVT share | at most 25% | 12.91% (8,695 of 67,336 standard cells) | signoff-3 |
+| static IR drop per rail | at most 2% | VDD 1.99% (13.9 mV), VSS 2.02% (14.1 mV), fed at each rail's seven M9 pin shapes, at the workload's 74.5 mW (an estimate, as the macros have a typical view only) | signoff-3 |
+| clock-pin slew, TT | at most 60 ps | 52.3 ps, 0 of 8,005 register clock pins over | signoff-3 |
+| pin slew | at most 320 ps | 0 pins over, worst 302.9 ps at SS | signoff-3 |
+| placed size | about 50,000 planned | 67,336 standard cells after the clock trees and repairs; 52,678 cells after synthesis | signoff-3 |
+| scan chains | 16, 14 on core_clk and 2 on mem_clk | 14 of 531 or 532, 279 and 280 flops, 7,997 in all; the shift simulation passes on the final netlist | signoff-3 |
+| DRC, LVS, antennas, routing | clean | clean: no DRC marker outside the rules that stock blocks break (34,820 stock markers), LVS traced to every pin, 0 router markers; the kit has no antenna rules | signoff-3 |
 
-The bench figures are the sign-off tool's: 12 of 12 runs pass, coverage is 100% of lines and branches, and the mutant check catches 28 of 30 and 18 of 20, with the same four survivors as before. Runs and their records are in `runs/`.
+The bench figures are the sign-off tool's (run signoff-3): the bench's 12 runs pass (16 of 16 items), coverage is 100% of lines and branches, and the mutant check catches 28 of 30 and 18 of 20, with the same four survivors as before. Runs and their records are in `runs/`.
 
 ## Documents
 
@@ -69,4 +69,4 @@ It builds the approved cell list, runs `signoff run signoff/coral_cc.toml --only
 
 Other targets: `make flow-place` runs the flow through the repair after detailed placement, `make flow-report` reports its timing, `make flow-final` runs clock trees, routing, fill, the repair on the routed database and the GDS from the placement without that repair step, `make flow-report-final` reports the final database's timing with its extracted parasitics, `make scan-shift` (and `scan-shift-bad`) simulates the chains of a netlist, `make cell-report` reports any database against the approved list, and `make handoff` writes the hand-off views of the final database to `build/handoff/`: GDS, LEF abstract with the west-edge pin order, Verilog netlist, SPEF, Liberty at the slow and the fast corner, and the SDC of each mode written out with the reference register of each port budget.
 
-`make signoff` rebuilds everything from a clean checkout to the GDS, then runs the project's own checks and `signoff run signoff/coral_cc.toml` with every check, both modes and every corner. Here the flow took 96 minutes to the routed database (detailed routing 49 minutes on 14 threads), the repair stage on the routed database with its second detailed route 50 minutes and its final report and GDS 10 minutes, and the sign-off run 25 minutes on 8 jobs (runs route-2, eco-1, signoff-2). In that session the stages were started one after the other with the same make targets, not by one `make signoff`. The own checks are the floorplan and scan check on the final database with its failing case, the approved-list and SLVT report, the scan shift simulation through all 16 chains with its failing case, and the four-state reset simulation with its failing case. It takes hours, so CI does not run it.
+`make signoff` rebuilds everything from a clean checkout to the GDS, then runs the project's own checks and `signoff run signoff/coral_cc.toml` with every check, both modes and every corner. In run signoff-3 it was started three times in one build folder, since the first start stopped in the repair stage and the second in its route (runs/signoff-3.rst); no start ran uninterrupted from an empty folder to the verdict. The first start took 2 h 32 min from an empty folder through the repair stage's second route (detailed routing 51 minutes on 14 threads, the repair stage's route 52 minutes), and the third 1 h 41 min from the repair stage to the verdict, of which the sign-off run took 25 minutes on 8 jobs. The own checks are the floorplan and scan check on the final database with its failing case, the approved-list and SLVT report, the scan shift simulation through all 16 chains with its failing case, and the four-state reset simulation with its failing case. It takes hours, so CI does not run it.
