@@ -140,6 +140,100 @@ foreach clock {core_clk mem_clk} {
 global_connect
 estimate_parasitics -placement
 
+# late clock gates
+# The tree builder reaches some clock gates through one buffer stage more than others. The collector's lane 15 gate
+# had seven stages ahead of it, where lane 14 had six, and its registers, which drive output ports, arrived 50 ps
+# after the mean register arrival at sign-off, past the port-register skew limit of 45.5 ps (run signoff-3). Leaf
+# balancing only delays early nets. A gate whose registers arrive more than 20 ps after its clock's mean register
+# arrival (both the latest at the slow corner) moves its clock pin to the input net of the buffer that drives it, one
+# stage at a time, while it stays late. A buffer left without loads goes.
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc gate_registers {net} {
+  set pins {}
+  if {$net eq "NULL"} {
+    return $pins
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUFx* $master]} {
+      set pins [concat $pins [gate_registers [[$inst findITerm Y] getNet]]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock] && ![string match ICGx* $master]} {
+      lappend pins [sta_pin $iterm]
+    }
+  }
+  return $pins
+}
+
+# the buffer that drives the pin's net, or "" at the clock's port or at another kind of cell
+proc driving_buffer {iterm} {
+  set net [$iterm getNet]
+  if {[llength [$net getBTerms]]} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set inst [$other getInst]
+      return [expr {[string match BUFx* [[$inst getMaster] getName]] ? $inst : ""}]
+    }
+  }
+  return ""
+}
+
+set gates_moved 0
+set stages_removed 0
+set buffers_removed 0
+set clock_means [dict create]
+foreach clock {core_clk mem_clk} {
+  dict set clock_means $clock [mean_arrival [concat {*}[dict values [leaf_arrivals $clock]]]]
+}
+foreach inst [$block getInsts] {
+  if {![string match ICGx* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  set clocks [get_property [sta_pin $iterm] clocks]
+  if {[llength $clocks] != 1} {
+    error "clock gate [$inst getName] is reached by [llength $clocks] clocks"
+  }
+  set clock [get_name [lindex $clocks 0]]
+  set clock_mean [dict get $clock_means $clock]
+  set registers [gate_registers [[$inst findITerm GCLK] getNet]]
+  if {![llength $registers]} continue
+  set moved 0
+  while {1} {
+    set total 0.0
+    foreach register $registers {
+      set total [expr {$total + [get_property $register arrival_max_rise]}]
+    }
+    set late [expr {$total / [llength $registers] - $clock_mean}]
+    if {$late <= 20.0} break
+    set buffer [driving_buffer $iterm]
+    if {$buffer eq ""} break
+    set inner [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm A] getNet]
+    if {[llength [$inner getITerms]] == 1} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $inner
+      incr buffers_removed
+    }
+    estimate_parasitics -placement
+    incr moved
+  }
+  if {$moved} {
+    incr gates_moved
+    incr stages_removed $moved
+    puts [format "%s: clock pin %d stages up, registers now %.1f ps after the %s mean" [$inst getName] $moved $late \
+      $clock]
+  }
+}
+puts "late clock gates: $gates_moved moved up by $stages_removed stages in all, $buffers_removed buffers removed"
+global_connect
+estimate_parasitics -placement
+
 # mem_clk insertion delay
 # The mem_clk tree is small and arrives well ahead of the core tree, so buffers go between the pin and its root
 # until the mean register arrivals match at the slow corner. Paths between the clocks then see no systematic skew.
