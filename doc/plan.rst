@@ -431,7 +431,7 @@ The M9 straps are the feed points for IR analysis. Static drop is at most 2% of 
 Clock trees and clock gates
 ---------------------------
 
-The ``core_clk`` tree is built in LVT cells from the pin at the centre of the west edge. Clock gates are instantiated by hand through ``coral_clock_gate`` (one ICG, instance names starting with ``u_cg_``) on the collector lanes and the lane input registers. A collector lane's gate is enabled by its match bit or by the warp's first pass. A gate sits ahead of its own subtree and so is clocked earlier than the registers, by about 175 ps at the far lane group (run signoff-2), so no gate enable comes from an input port: the request buffer's write entry is free whenever the buffer is ready, and its lane registers load on every ready cycle, with enables from ``ready_q``, ``port_enable`` and the write pointer. An unaccepted load stays outside the count. The macros' clock pins hang on the ungated register tree. The ``mem_clk`` tree serves the memory port in the south. The insertion delays of the two trees are matched so that the timed crossing needs little hold repair. Port registers are balanced on their tree, because port budgets count from the mean clock arrival at the registers.
+The ``core_clk`` tree is built in LVT cells from the pin at the centre of the west edge. Clock gates are instantiated by hand through ``coral_clock_gate`` (one ICG, instance names starting with ``u_cg_``) on the collector lanes and the lane input registers. A collector lane's gate is enabled by its match bit or by the warp's first pass. A gate sits ahead of its own subtree and so is clocked earlier than the registers, by about 175 ps at the far lane group (run signoff-2), so no gate enable comes from an input port: the request buffer's write entry is free whenever the buffer is ready, and its lane registers load on every ready cycle, with enables from ``ready_q``, ``port_enable`` and the write pointer. An unaccepted load stays outside the count. The macros' clock pins hang on the ungated register tree. The ``mem_clk`` tree serves the memory port in the south. The insertion delays of the two trees are matched so that the timed crossing needs little hold repair. Port registers are balanced on their tree, because port budgets count from the mean clock arrival at the registers. After the tree is built, leaf nets that arrive early get one more buffer, and a clock gate whose registers arrive more than 20 ps after the clock's mean takes its clock from one tree stage higher, since the tree builder put the collector's lane 15 gate one stage deeper than the other lanes and its registers set the port-register skew of run signoff-3.
 
 Each clock gate takes ``scan_en`` on its test enable, and all gated clocks run in shift. In functional mode ``scan_en`` is held at 0.
 
