@@ -131,9 +131,9 @@ The budgets below are the chip's share of each cycle at the slow corner. Delays 
 Power
 -----
 
-The block's supply pins are its VDD and VSS straps on M9, and the chip connects to them there. The block keeps its own static IR drop within 2% of the supply on each rail, measured from those pins. Drops in a hierarchy add, so this 2% is part of the chip's budget, and the chip's grid must keep its own drop to the block's pins within the rest. On the testbench's sustained workload the block draws 74.5 mW at the typical corner, of which 63.2 mW are in the macros, 5.0 mW in the clock tree and 1.06 mW leakage (run signoff-3). The macro figures rest on the typical-only SRAM views and the macro allowances of the specification, so they are estimates. The static drop is 1.99% on VDD and 2.02% on VSS, so VSS is over the block's 2% and the item is open.
+The block's supply pins are its VDD and VSS straps on M9, and the chip connects to them there. The block keeps its own static IR drop within 2% of the supply on each rail, measured from those pins. Drops in a hierarchy add, so this 2% is part of the chip's budget, and the chip's grid must keep its own drop to the block's pins within the rest. On the testbench's sustained workload the block draws 74.5 mW at the typical corner, of which 63.2 mW are in the macros, 5.0 mW in the clock tree and 1.07 mW leakage (run signoff-4). The macro figures rest on the typical-only SRAM views and the macro allowances of the specification, so they are estimates. The static drop is 2.002% on VDD and 2.03% on VSS, so both rails are over the block's 2% and the item is open.
 
 Scan
 ----
 
-The block has 16 scan chains, with ``scan_in[k]`` and ``scan_out[k]`` at the ends of chain k. Chains 0 to 13 are clocked by ``core_clk`` and chains 14 and 15 by ``mem_clk``. No chain mixes clocks. Shift runs at 10 ns (100 MHz) on both clock pins. ``scan_en`` selects shift and is also the test enable of every clock gate in the block, so all gated clocks run while it is high. The chip must hold ``scan_en`` at 0 in functional mode. Chains 3, 6, 10 and 13 hold 532 flops, the other chains on ``core_clk`` 531 each, chain 14 holds 279 and chain 15 holds 280, 7,997 in all. A shift through every chain of the final netlist was simulated and passes (run signoff-3).
+The block has 16 scan chains, with ``scan_in[k]`` and ``scan_out[k]`` at the ends of chain k. Chains 0 to 13 are clocked by ``core_clk`` and chains 14 and 15 by ``mem_clk``. No chain mixes clocks. Shift runs at 10 ns (100 MHz) on both clock pins. ``scan_en`` selects shift and is also the test enable of every clock gate in the block, so all gated clocks run while it is high. The chip must hold ``scan_en`` at 0 in functional mode. Chains 3, 6, 10 and 13 hold 532 flops, the other chains on ``core_clk`` 531 each, chain 14 holds 279 and chain 15 holds 280, 7,997 in all. A shift through every chain of the final netlist was simulated and passes (run signoff-4).

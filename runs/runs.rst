@@ -159,6 +159,51 @@ Each run that decided something has a record beside this table. Timing is at the
      - not applicable
      - 0 outside the stock rules
      - 67,336 cells, 54.4%
+   * - cts-2
+     - a796a93
+     - clock trees alone on the placement of signoff-3, 4 threads: late clock gates move up the tree
+     - -22.0
+     - -219
+     - +8.35 ps, 9,542 hold buffers
+     - not run
+     - not run
+     - not reported
+   * - signoff-4, clock trees
+     - e06fe9a
+     - make signoff in one piece from an empty build: clock trees and their repair
+     - -22.0
+     - -219
+     - +8.35 ps, 9,542 hold buffers
+     - not run
+     - not run
+     - not reported
+   * - signoff-4, global route
+     - e06fe9a
+     - global route and its repair
+     - +0.2
+     - 0
+     - met, 902 more hold buffers
+     - 0
+     - not run
+     - not reported
+   * - signoff-4, detailed route
+     - e06fe9a
+     - detailed route and the flow's report with its extraction
+     - -48.7
+     - -1,959
+     - -1.9 ps
+     - 0 at global route
+     - 0 router markers
+     - not reported
+   * - signoff-4, final
+     - e06fe9a
+     - repair on the routed database, every net routed again, GDS, own checks and the whole sign-off run (SIGNOFF OPEN)
+     - -12.5
+     - -52.5
+     - +3.5 ps
+     - not applicable
+     - 0 outside the stock rules
+     - 67,607 cells, 54.5%
 
 The figures of cts-1 are at placement parasitics and those of route-1 at global-route parasitics, both the flow's own with propagated clocks. From route-2 on, timing reads extracted parasitics. The flow's report of route-2 and eco-1 reads the flow's own extraction once for both corners, and the sign-off runs extract afresh.
 
@@ -166,4 +211,4 @@ The placement-2 timing figures come from a timing run outside the flow's own rep
 
 scan-1 (files of commit 35be4fe) simulated a scan shift through all 16 chains of the repaired placement and passed.
 
-``make ci`` on a clean clone of commit 204926d, with an empty HOME on 4 cores, passed in 26 minutes 39 seconds, on a clean clone of db6f9ac in 16 minutes 33 seconds, on a clean clone of 7fcf426 in 18 minutes 10 seconds, on a clean clone of d1392db in 17 minutes 12 seconds and on a clean clone of dd648f0 in 16 minutes 36 seconds. Its global placement reads an SLVT share of 13.08% and no cell outside the approved list.
+``make ci`` on a clean clone of commit 204926d, with an empty HOME on 4 cores, passed in 26 minutes 39 seconds, on a clean clone of db6f9ac in 16 minutes 33 seconds, on a clean clone of 7fcf426 in 18 minutes 10 seconds, on a clean clone of d1392db in 17 minutes 12 seconds, on a clean clone of dd648f0 in 16 minutes 36 seconds and on a clean clone of e06fe9a in 14 minutes 53 seconds. Its global placement reads an SLVT share of 13.08% and no cell outside the approved list.
