@@ -105,7 +105,16 @@ Port-register skew: the move of lane 15's gate worked there. Its register ``data
    u_core_reset_sync.u_release     364.4 ps      401.5 ps      274.4 ps      307.9 ps
    u_request.low1[4]               356.7 ps      392.2 ps      275.5 ps      308.4 ps
 
-Neither sits behind a gate that moved. The cause has not been traced. The reset synchronizer's register hangs on the ungated register tree, which no gate move touched: its leaf buffer ``clkbuf_leaf_36_core_clk_regs`` at (9.7, 122.0) is fed from ``clkbuf_4_8__f_core_clk_regs`` at (62.5, 128.5), 53 um away, and then passes a leaf-balancing buffer. Global route put in 902 hold buffers against 33 in signoff-3, and its legalization moved cells by 2,978 um in all, against 2,462 um. Whether either reached these clock paths has not been read.
+Neither sits behind a gate that moved. The cause has not been traced. The reset synchronizer's register hangs on the ungated register tree, which no gate move touched: its leaf buffer ``clkbuf_leaf_36_core_clk_regs`` at (9.7, 122.0) is fed from ``clkbuf_4_8__f_core_clk_regs`` at (62.5, 128.5), 53 um away, and then passes a leaf-balancing buffer. A timing read of the reset synchronizer's clock path at SS, on each run's final database with sign-off's parasitics, puts the whole difference in one wire. The buffers sit at the same places in both runs:
+
+::
+
+   clkbuf_4_8__f_core_clk_regs/Y -> clkbuf_leaf_36_core_clk_regs/A   signoff-3   signoff-4
+   wire delay                                                         38.9 ps     61.1 ps
+   slew at the leaf buffer                                           140.6 ps    190.8 ps
+   register clock pin (this read)                                    388.7 ps    428.2 ps
+
+The level-4 buffer drives 16 loads (45 fF), one of them this leaf buffer 53 um away. In both runs the net is routed mostly on M4 and M5 (about 175 um in all), and why the branch is slower in signoff-4 has not been traced. A branch that long at the slow corner leaves the port-register skew to the router, so the next step is to buffer long branches of the tree, not to move more gates. Global route also put in 902 hold buffers against 33 in signoff-3, for 828 hold misses whose worst (-16.6 ps) was at a bank macro's write data. Their cause has not been traced either.
 
 IR drop: both rails are now just over 2%. The worst nodes lie in the 15 um channel between the bank macros of the west and east columns (x 59 to 74 um), which carry most of the block's 63 mW of macro power beside them.
 
