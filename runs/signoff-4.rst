@@ -134,4 +134,4 @@ Own checks on the final database (``make signoff-own``, within the run): all pas
    * - four-state simulation
      - pass after 675 cycles; fails on the copy whose ready register has no reset
 
-The layout picture (runs/final.png, ``make flow-picture-final``) was made from the same build after the verdict. ``make handoff`` was not run on this build.
+The layout picture (runs/final.png, ``make flow-picture-final``) was made from the same build after the verdict. ``make handoff`` then wrote its eight views (GDS, LEF, netlist, SPEF, Liberty at SS and FF, SDC of each mode) from the final database of this run in 4 min 8 s. Each Liberty view comes from a session with only its own corner loaded.
