@@ -91,9 +91,11 @@ ECO_HOLD_MARGIN = 5
 ECO_CLOCK_SLEW = 70
 # Routes of the changed nets before every net goes back to its guides. The route of only the 415 changed nets stopped
 # 25 minutes in, in the router's third pass, with DRT-1231 on an AS register's D pin that the repair had not touched
-# (run signoff-3), as once before (run eco-1). Each try costs about as much as a full route, so the stage routes
-# every net again at once (0) until the nets around the changed cells lose their wires too.
+# (run signoff-3), as once before (run eco-1). With the nets of every cell within ECO_NEIGHBOUR um of a changed cell
+# stripped too (13,661 nets), it stopped the same way in the third pass, on a request-buffer register's scan input
+# (run eco-2). Each try costs about as much as a full route, so the stage routes every net again at once (0).
 ECO_ROUTE_TRIES = 0
+ECO_NEIGHBOUR = 1.0
 
 flow-final: flow-routed
 	$(MAKE) --no-print-directory $(FLOW_GDS)
@@ -105,7 +107,7 @@ $(FLOW_GDS): $(FLOW_ROUTED) flow/coral_cc/eco.tcl
 	$(call FLOW_RUN,eco,flow/coral_cc/eco.tcl,FLOW_VARIANT=eco ECO_IN=$(CURDIR)/$(FLOW_ROUTED) \
 	  ECO_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef ECO_OUT=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_1_fill.odb \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-	  ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES) \
+	  ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES) ECO_NEIGHBOUR=$(ECO_NEIGHBOUR) \
 	  NUM_CORES=$(FLOW_ROUTE_CORES))
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/6_final.sdc

@@ -204,6 +204,15 @@ Each run that decided something has a record beside this table. Timing is at the
      - not applicable
      - 0 outside the stock rules
      - 67,607 cells, 54.5%
+   * - eco-2
+     - this row's commit
+     - repair on the routed database of signoff-4, then a route of only the changed nets and their neighbours' nets; stopped by DRT-1231 in the router's third pass
+     - +15.0 in the repair's own view
+     - 0 in that view
+     - +5.0 ps in that view
+     - not applicable
+     - not finished
+     - 187 cells added
 
 The figures of cts-1 are at placement parasitics and those of route-1 at global-route parasitics, both the flow's own with propagated clocks. From route-2 on, timing reads extracted parasitics. The flow's report of route-2 and eco-1 reads the flow's own extraction once for both corners, and the sign-off runs extract afresh.
 

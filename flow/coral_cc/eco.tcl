@@ -138,8 +138,62 @@ foreach net [$block getNets] {
     }
   }
 }
+# The router found no access point on a pin of an untouched net beside new cells (DRT-1231), so the nets of every
+# cell within ECO_NEIGHBOUR um of a changed cell lose their wires too. That did not stop DRT-1231 (run eco-2), and
+# only a run with ECO_ROUTE_TRIES above 0 uses it.
+proc neighbour_nets {block changed margin} {
+  set micron [$block getDbUnitsPerMicron]
+  set reach [expr {int($margin * $micron)}]
+  set bin [expr {4 * $micron}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict lappend bins $x,$y $inst
+      }
+    }
+  }
+  set nets [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+      for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+        if {![dict exists $bins $x,$y]} continue
+        foreach other [dict get $bins $x,$y] {
+          set near [$other getBBox]
+          if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend changed $inst
+  }
+}
 if {$::env(ECO_ROUTE_TRIES) > 0} {
-  puts "eco: [destroy_wires [dict values $touched]] of [dict size $touched] changed nets to route again"
+  set around [neighbour_nets $block $changed $::env(ECO_NEIGHBOUR)]
+  set count [dict size $touched]
+  set touched [dict merge $touched $around]
+  puts "eco: [llength $changed] changed cells, $count changed nets and [expr {[dict size $touched] - $count}] more nets\
+    of cells within $::env(ECO_NEIGHBOUR) um of them"
+  puts "eco: [destroy_wires [dict values $touched]] of [dict size $touched] nets to route again"
 } else {
   set all [lmap net [$block getNets] {if {[$net getSigType] ni {SIGNAL CLOCK}} continue; set net}]
   puts "eco: [dict size $touched] changed nets, [destroy_wires $all] signal and clock nets go back to their guides"
