@@ -20,7 +20,7 @@ The repair reproduced signoff-4's repair exactly: setup +15.03 ps in its own vie
    [ERROR DRT-1231] Pin u_request.handle1\[1\]$_DFFE_PP_/SI does not have access point
    eco: DRT-1231 at try 1 on 1 pins, their nets lose their wires: _02601_
 
-The router's first pass ended with 25,372 violations and its second with 1,992. The third pass stopped with DRT-1231 about 40 minutes after the stage had started (the repair took about 10 of them), as in signoff-3. The retry found the instance from the router's escaped name and stripped that net. The second try was stopped at once, since it would have run past the session's landing time. A full second route in signoff-4 took 40.5 minutes, so this route, with a fifth of the nets, was not faster up to its failure.
+The router's first pass ended with 25,372 violations and its second with 1,992. The third pass stopped with DRT-1231 about 40 minutes after the stage had started (the repair took about 10 of them), as in signoff-3. The retry found the instance from the router's escaped name and stripped that net. The second try was stopped at once, since it would have taken about as long again. A full second route in signoff-4 took 40.5 minutes, so this route, with a fifth of the nets, was not faster up to its failure.
 
 Earlier the same day a first attempt of this trial, at 4 threads beside the router of make signoff, was stopped after the kernel had killed that router for lack of memory. It gave no result.
 
