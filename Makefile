@@ -107,7 +107,7 @@ ci: cells function
 # Every step runs even when an earlier one fails, so that one run gives every miss. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_OWN = flow-check-final flow-check-final-cases cell-report scan-shift scan-shift-bad fourstate fourstate-bad \
-	flow-clock-cts flow-clock-final
+	flow-clock-cts flow-clock-grt flow-clock-final
 
 signoff: cells
 	$(MAKE) --no-print-directory flow-final

@@ -92,13 +92,12 @@ ECO_SETUP_MARGIN = 35
 ECO_HOLD_MARGIN = 10
 # slow-corner slew at a register clock pin that keeps the typical corner within its 60 ps
 ECO_CLOCK_SLEW = 70
-# Routes of the changed nets before every net goes back to its guides. The route of only the 415 changed nets stopped
-# 25 minutes in, in the router's third pass, with DRT-1231 on an AS register's D pin that the repair had not touched
-# (run signoff-3), as once before (run eco-1). With the nets of every cell within ECO_NEIGHBOUR um of a changed cell
-# stripped too (13,661 nets), it stopped the same way in the third pass, on a request-buffer register's scan input
-# (run eco-2). Each try costs about as much as a full route, so the stage routes every net again at once (0).
-ECO_ROUTE_TRIES = 0
-ECO_NEIGHBOUR = 1.0
+# Which nets the repair stage routes again (eco.tcl): every signal net and the changed clock nets, while the other
+# clock nets keep their routed wires. One route with that scope; on DRT-1231 the next route puts every net back to its
+# guides. The route of only the changed nets was dropped: it stopped with DRT-1231 on untouched pins (runs eco-1,
+# signoff-3, eco-2) and its first pass was slow (trial eco-3).
+ECO_ROUTE_SCOPE = signal
+ECO_ROUTE_TRIES = 1
 
 flow-final: flow-routed
 	$(MAKE) --no-print-directory $(FLOW_GDS)
@@ -110,7 +109,7 @@ $(FLOW_GDS): $(FLOW_ROUTED) flow/coral_cc/eco.tcl
 	$(call FLOW_RUN,eco,flow/coral_cc/eco.tcl,FLOW_VARIANT=eco ECO_IN=$(CURDIR)/$(FLOW_ROUTED) \
 	  ECO_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef ECO_OUT=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_1_fill.odb \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-	  ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES) ECO_NEIGHBOUR=$(ECO_NEIGHBOUR) \
+	  ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES) ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) \
 	  NUM_CORES=$(FLOW_ROUTE_CORES))
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/6_final.sdc
@@ -120,19 +119,26 @@ $(FLOW_GDS): $(FLOW_ROUTED) flow/coral_cc/eco.tcl
 # final database (its extracted parasitics); a corner runs in a session of its own
 FLOW_CLOCK_DIR = build/flow/clock
 FLOW_CLOCK = $(foreach corner,SS TT FF,$(call FLOW_RUN,clock_$(1)_$(corner),scripts/clock_report.tcl, \
-	CLOCK_ODB=$(CURDIR)/$(2) CLOCK_SPEF=$(if $(3),$(CURDIR)/$(3)) CLOCK_CORNER=$(corner) \
+	CLOCK_ODB=$(CURDIR)/$(2) CLOCK_SPEF=$(if $(3),$(CURDIR)/$(3)) CLOCK_CORNER=$(corner) CLOCK_ESTIMATE=$(4) \
 	CLOCK_SDC=$(CURDIR)/constraints/coral_cc_func.sdc CLOCK_OUT=$(CURDIR)/$(FLOW_CLOCK_DIR)/$(1)_$(corner).txt) &&) true
 
-.PHONY: flow-clock-cts flow-clock-final
+.PHONY: flow-clock-cts flow-clock-grt flow-clock-final
 
 flow-clock-cts: flow-cts
 	mkdir -p $(FLOW_CLOCK_DIR)
-	$(call FLOW_CLOCK,cts,$(FLOW_RESULTS)/4_cts.odb,)
+	$(call FLOW_CLOCK,cts,$(FLOW_RESULTS)/4_cts.odb,,placement)
 	cat $(FLOW_CLOCK_DIR)/cts_*.txt
+
+# after global route, on the routes stored in its database: the routed clock wire shows here, where the placement
+# estimate of the clock-tree stage priced long clock nets at about half their routed delay
+flow-clock-grt: flow-route
+	mkdir -p $(FLOW_CLOCK_DIR)
+	$(call FLOW_CLOCK,grt,$(FLOW_RESULTS)/5_1_grt.odb,,global_routing)
+	cat $(FLOW_CLOCK_DIR)/grt_*.txt
 
 flow-clock-final: flow-final
 	mkdir -p $(FLOW_CLOCK_DIR)
-	$(call FLOW_CLOCK,final,$(FLOW_FINAL),$(FLOW_ECO_RESULTS)/6_final.spef)
+	$(call FLOW_CLOCK,final,$(FLOW_FINAL),$(FLOW_ECO_RESULTS)/6_final.spef,)
 	cat $(FLOW_CLOCK_DIR)/final_*.txt
 
 # hold buffers by the class of the endpoint they serve, at the fast corner: after the tree, after global route and on

@@ -2,7 +2,9 @@
 # paths stand from their clock's mean, at one corner.
 #
 # Settings (environment): CLOCK_ODB (database), CLOCK_SDC (constraints), CLOCK_CORNER (SS, TT or FF), CLOCK_OUT
-# (report file), and CLOCK_SPEF (extracted parasitics; without it, placement estimates with the tree's M5 clock wire).
+# (report file), CLOCK_SPEF (extracted parasitics) and CLOCK_ESTIMATE (placement or global_routing, for a database
+# without extracted parasitics; global_routing reads the routes stored in a global-route database). Without either,
+# placement estimates with the tree's M5 clock wire.
 # The flow's environment gives the Liberty lists. A register is on a port path when an input port other than a clock,
 # a scan port or test_mode reaches its data pin, or when it starts a path to an output port other than a scan output.
 # The report states a figure; it passes or fails nothing, but it stops on a missing input or an empty result.
@@ -37,8 +39,15 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set parasitics "placement estimates, clock wires as M5"
+  set estimate placement
+  if {[info exists ::env(CLOCK_ESTIMATE)] && $::env(CLOCK_ESTIMATE) ne ""} {
+    set estimate $::env(CLOCK_ESTIMATE)
+  }
+  if {$estimate ni {placement global_routing}} {
+    error "clock_report: CLOCK_ESTIMATE $estimate is not placement or global_routing"
+  }
+  estimate_parasitics -$estimate
+  set parasitics "$estimate estimates, clock wires as M5 where not routed"
 }
 
 # registers on port paths

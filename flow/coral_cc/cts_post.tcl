@@ -1,6 +1,83 @@
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+# Registers of one leaf net can lie 50 um apart, and one buffer at their centre then drove 68 ps slews at the typical
+# corner (run signoff-2), over the 60 ps limit. The registers are split in halves along the longer side until each
+# group spans at most a given span (half perimeter), 30 um here, and each group gets a buffer of its own.
+proc split_by_span {loads span} {
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set span_x [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set span_y [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $loads] < 2 || $span_x + $span_y <= $span} {
+    return [list $loads]
+  }
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set keyed [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $span] [split_by_span [lrange $sorted $half end] $span]]
+}
+
+# leaf feeds
+# The last level of the core register tree's H-tree drives its leaf buffers over one net per region: 9 to 23 leaf
+# buffers spread over up to 114 um (half perimeter). In run signoff-6 one such net, clknet_4_1__leaf_core_clk_regs
+# with 22 loads, was routed with 251 um of wire on M4 to M7 and took 102 ps at the typical corner from its driver to
+# the far leaf buffer, which clocks the request buffer's handle registers (76 ps in the placement estimate). Those
+# registers then arrived 64 ps after the mean, past the port-register skew limit of 45.5 ps. Each such net's loads
+# are split into groups of at most 30 um (half perimeter), and each group gets a buffer at its centre, so that the
+# long net carries a few buffer inputs instead of the whole spread. Every feed net gets the stage, even with one
+# group, so that all leaf buffers of the tree stay at the same depth. The tree builder's dummy loads on these nets
+# (clkload*) move with their group. The mem_clk tree's feeds took at most 15 ps and
+# keep their shape.
+set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set feed_nets 0
+set feed_added 0
+foreach net [$block getNets] {
+  if {![regexp {^clknet_[0-9]+_[0-9]+__leaf_core_clk_regs$} [$net getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend loads $iterm
+  }
+  if {![llength $loads]} continue
+  set groups [split_by_span $loads [expr {30.0 * $micron}]]
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $feed_master clkbuf_feed_$feed_added]
+    set fed [odb::dbNet_create $block clknet_feed_$feed_added]
+    $fed setSigType CLOCK
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $fed
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $fed
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr feed_added
+  }
+  incr feed_nets
+  puts "[$net getName]: [llength $loads] leaf buffers in [llength $groups] groups"
+}
+if {!$feed_nets} {
+  error "no leaf feed net of core_clk_regs found"
+}
+puts "leaf feeds: $feed_nets nets, $feed_added buffers added"
+
 # macros on the register tree
 # Each macro gets a buffer of its own beside its clock pin, driven from the net that feeds the nearest leaf buffer
 # of its clock's register tree, so it sees one buffer stage below the same branch point as the registers around it.
@@ -60,16 +137,53 @@ read_sdc $::env(CORAL_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# clock wire as global route prices it
+# The placement estimate prices clock wire as straight M5 between pins. At global route the tree's long nets took up
+# to about twice that: in a trial on run signoff-6's placement, the gate tree's 117 um branch to the collector's lane
+# 14 gate took 84 ps (with its buffer) where the estimate gave about 40. The leaf balancing below, working on the
+# estimate, then put two more buffers ahead of that lane's registers, and at global route they arrived 53 ps after
+# the mean at TT, past the port-register skew limit of 45.5 ps. So the block is routed globally once here, and each
+# register's arrival on that route less its arrival on the placement estimate is kept as a fixed correction that the
+# leaf balancing and the late-gate step add to the estimate. The route is thrown away: the flow's global-route stage
+# routes the block again after the timing repair.
+source [file join [file dirname [info script]] global_route_pre.tcl]
+global_route -verbose
+estimate_parasitics -global_routing
+set clock_pins [all_registers -clock_pins]
+set routed_arrivals [lmap pin $clock_pins {get_property $pin arrival_max_rise}]
+estimate_parasitics -placement
+set ::coral_wire_correction [dict create]
+set corrections {}
+foreach pin $clock_pins arrival $routed_arrivals {
+  set correction [expr {$arrival - [get_property $pin arrival_max_rise]}]
+  dict set ::coral_wire_correction [get_full_name $pin] $correction
+  lappend corrections $correction
+}
+set corrections [lsort -real $corrections]
+puts [format "clock wire correction over %d register clock pins: min %.1f, median %.1f, max %.1f ps" \
+  [llength $corrections] [lindex $corrections 0] [lindex $corrections [expr {[llength $corrections] / 2}]] \
+  [lindex $corrections end]]
+
+# a register clock pin's arrival at the slow corner: the placement estimate plus its correction for routed wire
+proc clock_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  set name [get_full_name $pin]
+  if {[dict exists $::coral_wire_correction $name]} {
+    set arrival [expr {$arrival + [dict get $::coral_wire_correction $name]}]
+  }
+  return $arrival
+}
+
 # leaf balancing
 # The tree's leaf nets arrive over a spread of about 100 ps at the slow corner, through unequal detours around the
-# macros. On each leaf net whose registers arrive more than 20 ps before the clock's upper quartile, the registers move
+# macros. Arrivals here carry the correction for routed wire above. On each leaf net whose registers arrive more than 20 ps before the clock's upper quartile, the registers move
 # behind one more buffer, for up to three rounds. Other loads of the net, and the macros, keep their arrival.
 proc leaf_arrivals {clock} {
   set nets {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {[[[$iterm getInst] getMaster] isBlock]} continue
-    dict lappend nets [[$iterm getNet] getName] [list $iterm [get_property $pin arrival_max_rise]]
+    dict lappend nets [[$iterm getNet] getName] [list $iterm [clock_arrival $pin]]
   }
   return $nets
 }
@@ -80,32 +194,6 @@ proc mean_arrival {pins} {
     set total [expr {$total + [lindex $pin 1]}]
   }
   return [expr {$total / [llength $pins]}]
-}
-
-# Registers of one leaf net can lie 50 um apart, and one buffer at their centre then drove 68 ps slews at the typical
-# corner (run signoff-2), over the 60 ps limit. The registers are split in halves along the longer side until each
-# group spans at most 30 um (half perimeter), and each group gets a buffer of its own.
-set ::coral_leaf_span [expr {30.0 * $micron}]
-proc split_by_span {loads} {
-  set xs {}
-  set ys {}
-  foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set span_x [expr {[lindex $xs end] - [lindex $xs 0]}]
-  set span_y [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $loads] < 2 || $span_x + $span_y <= $::coral_leaf_span} {
-    return [list $loads]
-  }
-  set axis [expr {$span_x >= $span_y ? 0 : 1}]
-  set keyed [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]
-  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]]] [split_by_span [lrange $sorted $half end]]]
 }
 
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -119,7 +207,7 @@ foreach clock {core_clk mem_clk} {
     dict for {net_name pins} $nets {
       if {[mean_arrival $pins] > $target - 20.0} continue
       set net [$block findNet $net_name]
-      foreach loads [split_by_span [lmap pin $pins {lindex $pin 0}]] {
+      foreach loads [split_by_span [lmap pin $pins {lindex $pin 0}] [expr {30.0 * $micron}]] {
         set sum_x 0
         set sum_y 0
         foreach iterm $loads {
@@ -217,7 +305,7 @@ foreach inst [$block getInsts] {
   while {1} {
     set total 0.0
     foreach register $registers {
-      set total [expr {$total + [get_property $register arrival_max_rise]}]
+      set total [expr {$total + [clock_arrival $register]}]
     }
     set late [expr {$total / [llength $registers] - $clock_mean}]
     if {$late <= 20.0} break

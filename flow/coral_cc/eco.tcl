@@ -114,12 +114,19 @@ foreach inst [$block getInsts] {
 puts "eco: $added instances added"
 
 # routing
-# Only the nets whose pins the repair changed, or whose cells it resized or moved, lose their wires, so that every
-# other net keeps the wires that the extracted parasitics came from. A full reroute had taken up to 28 ps from
-# repaired paths (runs eco-1 and signoff-2). The router can stop with DRT-1231 on a pin of an untouched net that a
-# new cell crowds, as it did once here. That net then loses its wires too and the route runs again, up to
-# ECO_ROUTE_TRIES times, before every signal and clock net goes back to its guides. With ECO_ROUTE_TRIES at 0 every
-# signal and clock net goes back to its guides at once.
+# ECO_ROUTE_SCOPE says which nets lose their wires and go back to their guides:
+# - changed: only the nets whose pins the repair changed, or whose cells it resized or moved. The route of the 2,065
+#   changed nets of signoff-6's repair spent over 30 minutes at 6 threads in the router's first pass and had done 20%
+#   of it (trial eco-3), where the full first pass of a whole route takes 8 minutes at 14 threads, and earlier routes
+#   of this kind stopped with DRT-1231 (runs eco-1, signoff-3 and eco-2).
+# - signal: every signal net, and the clock nets that the repair changed. Every other clock net keeps the wires that
+#   its extracted parasitics came from, so that the second route does not move the clock arrivals that the repair
+#   timed against. In run signoff-6 the full second route cost 45 ps against the repair's own view, and its worst
+#   path was captured by a gated clock 51 ps early.
+# - all: every signal and clock net (runs signoff-4 to signoff-6).
+# On DRT-1231 (a pin without an access point, on a net that kept its wires), the nets of the named pins lose their
+# wires too and the route runs again, up to ECO_ROUTE_TRIES routes in all; the next try after that puts every signal
+# and clock net back to its guides.
 proc destroy_wires {nets} {
   set count 0
   foreach net $nets {
@@ -150,66 +157,36 @@ foreach net [$block getNets] {
     }
   }
 }
-# The router found no access point on a pin of an untouched net beside new cells (DRT-1231), so the nets of every
-# cell within ECO_NEIGHBOUR um of a changed cell lose their wires too. That did not stop DRT-1231 (run eco-2), and
-# only a run with ECO_ROUTE_TRIES above 0 uses it.
-proc neighbour_nets {block changed margin} {
-  set micron [$block getDbUnitsPerMicron]
-  set reach [expr {int($margin * $micron)}]
-  set bin [expr {4 * $micron}]
-  set bins [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-        dict lappend bins $x,$y $inst
-      }
-    }
-  }
-  set nets [dict create]
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
-      for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
-        if {![dict exists $bins $x,$y]} continue
-        foreach other [dict get $bins $x,$y] {
-          set near [$other getBBox]
-          if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-              dict set nets [$net getName] $net
-            }
-          }
-        }
-      }
-    }
-  }
-  return $nets
-}
 
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    lappend changed $inst
+proc routed_nets {block} {
+  return [lmap net [$block getNets] {if {[$net getSigType] ni {SIGNAL CLOCK}} continue; set net}]
+}
+set scope $::env(ECO_ROUTE_SCOPE)
+switch -- $scope {
+  changed {
+    set stripped [dict values $touched]
+  }
+  signal {
+    set stripped [lmap net [routed_nets $block] {
+      if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} continue
+      set net
+    }]
+  }
+  all {
+    set stripped [routed_nets $block]
+  }
+  default {
+    error "eco: ECO_ROUTE_SCOPE $scope is not changed, signal or all"
   }
 }
-if {$::env(ECO_ROUTE_TRIES) > 0} {
-  set around [neighbour_nets $block $changed $::env(ECO_NEIGHBOUR)]
-  set count [dict size $touched]
-  set touched [dict merge $touched $around]
-  puts "eco: [llength $changed] changed cells, $count changed nets and [expr {[dict size $touched] - $count}] more nets\
-    of cells within $::env(ECO_NEIGHBOUR) um of them"
-  puts "eco: [destroy_wires [dict values $touched]] of [dict size $touched] nets to route again"
-} else {
-  set all [lmap net [$block getNets] {if {[$net getSigType] ni {SIGNAL CLOCK}} continue; set net}]
-  puts "eco: [dict size $touched] changed nets, [destroy_wires $all] signal and clock nets go back to their guides"
+set kept_clock 0
+foreach net [routed_nets $block] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && [lsearch -exact $stripped $net] < 0} {
+    incr kept_clock
+  }
 }
+puts "eco: scope $scope, [dict size $touched] changed nets, [destroy_wires $stripped] of [llength $stripped] nets lose\
+  their wires (the others had none left after the repair), $kept_clock clock nets keep theirs"
 global_route -end_incremental
 
 set_propagated_clock [all_clocks]
@@ -247,8 +224,7 @@ for {set try 1} {1} {incr try} {
     puts "eco: DRT-1231 at try $try on [llength $stuck] pins, their nets lose their wires: [lmap net $stuck {$net getName}]"
     destroy_wires $stuck
   } else {
-    set all [lmap net [$block getNets] {if {[$net getSigType] ni {SIGNAL CLOCK}} continue; set net}]
-    puts "eco: DRT-1231 at try $try, [destroy_wires $all] signal and clock nets go back to their guides"
+    puts "eco: DRT-1231 at try $try, [destroy_wires [routed_nets $block]] signal and clock nets go back to their guides"
   }
 }
 filler_placement $::env(FILL_CELLS)

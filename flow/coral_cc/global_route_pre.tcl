@@ -5,6 +5,7 @@
 # places, and put the core reset synchronizer 47.4 ps after the clock's mean. The nets between tree buffers now
 # route on M4 to M7, whose resistance (19 to 20 ohm/um on M4 and M5, 12 on M6 and M7) is the one the tree was sized
 # for. The global router takes the clock layers for those nets only, so leaf nets still route on M2 to M7.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-puts "clock nets route on $::env(MIN_CLK_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+# The layers come from CORAL_SIGNAL_LAYERS and CORAL_CLOCK_LAYERS (late.mk), since the flow erases its own layer
+# variables in the clock-tree stage, whose hook (cts_post.tcl) routes the block globally too.
+set_routing_layers -signal $::env(CORAL_SIGNAL_LAYERS) -clock $::env(CORAL_CLOCK_LAYERS)
+puts "signal nets route on $::env(CORAL_SIGNAL_LAYERS), clock nets on $::env(CORAL_CLOCK_LAYERS)"

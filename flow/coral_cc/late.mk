@@ -14,6 +14,10 @@ export POST_CTS_TCL = $(CORAL_ROOT)/flow/coral_cc/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # global route
+# routing layers of the global-route hook, kept under names of their own because the clock-tree stage erases the
+# flow's layer variables
+export CORAL_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export CORAL_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export PRE_GLOBAL_ROUTE_TCL = $(CORAL_ROOT)/flow/coral_cc/global_route_pre.tcl
 
 # final report
