@@ -498,13 +498,16 @@ Clock specification
    * - leaf clusters
      - 12 sinks within 25 um
      - the same
+   * - leaf feeds
+     - a BUFx12 for each group of leaf buffers within 30 um on the register tree's last H-tree nets
+     - none (its last-level nets took at most 15 ps of wire in run signoff-6)
    * - routing layers
      - M4 to M7 between tree buffers, M2 to M7 on leaf nets
      - the same
 
 The tree builder sizes the tree on M5 wire parasitics. The platform's MIN_CLK_ROUTING_LAYER (M4) is not applied by the stock scripts, so the global-route hook sets the clock layers to M4 to M7 and the repair stage keeps them. Before that setting one 53 um branch between two tree buffers went from 38.9 to 61.1 ps of wire delay between two routes with its buffers in the same places (run signoff-4). The global router applies the clock layers to the nets between tree buffers only. Leaf nets, from the last buffer or gate to the registers, route on M2 to M7 like signals, and they carry most of the clock wire (53% of 27,201 um on M2 and M3 in the routed database of run signoff-5, before its repair stage). The tree builder gives its root nets double spacing, and leaf nets route at default width. The longest wire between two clock buffers was 53 um in signoff-4, and no buffer distance is set.
 
-The port registers are the request lane registers and the response and collector registers along the west edge, the memory-port registers on the south edge, and the two reset synchronizers. They hang on the common tree. Leaf balancing after the tree adds a buffer to early leaf nets, and a clock gate whose registers arrive more than 20 ps after the mean moves up one tree stage. A structure of their own, such as a balanced spine along the west edge, is not built. The flow's clock report (``make flow-clock-cts`` and ``make flow-clock-final``) gives the insertion, the spread and the worst port-register deviation of each clock at SS, TT and FF, after the tree on placement estimates and on the final database on extracted parasitics.
+The port registers are the request lane registers and the response and collector registers along the west edge, the memory-port registers on the south edge, and the two reset synchronizers. They hang on the common tree. A structure of their own, such as a balanced spine along the west edge, is not built. The tree builder's last H-tree level drives 9 to 23 leaf buffers per region over up to 114 um, and in run signoff-6 one such net took 102 ps of wire to its far leaf buffer, which put the request buffer's handle registers 64 ps after the mean. After the tree, each of those nets feeds its leaf buffers through one BUFx12 per 30 um group (leaf feeds). The clock-tree hook then routes the block globally once and corrects each register's estimated arrival by its arrival on that route, since the placement estimate priced the gate tree's long branches at about half their routed delay. On those corrected arrivals, leaf balancing adds a buffer to early leaf nets, and a clock gate whose registers arrive more than 20 ps after the mean moves up one tree stage. On signoff-6's placement this gave a worst port-register deviation of 35.0, 34.7 and 34.2 ps at SS, TT and FF at global route, against 61.2, 68.8 and 74.4 ps (trial cts-3). The flow's clock report (``make flow-clock-cts``, ``make flow-clock-grt`` and ``make flow-clock-final``) gives the insertion, the spread and the worst port-register deviation of each clock at SS, TT and FF: after the tree on placement estimates, after global route on its routes, and on the final database on extracted parasitics.
 
 Routing layers
 --------------

@@ -321,6 +321,24 @@ Each run that decided something has a record beside this table. Timing is at the
      - not applicable
      - not applicable
      - as signoff-6
+   * - cts-3
+     - 69594e7
+     - clock-tree and global-route stages alone on the placement of signoff-6, 8 threads: leaf feeds and leaf balancing on arrivals corrected by a global route; core_clk port-register deviation at global route 35.0 / 34.7 / 34.2 ps at SS / TT / FF
+     - +0.44 after the global-route stage's repair
+     - not reported
+     - +9.7 ps, 9,107 and 827 hold buffers
+     - not reported
+     - not run
+     - 18,888.6 um2 at global route
+   * - eco-3
+     - c174292 with a route of only the changed nets
+     - repair on the routed database of signoff-6, then a route of only its 2,065 changed nets; stopped after over 30 minutes at 20% of the router's first pass
+     - not timed
+     - not timed
+     - not timed
+     - not applicable
+     - not finished
+     - 832 cells added
 
 The figures of cts-1 are at placement parasitics and those of route-1 at global-route parasitics, both the flow's own with propagated clocks. From route-2 on, timing reads extracted parasitics. The flow's report of route-2 and eco-1 reads the flow's own extraction once for both corners, and the sign-off runs extract afresh.
 
