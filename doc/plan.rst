@@ -530,3 +530,10 @@ Routing layers
      - south-edge pins
    * - M8, M9
      - power only
+
+Closure after routing
+---------------------
+
+Setup and hold are repaired once more on the routed database, with its extracted parasitics, by the repair stage (``flow/coral_cc/eco.tcl``): slew and capacitance first, then setup with a 35 ps margin and hold with a 10 ps margin. New and resized cells are placed with every other cell held, and every signal net and the changed clock nets are routed again from their guides, while the other clock nets keep their wires so that the clock arrivals the repair timed against stay as they were. A route of only the changed nets is not used: it stopped with DRT-1231 on untouched pins in earlier runs and reported no progress past 20% of the router's first pass in 30 minutes in trial eco-3.
+
+The second route moves every signal wire, and in runs signoff-4 to signoff-6 it cost 27 to 49 ps against the repair's own view. The last picoseconds are taken by a threshold swap (``flow/coral_cc/vt_swap.tcl``): the RVT and LVT logic cells on setup paths below 5 ps take their SLVT twins, which have the same size, pins and metal, so no wire changes and the extraction stays valid. Registers, clock gates, latches and clock-net cells keep their cells. A round that would put hold below 2 ps at any corner, or the SLVT share above 20%, is undone. On the final database of run signoff-6 it swapped 22 cells and took setup from -10.4 to +17.1 ps with hold unchanged (trial vt-1).

@@ -11,7 +11,10 @@ FLOW_CELLS = build/cells/dont_use.txt
 FLOW_GLOBAL = $(FLOW_RESULTS)/3_3_place_gp.odb
 FLOW_PLACED = $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 FLOW_ROUTED = $(FLOW_RESULTS)/6_final.odb
-FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/coral_cc/eco
+# the repair stage on the routed database (variant eco), then the threshold swap (variant vt), whose database is final
+FLOW_REPAIR_RESULTS = $(FLOW_WORK)/results/asap7/coral_cc/eco
+FLOW_REPAIRED = $(FLOW_REPAIR_RESULTS)/6_final.odb
+FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/coral_cc/vt
 FLOW_FINAL = $(FLOW_ECO_RESULTS)/6_final.odb
 FLOW_GDS = $(FLOW_ECO_RESULTS)/6_final.gds
 
@@ -103,17 +106,35 @@ flow-final: flow-routed
 	$(MAKE) --no-print-directory $(FLOW_GDS)
 
 # The stock flow copies 6_final.sdc from 5_route.sdc only in its finish target, which the routed database skips.
-$(FLOW_GDS): $(FLOW_ROUTED) flow/coral_cc/eco.tcl
-	rm -rf $(FLOW_ECO_RESULTS)
-	mkdir -p $(FLOW_ECO_RESULTS)
+$(FLOW_REPAIRED): $(FLOW_ROUTED) flow/coral_cc/eco.tcl
+	rm -rf $(FLOW_REPAIR_RESULTS)
+	mkdir -p $(FLOW_REPAIR_RESULTS)
 	$(call FLOW_RUN,eco,flow/coral_cc/eco.tcl,FLOW_VARIANT=eco ECO_IN=$(CURDIR)/$(FLOW_ROUTED) \
-	  ECO_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef ECO_OUT=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_1_fill.odb \
+	  ECO_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef ECO_OUT=$(CURDIR)/$(FLOW_REPAIR_RESULTS)/6_1_fill.odb \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	  ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES) ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) \
 	  NUM_CORES=$(FLOW_ROUTE_CORES))
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_REPAIR_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_REPAIR_RESULTS)/6_final.sdc
+	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_report
+
+# The threshold swap (vt_swap.tcl) works on the repaired database and its extraction, changes no wire, and gives the
+# final database and GDS as the variant vt, extracted again by the stock final report. On the final database of run
+# signoff-6 it took setup from -10.4 to +17.1 ps with 22 cells, hold unchanged at +3.8 ps (trial vt-1). The target
+# leaves 5 ps for the difference between the flow's extraction and sign-off's; the hold floor keeps 2 ps.
+VT_SETUP_TARGET = 5
+VT_HOLD_FLOOR = 2
+VT_ROUNDS = 8
+VT_SLVT_SHARE = 20
+$(FLOW_GDS): $(FLOW_REPAIRED) flow/coral_cc/vt_swap.tcl
+	rm -rf $(FLOW_ECO_RESULTS)
+	mkdir -p $(FLOW_ECO_RESULTS)
+	$(call FLOW_RUN,vt,flow/coral_cc/vt_swap.tcl,FLOW_VARIANT=vt VT_IN=$(CURDIR)/$(FLOW_REPAIRED) \
+	  VT_SPEF=$(CURDIR)/$(FLOW_REPAIR_RESULTS)/6_final.spef VT_OUT=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_1_fill.odb \
+	  VT_SETUP_TARGET=$(VT_SETUP_TARGET) VT_HOLD_FLOOR=$(VT_HOLD_FLOOR) VT_ROUNDS=$(VT_ROUNDS) VT_SLVT_SHARE=$(VT_SLVT_SHARE))
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/6_final.sdc
-	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(FLOW_ORFS) FLOW_VARIANT=vt do-6_report do-gds
 
 # clock report: insertion and port-register deviation at each corner, after the tree (placement estimates) and on the
 # final database (its extracted parasitics); a corner runs in a session of its own

@@ -339,6 +339,15 @@ Each run that decided something has a record beside this table. Timing is at the
      - not applicable
      - not finished
      - 832 cells added
+   * - vt-1
+     - this row's commit
+     - threshold swap on the final database of signoff-6, then the stock final report's extraction; no GDS, no sign-off
+     - +17.1 (-10.4 before the swap)
+     - 0
+     - +3.8 ps, unchanged
+     - not applicable
+     - not run
+     - 22 cells to SLVT, 12.61% SLVT
 
 The figures of cts-1 are at placement parasitics and those of route-1 at global-route parasitics, both the flow's own with propagated clocks. From route-2 on, timing reads extracted parasitics. The flow's report of route-2 and eco-1 reads the flow's own extraction once for both corners, and the sign-off runs extract afresh.
 
