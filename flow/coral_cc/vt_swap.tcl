@@ -9,7 +9,8 @@
 # Each round takes the setup paths below VT_SETUP_TARGET ps at the slow corner and swaps every RVT or LVT logic cell on
 # them to its SLVT twin, if the dont-use list allows the twin. Registers, clock gates and latches keep their cells, and
 # so does every cell on a clock net, since the approved list keeps SLVT off the clock tree. After each round, hold at
-# every corner must stay at or above VT_HOLD_FLOOR ps, or the round is undone and the stage stops. The stage stops too
+# every corner must stay at or above VT_HOLD_FLOOR ps (or the incoming hold, if that is lower), or the round is undone
+# and the stage stops. The stage stops too
 # when the SLVT share of standard cells would pass VT_SLVT_SHARE percent, or after VT_ROUNDS rounds.
 #
 # Settings (environment): VT_IN (database), VT_SPEF (its extracted parasitics), VT_OUT (database written),
@@ -86,8 +87,11 @@ proc slvt_share {block} {
 set start_setup [worst max]
 set start_hold [worst min]
 puts [format "vt_swap: start, setup %.1f ps, hold %.1f ps, SLVT %.2f%%" $start_setup $start_hold [slvt_share $block]]
+# a database that comes in below the floor keeps its own hold as the floor, so the swap never makes hold worse
 if {$start_hold < $hold_floor} {
-  puts [format "vt_swap: hold is %.1f ps before any swap, below the floor of %.1f ps" $start_hold $hold_floor]
+  puts [format "vt_swap: hold is %.1f ps before any swap, below the floor of %.1f ps, which drops to it" $start_hold \
+    $hold_floor]
+  set hold_floor $start_hold
 }
 
 set swapped_all 0
