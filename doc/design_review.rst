@@ -1,7 +1,7 @@
 Coral-CC design review
 ======================
 
-The plan was reviewed by reading it against the requirements, in separate passes on ordinary operation, on limits, errors and mode changes, and on the timing, area, pin and power budgets. A finding was reported only with a case that fails, worked through the plan step by step. Rows R1 to R12 are the findings of that review. Rows R13 to R16 are further failing cases against the revised plan and specification, R16 found by a probe of the testbench. Rows R17 to R20 were found in the sign-off results of runs signoff-4 and signoff-5 and reviewed against the plan's clocking, power grid and DC sections. The fixes are in Coral-CC design plan and Coral-CC interface. The last column gives each covering test or run with its result, or says that it has not been run.
+The plan was reviewed by reading it against the requirements, in separate passes on ordinary operation, on limits, errors and mode changes, and on the timing, area, pin and power budgets. A finding was reported only with a case that fails, worked through the plan step by step. Rows R1 to R12 are the findings of that review. Rows R13 to R16 are further failing cases against the revised plan and specification, R16 found by a probe of the testbench. Rows R17 to R20 were found in the sign-off results of runs signoff-4 and signoff-5, and R21 and R22 in those of signoff-6, and they were reviewed against the plan's clocking, power grid, DC and closure sections. The fixes are in Coral-CC design plan and Coral-CC interface. The last column gives each covering test or run with its result, or says that it has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,13 @@ The plan was reviewed by reading it against the requirements, in separate passes
      - high
      - The descriptor macros take their clock one tree stage higher than the other macros.
      - At the clock-tree stage on the placement of signoff-5, setup after the repair went from -31.5 to +0.5 ps. The whole run is signoff-6.
+   * - R21
+     - The tree builder's last H-tree level drives up to 23 leaf buffers over up to 114 um on one net, and the placement estimate prices such nets at about half their routed delay. One of them took 102 ps to its far leaf buffer, and the request buffer's handle registers behind it set the port-register skew at 52.4 to 63.4 ps, over the 45.5 ps limit (run signoff-6).
+     - high
+     - Each of those nets feeds its leaf buffers through a BUFx12 for each 30 um group, and the leaf balancing and the late-gate step work on arrivals corrected by a global route of the built tree (Coral-CC design plan, Clock specification).
+     - Trial cts-3 on the placement of signoff-6: 35.0, 34.7 and 34.2 ps at SS, TT and FF at global route, against 61.2, 68.8 and 74.4 ps. Not yet run through sign-off.
+   * - R22
+     - The repair stage meets setup in its own view, and its second route of every signal net then moves setup by 27 to 49 ps (runs signoff-4 to signoff-6). No margin held across that route.
+     - high
+     - The clock nets that the repair did not change keep their wires through the second route, and a threshold swap on the final database takes the last picoseconds without touching a wire (Coral-CC design plan, Closure after routing).
+     - Trial vt-1 on the final database of signoff-6: -10.4 to +17.1 ps with 22 cells, hold unchanged. Not yet run through sign-off.
