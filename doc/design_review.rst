@@ -121,4 +121,4 @@ The plan was reviewed by reading it against the requirements, in separate passes
      - The repair stage meets setup in its own view, and its second route of every signal net then moves setup by 27 to 49 ps (runs signoff-4 to signoff-6). No margin held across that route.
      - high
      - The clock nets that the repair did not change keep their wires through the second route, and a threshold swap on the final database takes the last picoseconds without touching a wire (Coral-CC design plan, Closure after routing).
-     - Trial vt-1 on the final database of signoff-6: -10.4 to +17.1 ps with 22 cells, hold unchanged. Not yet run through sign-off.
+     - Trial eco-4 on the routed database of signoff-6: -1.27 ps and TNS -3.3 ps after the second route, against -10.4 and -48.9 ps. Trial vt-1 on the final database of signoff-6: -10.4 to +17.1 ps with 22 cells, hold unchanged. Neither yet run through sign-off.

@@ -339,6 +339,15 @@ Each run that decided something has a record beside this table. Timing is at the
      - not applicable
      - not finished
      - 832 cells added
+   * - eco-4
+     - 69594e7
+     - repair on the routed database of signoff-6, then a route of every signal net and the changed clock nets, the other clock nets keeping their wires; the stock final report's extraction
+     - -1.27
+     - -3.31
+     - not read
+     - not applicable
+     - route done at the first try, not checked by sign-off
+     - 832 cells added
    * - vt-1
      - this row's commit
      - threshold swap on the final database of signoff-6, then the stock final report's extraction; no GDS, no sign-off
