@@ -339,6 +339,15 @@ Each run that decided something has a record beside this table. Timing is at the
      - not applicable
      - not finished
      - 832 cells added
+   * - signoff-7
+     - c52b01e
+     - make signoff from an empty build, stopped by hand in its clock-tree stage so that the next run would carry the threshold swap
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
    * - eco-4
      - 69594e7
      - repair on the routed database of signoff-6, then a route of every signal net and the changed clock nets, the other clock nets keeping their wires; the stock final report's extraction
