@@ -116,9 +116,9 @@ The plan was reviewed by reading it against the requirements, in separate passes
      - The tree builder's last H-tree level drives up to 23 leaf buffers over up to 114 um on one net, and the placement estimate prices such nets at about half their routed delay. One of them took 102 ps to its far leaf buffer, and the request buffer's handle registers behind it set the port-register skew at 52.4 to 63.4 ps, over the 45.5 ps limit (run signoff-6).
      - high
      - Each of those nets feeds its leaf buffers through a BUFx12 for each 30 um group, and the leaf balancing and the late-gate step work on arrivals corrected by a global route of the built tree (Coral-CC design plan, Clock specification).
-     - Trial cts-3 on the placement of signoff-6: 35.0, 34.7 and 34.2 ps at SS, TT and FF at global route, against 61.2, 68.8 and 74.4 ps. Not yet run through sign-off.
+     - Trial cts-3 on the placement of signoff-6: 35.0, 34.7 and 34.2 ps at SS, TT and FF at global route, against 61.2, 68.8 and 74.4 ps. Run signoff-8: 31.8, 29.7 and 29.2 ps at sign-off, SIGNOFF PASS.
    * - R22
      - The repair stage meets setup in its own view, and its second route of every signal net then moves setup by 27 to 49 ps (runs signoff-4 to signoff-6). No margin held across that route.
      - high
      - The clock nets that the repair did not change keep their wires through the second route, and a threshold swap on the final database takes the last picoseconds without touching a wire (Coral-CC design plan, Closure after routing).
-     - Trial eco-4 on the routed database of signoff-6: -1.27 ps and TNS -3.3 ps after the second route, against -10.4 and -48.9 ps. Trial vt-1 on the final database of signoff-6: -10.4 to +17.1 ps with 22 cells, hold unchanged. Neither yet run through sign-off.
+     - Trial eco-4 on the routed database of signoff-6: -1.27 ps and TNS -3.3 ps after the second route, against -10.4 and -48.9 ps. Trial vt-1 on the final database of signoff-6: -10.4 to +17.1 ps with 22 cells, hold unchanged. Run signoff-8: the second route took 32 ps (-9.25 ps after it) and the swap of 8 cells gave +12.9 ps at sign-off, hold +3.0 ps.

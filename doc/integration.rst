@@ -6,7 +6,7 @@ Coral-CC is the constant cache of one shader core, and the chip carries 144 copi
 Hand-off views
 --------------
 
-``make handoff`` writes the views below from the final database to ``build/handoff/``. The views of run signoff-6 were written and read back (run handoff-1). The block is not signed off, so they are not a release, and the README lists its open items. Figures that rest on the SRAM macros' typical-only views are estimates.
+``make handoff`` writes the views below from the final database to ``build/handoff/``. The views of release 1.0 come from the final database of run signoff-8 (commit f8ab620), which signed off, and were written and read back in run handoff-2. Figures that rest on the SRAM macros' typical-only views are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,7 @@ Clocks
 
 ``core_clk`` (0.909 ns) and ``mem_clk`` (1.818 ns) must come from the same source, with every rising edge of ``mem_clk`` on a rising edge of ``core_clk``. The crossing between them inside the block is timed, not synchronized. The chip must deliver the two clock pins of each copy within 25 ps of each other. The block's constraints allow for exactly this skew as inter-clock uncertainty, and the block's timing model cannot show a larger one. Each clock pin is timed with a BUFx4 (RVT) as its driver. In scan shift both clocks run at 10 ns.
 
-The mean clock arrival at the block's registers, from the clock pin, is given below for balancing at the chip level (run signoff-6, extracted parasitics). The port budgets count from these means.
+The mean clock arrival at the block's registers, from the clock pin, is given below for balancing at the chip level (run signoff-8, extracted parasitics). The port budgets count from these means.
 
 .. list-table::
    :header-rows: 1
@@ -88,15 +88,15 @@ The mean clock arrival at the block's registers, from the clock pin, is given be
      - TT
      - FF
    * - ``core_clk``
-     - 342 ps
-     - 253 ps
-     - 204 ps
+     - 344 ps
+     - 254 ps
+     - 203 ps
    * - ``mem_clk``
-     - 308 ps
-     - 227 ps
-     - 181 ps
+     - 307 ps
+     - 226 ps
+     - 180 ps
 
-In that run the request buffer's handle registers arrive up to 63 ps after the ``core_clk`` mean at FF, over the block's own limit of 45.5 ps, so the block is not signed off.
+In that run every port register of ``core_clk`` lies within 31.8 ps of the mean at each corner, and those of ``mem_clk`` within 11.1 ps.
 
 Resets
 ------
@@ -153,9 +153,9 @@ The budgets below are the chip's share of each cycle at the slow corner. Delays 
 Power
 -----
 
-The block's supply pins are its VDD and VSS straps on M9, and the chip connects to them there. The block keeps its own static IR drop within 2% of the supply on each rail, measured from those pins. Drops in a hierarchy add, so this 2% is part of the chip's budget, and the chip's grid must keep its own drop to the block's pins within the rest. Each rail has 14 pin shapes, 1.6 um wide straps at a pitch of 10.8 um. On the testbench's sustained workload the block draws 74.7 mW at the typical corner, of which 63.2 mW are in the macros, 5.1 mW in the clock tree and 1.06 mW leakage (run signoff-6). The macro figures rest on the typical-only SRAM views and the macro allowances of the specification, so they are estimates. The static drop, fed at the pin shapes, is 1.16% on VDD and 1.29% on VSS (run signoff-6).
+The block's supply pins are its VDD and VSS straps on M9, and the chip connects to them there. The block keeps its own static IR drop within 2% of the supply on each rail, measured from those pins. Drops in a hierarchy add, so this 2% is part of the chip's budget, and the chip's grid must keep its own drop to the block's pins within the rest. Each rail has 14 pin shapes, 1.6 um wide straps at a pitch of 10.8 um. On the testbench's sustained workload the block draws 75.0 mW at the typical corner, of which 63.2 mW are in the macros, 5.5 mW in the clock tree and 1.06 mW leakage (run signoff-8). The macro figures rest on the typical-only SRAM views and the macro allowances of the specification, so they are estimates. The static drop, fed at the pin shapes, is 0.97% on VDD and 1.09% on VSS (run signoff-8).
 
 Scan
 ----
 
-The block has 16 scan chains, with ``scan_in[k]`` and ``scan_out[k]`` at the ends of chain k. Chains 0 to 13 are clocked by ``core_clk`` and chains 14 and 15 by ``mem_clk``. No chain mixes clocks. Shift runs at 10 ns (100 MHz) on both clock pins. ``scan_en`` selects shift and is also the test enable of every clock gate in the block, so all gated clocks run while it is high. The chip must hold ``scan_en`` at 0 in functional mode. Chains 3, 6, 10 and 13 hold 532 flops, the other chains on ``core_clk`` 531 each, chain 14 holds 279 and chain 15 holds 280, 7,997 in all. A shift through every chain of the final netlist was simulated and passes (run signoff-6).
+The block has 16 scan chains, with ``scan_in[k]`` and ``scan_out[k]`` at the ends of chain k. Chains 0 to 13 are clocked by ``core_clk`` and chains 14 and 15 by ``mem_clk``. No chain mixes clocks. Shift runs at 10 ns (100 MHz) on both clock pins. ``scan_en`` selects shift and is also the test enable of every clock gate in the block, so all gated clocks run while it is high. The chip must hold ``scan_en`` at 0 in functional mode. Chains 3, 6, 10 and 13 hold 532 flops, the other chains on ``core_clk`` 531 each, chain 14 holds 279 and chain 15 holds 280, 7,997 in all. A shift through every chain of the final netlist was simulated and passes (run signoff-8).

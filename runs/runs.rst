@@ -348,6 +348,42 @@ Each run that decided something has a record beside this table. Timing is at the
      - not reached
      - not reached
      - not reached
+   * - signoff-8, clock trees
+     - f8ab620
+     - make signoff from an empty build: clock trees and their repair, leaf feeds and leaf balancing on routed-wire arrivals
+     - -1.4
+     - -2.1
+     - +8.4 ps, 9,107 hold buffers
+     - not run
+     - not run
+     - not reported
+   * - signoff-8, global route
+     - f8ab620
+     - global route and its repair
+     - +0.4
+     - 0
+     - met, 827 more hold buffers
+     - 0
+     - not run
+     - not reported
+   * - signoff-8, detailed route
+     - f8ab620
+     - detailed route and the flow's report with its extraction
+     - -28.8
+     - -945
+     - -0.1 ps
+     - 0 at global route
+     - 0 router markers
+     - not reported
+   * - signoff-8, final
+     - f8ab620
+     - repair on the routed database with the clock wires kept, threshold swap of 8 cells, GDS, own checks and the whole sign-off run (SIGNOFF PASS)
+     - +12.9
+     - 0
+     - +3.0 ps
+     - not applicable
+     - 0 outside the stock rules
+     - 66,947 cells, 54.4%
    * - eco-4
      - 69594e7
      - repair on the routed database of signoff-6, then a route of every signal net and the changed clock nets, the other clock nets keeping their wires; the stock final report's extraction
@@ -366,6 +402,16 @@ Each run that decided something has a record beside this table. Timing is at the
      - not applicable
      - not run
      - 22 cells to SLVT, 12.61% SLVT
+
+   * - handoff-2
+     - f8ab620
+     - make handoff on the final database of signoff-8, the LEF read-back with its failing case and the model comparison
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - as signoff-8
 
 The figures of cts-1 are at placement parasitics and those of route-1 at global-route parasitics, both the flow's own with propagated clocks. From route-2 on, timing reads extracted parasitics. The flow's report of route-2 and eco-1 reads the flow's own extraction once for both corners, and the sign-off runs extract afresh.
 
