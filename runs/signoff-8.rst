@@ -82,3 +82,15 @@ The own checks passed: the floorplan and scan check on the final database with i
 Pictures of the final database: ``runs/final.png`` (layout), ``runs/placement-8.png`` (cells without fill), ``runs/clock_tree-8.png`` and ``runs/ir_VDD-8.png`` and ``runs/ir_VSS-8.png``, drawn by ``make flow-picture-final`` and ``make flow-pictures``.
 
 Notes from the sign-off tool that stand: the SRAM macros are black boxes taken as their LEF pins, and the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted. Power and IR rest on the macros' typical-only views and are estimates.
+
+Release run
+-----------
+
+``signoff run signoff/coral_cc.toml -j 8 --release --out build/signoff/release`` ran on the same build from 07:42 and gave:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS coral_cc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report marks the run as a release with nothing left out. This build and commit f8ab620 are release 1.0.

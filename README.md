@@ -2,36 +2,36 @@
 
 Coral-CC is the bindless constant cache of the GPU shader core. It takes a warp's constant load (a 20-bit buffer handle, a 32-lane active mask and a 16-bit byte offset per lane), finds the buffer's descriptor in a two-way descriptor cache, reads every active lane's dword from a 16 KB four-way line cache and returns one 1,024-bit response. It is one flat block, `coral_cc`, with seven SRAM macros, built for ASAP7 at a 1.1 GHz core clock with the yield-approved cell subset. The chip carries one copy in each of its 144 shader cores.
 
-![coral_cc final layout (run signoff-6): standard and fill cells blue, macros dark, replay-loop fence green, keep-out red](runs/final.png)
+![coral_cc final layout (run signoff-8): standard and fill cells blue, macros dark, replay-loop fence green, keep-out red](runs/final.png)
 
-The block is **not signed off**, and release 1.0 has not been made. The last whole run, signoff-6 (flow of commit 936b675, repair stage of 6910f22), gave SIGNOFF FAIL: 26 checks pass, the port-register skew fails, and setup is open on its pending row. Two items are open. Setup at SS misses by 10.4 ps on 10 of 16,950 endpoints, on the AS leader-search path into the address match registers of lane group 3, after the repair stage's second route of every net took 45 ps of its margin. The port-register skew of core_clk is 52.4 ps at SS, 58.5 ps at TT and 63.4 ps at FF against 45.5 ps, set by the request buffer's handle registers. The run before it (signoff-5, commit 45a49a9) had the port-register skew within 21.7 to 29.1 ps and the static IR drop at 1.03% and 1.09%, and missed setup by 13.9 ps and the clock-pin slew by 2.9 ps. DRC, LVS, routing, the power grid, IR drop, hold, equivalence, the netlist against the RTL and the gate-level bench pass. `coral_cc` is one flat hardened level with no partitions, so there is no hierarchy to time flat.
+Release 1.0 is commit f8ab620. One `make signoff` from a clean clone of that commit with an empty build folder (run signoff-8) gave **SIGNOFF PASS** with all 28 applicable checks passing and every own check passing, and `signoff run signoff/coral_cc.toml --release` on the same build gave SIGNOFF PASS as well (29 checks passed, the run record within its bounds; runs/signoff-8.rst). The hand-off views were written from that build and read back (runs/handoff-2.rst). Nothing is open and the pending list is empty. Power and IR drop rest on the SRAM macros' typical-only views and are estimates, and LVS traces metal and vias to the cells' pins, since the kit has no LVS deck. `coral_cc` is one flat hardened level with no partitions, so there is no hierarchy to time flat.
 
 The outline is frozen at 155.88 x 233.82 um (36,448 um2, within the specification's 36,450). RTL freeze is declared at commit 36ce995. After it, an RTL change needs a reason from a report, a review or a failing test. Two changes came after it. Commit 150d022 answered the three worst setup misses of run signoff-2: the request buffer's clock-gate enables come from registers rather than from `req_valid`, AS finds the first active lane's line with a tree of two-way selects, and the descriptor fill strobe has a registered copy for each DC lane group. Commits cd83157 and 936b675 answered the seven setup misses of signoff-4, all from one `dc_handle[1]`: each DC lane group has its own copy of the fill-entry select.
 
 ## Targets
 
-The figures are from the final database of run signoff-6 and its sign-off run (flow of commit 936b675, repair stage of commit 6910f22), unless the row says otherwise.
+The figures are from the final database of run signoff-8 (commit f8ab620) and its sign-off run, unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps | slack of at least 0 | -10.4 ps, 10 of 16,950 endpoints, 48.9 ps in all, AS leader search into the lane group 3 match registers (open) | signoff-6 |
-| hold, SS and FF, 8 ps | slack of at least 0 | +3.8 ps at FF, met in both modes at every corner | signoff-6 |
-| port budgets (410 in, 500 out, 730 memory) | as locked | sdc, constrained and exceptions pass; port-register skew of core_clk 52.4 ps at SS, 58.5 ps at TT, 63.4 ps at FF over the 45.5 ps (fails; 21.7, 22.9 and 29.1 ps in signoff-5); mem_clk 14.3 ps | signoff-6 |
-| die area | at most 36,450 um2 | 36,448 um2, frozen outline 155.88 x 233.82 um | signoff-6 |
-| starting utilization | 48% | 48.02% of the synthesized netlist inside the frozen core | signoff-6 |
-| outline | 1.5 times taller than wide | 1.50 | signoff-6 |
-| keep-out, 15 x 15 um at the north-east corner | no cells, no M1 to M4 | 0 cells and 0 routed shapes on M1 to M4 inside (floorplan check, final stage) | signoff-6 |
-| hit latency, single-line warp | at most 9 cycles | 8 | signoff-6 |
-| cycles a pass on hits | at most 1.0 | 1.0 | signoff-6 |
-| instances outside the approved list | 0 | 0 in the final netlist | signoff-6 |
-| SLVT share | at most 25% | 12.54% (8,474 of 67,565 standard cells) | signoff-6 |
-| static IR drop per rail | at most 2% | VDD 1.16% (8.1 mV), VSS 1.29% (9.0 mV), fed at each rail's 14 M9 pin shapes, at the workload's 74.7 mW (an estimate, as the macros have a typical view only) | signoff-6 |
-| clock-pin slew, TT | at most 60 ps | 57.8 ps, 0 of 8,005 register clock pins over | signoff-6 |
-| placed size | about 50,000 planned | 67,565 standard cells after the clock trees and repairs; 52,754 cells after synthesis | signoff-6 |
-| scan chains | 16, 14 on core_clk and 2 on mem_clk | 7,997 flops; the shift simulation passes through all 16 chains of the final netlist | signoff-6 |
-| DRC, LVS, antennas, routing | clean | clean: no DRC marker outside the rules that stock blocks break, LVS traced to every pin, 0 router markers; the kit has no antenna rules | signoff-6 |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps | slack of at least 0 | +12.9 ps at SS, +133.1 ps at TT, +168.4 ps at FF, in both modes | signoff-8 |
+| hold, SS and FF, 8 ps | slack of at least 0 | +3.0 ps at FF, +12.3 ps at SS, met in both modes at every corner | signoff-8 |
+| port budgets (410 in, 500 out, 730 memory) | as locked | sdc, constrained and exceptions pass; port-register skew of core_clk 31.8 ps at SS, 29.7 ps at TT, 29.2 ps at FF, 0 of 2,084 over 45.5 ps; mem_clk 11.1 ps | signoff-8 |
+| die area | at most 36,450 um2 | 36,448 um2, frozen outline 155.88 x 233.82 um | signoff-8 |
+| starting utilization | 48% | 48.02% of the synthesized netlist inside the frozen core | signoff-6 (same netlist in signoff-8) |
+| outline | 1.5 times taller than wide | 1.50 | signoff-8 |
+| keep-out, 15 x 15 um at the north-east corner | no cells, no M1 to M4 | 0 cells and 0 routed shapes on M1 to M4 inside (floorplan check, final stage) | signoff-8 |
+| hit latency, single-line warp | at most 9 cycles | 8 | signoff-8 |
+| cycles a pass on hits | at most 1.0 | 1.0 | signoff-8 |
+| instances outside the approved list | 0 | 0 in the final netlist (runs/cells-8.txt) | signoff-8 |
+| SLVT share | at most 25% | 12.67% (8,484 of 66,947 standard cells) | signoff-8 |
+| static IR drop per rail | at most 2% | VDD 0.97% (6.8 mV), VSS 1.09% (7.6 mV), fed at each rail's 14 M9 pin shapes, at the workload's 75.0 mW (an estimate, as the macros have a typical view only) | signoff-8 |
+| clock-pin slew, TT | at most 60 ps | 52.6 ps, 0 of 8,005 register clock pins over | signoff-8 |
+| placed size | about 50,000 planned | 66,947 standard cells after the clock trees and repairs; 52,754 cells after synthesis | signoff-8 |
+| scan chains | 16, 14 on core_clk and 2 on mem_clk | 7,997 flops; the shift simulation passes through all 16 chains of the final netlist | signoff-8 |
+| DRC, LVS, antennas, routing | clean | clean: no DRC marker outside the rules that stock blocks break, LVS traced to every pin, 0 router markers; the kit has no antenna rules | signoff-8 |
 
-The bench figures are the sign-off tool's (run signoff-6): the bench's 12 runs pass (16 of 16 items), coverage is 100% of lines and branches, and the mutant check catches 28 of 30 and 18 of 20, with the same four survivors as before. The hand-off views of signoff-6 were written and read back (run handoff-1), but they are not a release. Runs and their records are in `runs/`.
+The bench figures are the sign-off tool's (run signoff-8): the bench's 16 items pass, coverage is 100% of lines and branches, and the mutant check catches 28 of 30 and 18 of 20, with the same four survivors as before. Runs and their records are in `runs/`.
 
 ## Documents
 
@@ -69,4 +69,4 @@ It builds the approved cell list, runs `signoff run signoff/coral_cc.toml --only
 
 Other targets: `make flow-place` runs the flow through the repair after detailed placement, `make flow-report` reports its timing, `make flow-final` runs clock trees, routing, fill, the repair on the routed database, the threshold swap on the repaired database (RVT and LVT logic cells on the last setup paths to their SLVT twins, which have the same metal, so no wire changes) and the GDS from the placement without that repair step, `make flow-report-final` reports the final database's timing with its extracted parasitics, `make scan-shift` (and `scan-shift-bad`) simulates the chains of a netlist, `make cell-report` reports any database against the approved list, `make flow-clock-cts`, `make flow-clock-grt` and `make flow-clock-final` report each clock's insertion delay and the deviation of its port registers from the mean at SS, TT and FF after the tree, after global route and on the final database, `make flow-hold` counts the hold buffers by endpoint class, `make flow-pictures` draws the placement, the clock tree and the static IR map of the last run, and `make handoff` writes the hand-off views of the final database to `build/handoff/`: GDS, LEF abstract with the west-edge pin order, Verilog netlist, SPEF for each corner, Liberty at the slow and the fast corner, and the SDC of each mode written out with the reference register of each port budget. `make handoff-check` reads the LEF back (`make handoff-check-cases` sees it fail on a LEF with two pins swapped), and `make handoff-compare` compares arcs of the Liberty model with the database's own timing.
 
-`make signoff` rebuilds everything from a clean checkout to the GDS, then runs the project's own checks and `signoff run signoff/coral_cc.toml` with every check, both modes and every corner. In run signoff-5 it ran in one piece from an empty build folder to the verdict in 2 h 28 min (runs/signoff-5.rst), with detailed routing 41 minutes on 14 threads, the repair stage with its second route about 45 minutes, and the own checks and the sign-off run about 30 minutes on 8 jobs. It needs about 28 GB of memory while it routes, so nothing large should run beside it: an earlier start was killed for lack of memory when a trial ran beside its router. The own checks are the floorplan and scan check on the final database with its failing case, the approved-list and SLVT report, the scan shift simulation through all 16 chains with its failing case, the four-state reset simulation with its failing case, and the clock reports after the tree, after global route and on the final database. It takes hours, so CI does not run it.
+`make signoff` rebuilds everything from a clean checkout to the GDS, then runs the project's own checks and `signoff run signoff/coral_cc.toml` with every check, both modes and every corner. In run signoff-8 it ran in one piece from an empty build folder to the verdict in 3 h 7 min (runs/signoff-8.rst), with detailed routing 43 minutes on 14 threads (and 6.5 minutes held), the repair stage with its second route about 55 minutes, the threshold swap and its reports about 15 minutes, and the own checks and the sign-off run about 30 minutes on 8 jobs. It needs about 28 GB of memory while it routes, so nothing large should run beside it: an earlier start was killed for lack of memory when a trial ran beside its router. The own checks are the floorplan and scan check on the final database with its failing case, the approved-list and SLVT report, the scan shift simulation through all 16 chains with its failing case, the four-state reset simulation with its failing case, and the clock reports after the tree, after global route and on the final database. It takes hours, so CI does not run it.
