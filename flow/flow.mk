@@ -284,8 +284,10 @@ flow-pictures:
 # of a session on the final database, so that it names the reference register of each port budget itself and needs
 # no helper script.
 HANDOFF_DIR = build/handoff
+HANDOFF_WORK = build/handoff_work
 HANDOFF_RUN = $(call FLOW_RUN,handoff_$(1),flow/coral_cc/handoff.tcl,HANDOFF_ODB=$(CURDIR)/$(FLOW_FINAL) \
-	HANDOFF_SPEF=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_final.spef HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) $(2))
+	HANDOFF_SPEF=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_final.spef HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) \
+	HANDOFF_WORK=$(CURDIR)/$(HANDOFF_WORK) $(2))
 
 .PHONY: handoff handoff-check handoff-check-cases handoff-compare
 
@@ -296,14 +298,16 @@ handoff: flow-final
 	cp $(FLOW_GDS) $(HANDOFF_DIR)/coral_cc.gds
 	cp $(FLOW_ECO_RESULTS)/6_final.v $(HANDOFF_DIR)/coral_cc.v
 	$(foreach corner,slow fast,cp $(FLOW_ECO_RESULTS)/6_final.spef $(HANDOFF_DIR)/coral_cc_$(corner).spef &&) true
-	grep -v -e '^set_driving_cell' -e '^set_load' constraints/coral_cc_func.sdc > $(HANDOFF_DIR)/model.sdc
+	rm -rf $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_WORK)
+	grep -v -e '^set_driving_cell' -e '^set_load' constraints/coral_cc_func.sdc > $(HANDOFF_WORK)/model.sdc
 	$(call HANDOFF_RUN,lef,HANDOFF_VIEW=lef)
 	$(foreach corner,slow fast,$(call HANDOFF_RUN,$(corner),HANDOFF_VIEW=liberty CORNERS=$(corner) \
-	  HANDOFF_SDC=$(CURDIR)/$(HANDOFF_DIR)/model.sdc) &&) true
+	  HANDOFF_SDC=$(CURDIR)/$(HANDOFF_WORK)/model.sdc HANDOFF_CONSTRAINTS=$(CURDIR)/constraints/coral_cc_func.sdc) &&) true
 	$(foreach mode,func shift,$(call HANDOFF_RUN,$(mode),HANDOFF_VIEW=sdc \
 	  HANDOFF_SDC=$(CURDIR)/constraints/coral_cc_$(mode).sdc) &&) true
-	rm $(HANDOFF_DIR)/model.sdc
-	test -s $(HANDOFF_DIR)/coral_cc.lef -a -s $(HANDOFF_DIR)/coral_cc_slow.lib -a -s $(HANDOFF_DIR)/coral_cc_fast.lib
+	$(foreach view,coral_cc.lef coral_cc_slow.lib coral_cc_fast.lib coral_cc_slow_min.lib coral_cc_fast_min.lib \
+	  coral_cc_func.sdc coral_cc_shift.sdc,test -s $(HANDOFF_DIR)/$(view) &&) true
 	ls -l $(HANDOFF_DIR)
 
 # LEF read-back: outline, pin edges and west-edge order, supply pins, obstructions
@@ -312,11 +316,18 @@ HANDOFF_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW
 HANDOFF_CHECK = python3 scripts/check_lef.py $(1) --die "$(HANDOFF_DIE)" --def $(FLOW_ECO_RESULTS)/6_final.def \
 	--macro-lef $(HANDOFF_MACRO_LEFS)
 
-handoff-check:
-	$(call HANDOFF_CHECK,$(HANDOFF_DIR)/coral_cc.lef)
+# GDS read-back: top cell, outline, layers against the kit's map, the LEF pins drawn, the keep-out
+GDS_CHECK = $(PYTHON_EXE) scripts/check_gds.py $(1) --lef $(HANDOFF_DIR)/coral_cc.lef --die "$(HANDOFF_DIE)" \
+	--tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
-# each case damages a copy of the LEF abstract, and the check must fail on it in an item that passes on the
-# undamaged copy, so that a failure of the hand-off itself or a missing input does not count for the case
+handoff-check:
+	$(call HANDOFF_CHECK,$(HANDOFF_DIR)/coral_cc.lef); lef=$$?; \
+	  $(call GDS_CHECK,$(HANDOFF_DIR)/coral_cc.gds); gds=$$?; \
+	  test $$lef -eq 0 -a $$gds -eq 0
+
+# Each case damages a copy of the LEF abstract, and the check must fail on it in an item that passes on the
+# undamaged copy, so that a failure of the hand-off itself or a missing input does not count for the case. A case
+# names the items that it must fail in its first line (# fails: ITEM ...).
 handoff-check-cases:
 	@mkdir -p build/handoff_cases
 	$(call HANDOFF_CHECK,$(HANDOFF_DIR)/coral_cc.lef) > build/handoff_cases/undamaged.log 2>&1 || true
@@ -333,13 +344,122 @@ handoff-check-cases:
 	  new=$$(comm -13 <(awk '/^FAIL /{print $$2}' build/handoff_cases/undamaged.log | sort) \
 	    <(awk '/^FAIL /{print $$2}' build/handoff_cases/$$name.log | sort)); \
 	  test -n "$$new" || { echo "case $$name: check_lef failed no item beyond the undamaged LEF's"; exit 1; }; \
+	  wanted=$$(sed -n '1s/^# fails: //p' $$case); \
+	  test -n "$$wanted" || { echo "case $$name: names no item that it must fail"; exit 1; }; \
+	  for item in $$wanted; do \
+	    echo "$$new" | grep -qx "$$item" || { echo "case $$name: item $$item did not fail"; exit 1; }; \
+	  done; \
+	done
+	$(call GDS_CHECK,$(HANDOFF_DIR)/coral_cc.gds) > build/handoff_cases/undamaged_gds.log 2>&1 || true
+	set -e; for case in tests/cases/gds/*.py; do \
+	  name=$$(basename $$case .py); \
+	  CASE_IN=$(CURDIR)/$(HANDOFF_DIR)/coral_cc.gds CASE_OUT=$(CURDIR)/build/handoff_cases/$$name.gds $(PYTHON_EXE) $$case; \
+	  if $(call GDS_CHECK,build/handoff_cases/$$name.gds) > build/handoff_cases/$$name.log 2>&1; then \
+	    echo "case $$name: check_gds passed a bad input"; exit 1; \
+	  fi; \
+	  grep -E "^FAIL" build/handoff_cases/$$name.log | sed "s/^/case $$name: /"; \
+	  new=$$(comm -13 <(awk '/^FAIL /{print $$2}' build/handoff_cases/undamaged_gds.log | sort) \
+	    <(awk '/^FAIL /{print $$2}' build/handoff_cases/$$name.log | sort)); \
+	  wanted=$$(sed -n '1s/^# fails: //p' $$case); \
+	  test -n "$$wanted" || { echo "case $$name: names no item that it must fail"; exit 1; }; \
+	  for item in $$wanted; do \
+	    echo "$$new" | grep -qx "$$item" || { echo "case $$name: item $$item did not fail"; exit 1; }; \
+	  done; \
+	  rm -f build/handoff_cases/$$name.gds; \
 	done
 
-# timing model against the final database's own timing, one session a corner
-handoff-compare:
-	@mkdir -p build/handoff_compare
-	$(foreach corner,slow fast,$(call FLOW_RUN,compare_$(corner),scripts/compare_model.tcl, \
-	  COMPARE_CORNER=$(corner) COMPARE_ODB=$(CURDIR)/$(FLOW_FINAL) COMPARE_SPEF=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_final.spef \
-	  COMPARE_SDC=$(CURDIR)/constraints/coral_cc_func.sdc COMPARE_LIB=$(CURDIR)/$(HANDOFF_DIR)/coral_cc_$(corner).lib \
-	  COMPARE_OUT=$(CURDIR)/build/handoff_compare/$(corner).txt) &&) true
-	cat build/handoff_compare/slow.txt build/handoff_compare/fast.txt
+# Timing model against the final database. Each corner times every port arc in two sessions under the functional
+# constraints, one on the database and one on the model in an empty chip, and the judge compares them arc by arc.
+# MODEL_TOLERANCE is in ps. MODEL_LIB_DIR can point at a damaged copy of the models (handoff-compare-cases).
+MODEL_TOLERANCE = 3
+MODEL_LIB_DIR = $(HANDOFF_DIR)
+MODEL_COMPARE_DIR = build/handoff_compare
+MODEL_LIBS = $(shell $(FLOW_ORFS) print-$(if $(filter slow,$(1)),SLOW,FAST)_LIB_FILES | sed -n 's/^[A-Z_]*: //p')
+MODEL_SETTINGS = MODEL_CORNER=$(1) MODEL_SIDE=$(2) MODEL_LIBS="$(call MODEL_LIBS,$(1))" \
+	MODEL_SDC=$(CURDIR)/constraints/coral_cc_func.sdc MODEL_WORK=$(abspath $(MODEL_COMPARE_DIR)) \
+	MODEL_OUT=$(abspath $(MODEL_COMPARE_DIR))/$(1)_$(2).txt
+MODEL_DATABASE = $(call FLOW_RUN,model_$(1)_database,scripts/model_session.tcl,$(call MODEL_SETTINGS,$(1),database) \
+	MODEL_ODB=$(CURDIR)/$(FLOW_FINAL) MODEL_SPEF=$(CURDIR)/$(HANDOFF_DIR)/coral_cc_$(1).spef)
+MODEL_MODEL = env $(call MODEL_SETTINGS,$(1),model) MODEL_LIB=$(abspath $(MODEL_LIB_DIR))/coral_cc_$(1).lib \
+	MODEL_LIB_MIN=$(abspath $(MODEL_LIB_DIR))/coral_cc_$(1)_min.lib MODEL_NETLIST=$(CURDIR)/$(HANDOFF_DIR)/coral_cc.v \
+	sta -no_init -exit scripts/model_session.tcl
+
+.PHONY: handoff-compare handoff-compare-database handoff-compare-model handoff-compare-cases
+
+handoff-compare-database:
+	@mkdir -p $(MODEL_COMPARE_DIR)
+	rm -f $(MODEL_COMPARE_DIR)/*_database.txt
+	$(call MODEL_DATABASE,slow) > $(MODEL_COMPARE_DIR)/slow_database.log 2>&1 & \
+	$(call MODEL_DATABASE,fast) > $(MODEL_COMPARE_DIR)/fast_database.log 2>&1; fast=$$?; \
+	wait $$!; slow=$$?; tail -1 $(MODEL_COMPARE_DIR)/slow_database.log $(MODEL_COMPARE_DIR)/fast_database.log; \
+	test $$slow -eq 0 -a $$fast -eq 0
+
+handoff-compare-model:
+	@mkdir -p $(MODEL_COMPARE_DIR)
+	rm -f $(MODEL_COMPARE_DIR)/*_model.txt
+	$(foreach corner,slow fast,$(call MODEL_MODEL,$(corner)) > $(MODEL_COMPARE_DIR)/$(corner)_model.log 2>&1 \
+	  || { tail -5 $(MODEL_COMPARE_DIR)/$(corner)_model.log; exit 1; } ;) true
+
+handoff-compare: handoff-compare-database handoff-compare-model
+	status=0; for corner in slow fast; do \
+	  python3 scripts/judge_model.py $(MODEL_COMPARE_DIR)/$${corner}_database.txt $(MODEL_COMPARE_DIR)/$${corner}_model.txt \
+	    --corner $$corner --tolerance $(MODEL_TOLERANCE) > $(MODEL_COMPARE_DIR)/$$corner.txt || status=1; \
+	  cat $(MODEL_COMPARE_DIR)/$$corner.txt; \
+	done; exit $$status
+
+# Each case shifts one arc of a copy of the models, and the judge must fail on that arc and on no other arc that the
+# undamaged models pass.
+handoff-compare-cases: handoff-compare
+	set -e; for case in tests/cases/model/*.py; do \
+	  name=$$(basename $$case .py); \
+	  rm -rf build/handoff_cases/$$name; mkdir -p build/handoff_cases/$$name; \
+	  for corner in slow fast; do \
+	    python3 $$case $(HANDOFF_DIR)/coral_cc_$$corner.lib build/handoff_cases/$$name/coral_cc_$$corner.lib; \
+	  done; \
+	  if cmp -s $(HANDOFF_DIR)/coral_cc_slow.lib build/handoff_cases/$$name/coral_cc_slow.lib; then \
+	    echo "case $$name: the case left the slow model unchanged"; exit 1; \
+	  fi; \
+	  $(MAKE) --no-print-directory handoff-compare-model MODEL_LIB_DIR=build/handoff_cases/$$name \
+	    MODEL_COMPARE_DIR=build/handoff_cases/$$name > build/handoff_cases/$$name/model.log 2>&1; \
+	  if python3 scripts/judge_model.py $(MODEL_COMPARE_DIR)/slow_database.txt build/handoff_cases/$$name/slow_model.txt \
+	       --corner slow --tolerance $(MODEL_TOLERANCE) > build/handoff_cases/$$name/slow.txt 2>&1; then \
+	    echo "case $$name: the judge passed a damaged model"; exit 1; \
+	  fi; \
+	  wanted=$$(sed -n '1s/^# fails: //p' $$case); \
+	  grep "^FAIL" build/handoff_cases/$$name/slow.txt | sed "s/^/case $$name: /"; \
+	  failed=$$(comm -13 <(awk '/^FAIL arc /{print $$3, $$4, $$5}' $(MODEL_COMPARE_DIR)/slow.txt | sort) \
+	    <(awk '/^FAIL arc /{print $$3, $$4, $$5}' build/handoff_cases/$$name/slow.txt | sort)); \
+	  test "$$failed" = "$$wanted" || { echo "case $$name: failed '$$failed', not '$$wanted'"; exit 1; }; \
+	done
+
+# The hand-off views read into a session of their own at each corner and mode, as a chip team reads them, with
+# stock commands only. In the functional mode its worst slack must equal the flow's report on the final database.
+CHIP_DIR = build/handoff_chip
+CHIP_SESSION = env CHIP_LIBS="$(call MODEL_LIBS,$(1))" CHIP_NETLIST=$(CURDIR)/$(HANDOFF_DIR)/coral_cc.v \
+	CHIP_SPEF=$(CURDIR)/$(HANDOFF_DIR)/coral_cc_$(1).spef CHIP_SDC=$(CURDIR)/$(HANDOFF_DIR)/coral_cc_$(2).sdc \
+	CHIP_CORNER=$(1) CHIP_MODE=$(2) sta -no_init -exit scripts/chip_timing.tcl > $(CHIP_DIR)/$(1)_$(2).log 2>&1
+
+.PHONY: handoff-chip handoff-chip-cases
+
+handoff-chip: flow-report-final
+	rm -rf $(CHIP_DIR)
+	mkdir -p $(CHIP_DIR)
+	$(foreach corner,slow fast,$(foreach mode,func shift,$(call CHIP_SESSION,$(corner),$(mode)) \
+	  || { tail -5 $(CHIP_DIR)/$(corner)_$(mode).log; exit 1; };))
+	grep -h "^views of\|^worst slack" $(CHIP_DIR)/*.log
+	python3 scripts/judge_chip.py --flow $(FLOW_ECO_RESULTS)/coral_timing.rpt $(CHIP_DIR)/slow_func.log $(CHIP_DIR)/fast_func.log
+
+# The judge must fail on a copy of the flow's report with one figure moved.
+handoff-chip-cases: handoff-chip
+	set -e; for case in tests/cases/chip/*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  sed -f $$case $(FLOW_ECO_RESULTS)/coral_timing.rpt > $(CHIP_DIR)/$$name.rpt; \
+	  if cmp -s $(FLOW_ECO_RESULTS)/coral_timing.rpt $(CHIP_DIR)/$$name.rpt; then \
+	    echo "case $$name: the case left the report unchanged"; exit 1; \
+	  fi; \
+	  if python3 scripts/judge_chip.py --flow $(CHIP_DIR)/$$name.rpt $(CHIP_DIR)/slow_func.log $(CHIP_DIR)/fast_func.log \
+	       > $(CHIP_DIR)/$$name.txt; then \
+	    echo "case $$name: the judge passed a moved figure"; exit 1; \
+	  fi; \
+	  grep "FAIL" $(CHIP_DIR)/$$name.txt | sed "s/^/case $$name: /"; \
+	done

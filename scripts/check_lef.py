@@ -317,6 +317,13 @@ def main():
     for layer, *box in block["obs"]:
         obstructions.setdefault(layer, []).append(box)
 
+    # Whole-block obstruction. The block routes signals on M1 to M7 and its grid on M8 and M9, so the abstract must
+    # keep the chip's router off every one of those layers over the whole outline.
+    block_layers = [f"M{index}" for index in range(1, 10)]
+    open_layers = [layer for layer in block_layers if not covered((0.0, 0.0, width, height), obstructions.get(layer, []))]
+    result(not open_layers, "block_obstruction",
+           f"whole block on M1 to M9, uncovered on: {' '.join(open_layers) or 'none'}")
+
     # macro obstructions
     if not args.def_file or not args.macro_lef:
         result(False, "macro_obstruction", "no placed design or macro LEF given")

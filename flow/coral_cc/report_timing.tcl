@@ -49,6 +49,10 @@ foreach clock {core_clk mem_clk} {
 }
 report_worst_slack -max -digits 1
 report_tns -digits 1
+foreach corner $::env(CORNERS) {
+  puts [format "corner %s: worst setup slack %.2f ps, worst hold slack %.2f ps" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
 
 worst_path "replay loop" -from [get_pins -hierarchical u_replay_loop/*/CLK] -to [get_pins -hierarchical u_replay_loop/*/D]
 worst_path "tag to bank" -from [get_pins u_tag_ram.u_macro/clk] -to [get_pins {u_bank*.u_macro/addr_in* u_bank*.u_macro/ce_in}]
