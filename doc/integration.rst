@@ -25,11 +25,11 @@ Hand-off views
      - ``coral_cc_slow.spef``, ``coral_cc_fast.spef``
      - extracted with the kit's one rule set, so the two files are the same extraction
    * - timing model
-     - ``coral_cc_slow.lib``, ``coral_cc_fast.lib``
-     - Liberty at SS and FF, each written in a session of its own from an SDC without driving cells and output loads, so that the chip's own drivers and loads count once. The model carries no OCV derate, so the chip must apply its own derate to the model's arcs.
+     - ``coral_cc_slow.lib``, ``coral_cc_slow_min.lib``, ``coral_cc_fast.lib``, ``coral_cc_fast_min.lib``
+     - Liberty at SS and FF, each corner written in a session of its own, as a pair: the first for setup and every other use, the second (``_min``) for hold checks. Timing model below gives what they hold.
    * - LEF abstract
      - ``coral_cc.lef``
-     - outline, pins in the west-edge order below, obstructions on every routed layer and the keep-out
+     - outline, pins in the west-edge order below, and obstructions on every layer over the whole block but the monitor's keep-out on M1 to M4
    * - constraints
      - ``coral_cc_func.sdc``, ``coral_cc_shift.sdc``
      - the block's constraints of each mode as sign-off read them, with the reference register of each port budget written out
@@ -37,7 +37,7 @@ Hand-off views
      - ``scripts/approved_cells.tcl``, ``make cell-report``
      - the script that builds the approved cell list from the installed libraries, and the report of instances outside the list (required to be zero) with the SLVT share
 
-``make handoff-check`` reads the LEF abstract back and checks its size against the die, every signal pin on the die edge, the west-edge pins in lane order, the supply pins on M9 only, and obstructions over the macros and the keep-out. The abstract obstructs the whole die on every routed layer, so the last two items cannot fail on it. ``make handoff-compare`` times a few arcs of the final database in its own session at each corner and reads the same arcs from the Liberty model.
+``make handoff-check`` reads the LEF abstract back and checks its size against the die, every signal pin on the die edge, the west-edge pins in lane order, the supply pins on M9 only, the obstruction over the whole block and over each macro, and the keep-out left open. It reads the GDS back and checks its one top cell, its outline against the die and the LEF, its layers against the kit's layer map, every LEF pin shape drawn on its layer, and no metal in the keep-out on M1 to M4. ``make handoff-check-cases`` damages copies of both views (a swapped pin pair, the keep-out obstructed, the tag macro uncovered, no block obstruction, a renamed top cell, a shape past the die) and each must fail in the item it names. ``make handoff-compare`` judges the timing model (Timing model below), and ``make handoff-chip`` reads the netlist, parasitics and constraints into a timing session of their own at each corner, as a chip team would.
 
 Outline and pins
 ----------------
@@ -69,9 +69,9 @@ The west edge is ordered by lane, lane 0 at the south end. Each lane group holds
 
 The south edge holds the memory port at its centre, with ``mem_clk`` and ``mem_rst_n`` among its pins, and the scan pins beside it. The LEF abstract gives the exact positions.
 
-The chip's process and thermal monitor takes a keep-out of 15 x 15 um at the block's north-east corner. The block places no cells there and puts no metal of any net on M1 to M4. The chip may use the area for the monitor and its wiring on those layers. The block's own power straps on M5 and above may pass over it.
+The chip's process and thermal monitor takes a keep-out of 15 x 15 um at the block's north-east corner. The block places no cells there and puts no metal of any net on M1 to M4. The chip may use the area for the monitor and its wiring on those layers. The block's own power straps on M5 and above pass over it.
 
-The block routes signals on M2 to M7. M8 and M9 carry only its power grid.
+The block routes signals on M2 to M7. M8 and M9 carry only its power grid. The LEF abstract obstructs M1 to M9 over the whole outline, with the one exception of the keep-out on M1 to M4, so the chip must not route over the block on any layer. It joins the block only at the pins, the supply pins on M9 included. The keep-out is open in the abstract on M1 to M4 (and on the implant layers) so that the chip can place the monitor there and wire it on those layers. Its placer must be allowed to put the monitor inside the block's outline there, for example as a fixed instance.
 
 Clocks
 ------
@@ -149,6 +149,30 @@ The budgets below are the chip's share of each cycle at the slow corner. Delays 
      - shift, 10 ns
      - 4 ns
      - input and output delay in scan shift
+
+Timing model
+------------
+
+Each corner's model is a pair of Liberty files, written from the final database with its extracted parasitics. The chip reads the first as its maximum library and the second as its minimum library (in OpenSTA ``read_liberty -max coral_cc_slow.lib`` and ``read_liberty -min coral_cc_slow_min.lib``). The two files differ only in their clock-to-output tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - arc
+     - what it holds
+   * - clock pins
+     - the insertion delay of the longest and shortest path into the block (``max_clock_tree_path``, ``min_clock_tree_path``), without derates
+   * - setup and hold of an input
+     - the check at the block's registers against the clock at the pin, with the block's own 5% derates (data late and clock early for setup, the other way round for hold) and the transition that a BUFx2 (RVT) driver gives at the pin, but without the driver's own delay and without uncertainty. Check arcs are not cell delays, so the chip's derate does not touch them.
+   * - clock to output
+     - the path from the clock pin to the output pin, without derates, indexed by the load outside the block. The tables carry the slope of the block's own wire to the pin as well as that of the driving cell. In the ``_min`` file each table is moved down to the shortest path to that pin.
+   * - reset pins
+     - no arc. ``core_rst_n`` and ``mem_rst_n`` are asynchronous at the pin.
+
+The chip must apply its own conditions to the model, exactly as the block's constraints apply them to the block: the derates of 0.95 and 1.05 on cell and net delays (which reach the model's clock-to-output arcs and the chip's own clock and data paths), the clock uncertainty (30 ps for setup and 8 ps for hold within a clock, 55 and 33 ps across the two clocks), its own drivers on the inputs and the clock pins, and its own loads on the outputs. The model holds no port budget. The chip times its registers against the model's arcs directly, and the budgets of Port timing are what the block was closed against.
+
+@@MODEL_FIGURES@@
 
 Power
 -----

@@ -303,7 +303,8 @@ handoff: flow-final
 	grep -v -e '^set_driving_cell' -e '^set_load' constraints/coral_cc_func.sdc > $(HANDOFF_WORK)/model.sdc
 	$(call HANDOFF_RUN,lef,HANDOFF_VIEW=lef)
 	$(foreach corner,slow fast,$(call HANDOFF_RUN,$(corner),HANDOFF_VIEW=liberty CORNERS=$(corner) \
-	  HANDOFF_SDC=$(CURDIR)/$(HANDOFF_WORK)/model.sdc HANDOFF_CONSTRAINTS=$(CURDIR)/constraints/coral_cc_func.sdc) &&) true
+	  HANDOFF_SDC=$(CURDIR)/$(HANDOFF_WORK)/model.sdc HANDOFF_CONSTRAINTS=$(CURDIR)/constraints/coral_cc_func.sdc \
+	  HANDOFF_LIBS="$(call MODEL_LIBS,$(corner))" HANDOFF_NETLIST=$(CURDIR)/$(HANDOFF_DIR)/coral_cc.v) &&) true
 	$(foreach mode,func shift,$(call HANDOFF_RUN,$(mode),HANDOFF_VIEW=sdc \
 	  HANDOFF_SDC=$(CURDIR)/constraints/coral_cc_$(mode).sdc) &&) true
 	$(foreach view,coral_cc.lef coral_cc_slow.lib coral_cc_fast.lib coral_cc_slow_min.lib coral_cc_fast_min.lib \
@@ -370,8 +371,10 @@ handoff-check-cases:
 
 # Timing model against the final database. Each corner times every port arc in two sessions under the functional
 # constraints, one on the database and one on the model in an empty chip, and the judge compares them arc by arc.
-# MODEL_TOLERANCE is in ps. MODEL_LIB_DIR can point at a damaged copy of the models (handoff-compare-cases).
-MODEL_TOLERANCE = 3
+# The model is timed from the database under these same drivers and load, so the two must agree but for the
+# rounding of the written values and of the table interpolation: 1 ps, where every arc of run signoff-9 agreed within
+# 0.05 ps. MODEL_LIB_DIR can point at a damaged copy of the models (handoff-compare-cases).
+MODEL_TOLERANCE = 1
 MODEL_LIB_DIR = $(HANDOFF_DIR)
 MODEL_COMPARE_DIR = build/handoff_compare
 MODEL_LIBS = $(shell $(FLOW_ORFS) print-$(if $(filter slow,$(1)),SLOW,FAST)_LIB_FILES | sed -n 's/^[A-Z_]*: //p')
@@ -463,3 +466,24 @@ handoff-chip-cases: handoff-chip
 	  fi; \
 	  grep "FAIL" $(CHIP_DIR)/$$name.txt | sed "s/^/case $$name: /"; \
 	done
+
+# hold slack of every endpoint at the fast corner after each stage from the tree on, each database with the
+# parasitics its repair saw, and what each step took from it by endpoint class
+FLOW_HOLD_STAGES_DIR = build/flow/hold_stages
+FLOW_HOLD_STAGE = $(call FLOW_RUN,hold_stage_$(1),scripts/hold_stages.tcl,HOLD_ODB=$(abspath $(2)) \
+	HOLD_SPEF=$(if $(3),$(abspath $(3))) HOLD_SDC=$(CURDIR)/constraints/coral_cc_func.sdc \
+	HOLD_OUT=$(CURDIR)/$(FLOW_HOLD_STAGES_DIR)/$(1).txt)
+
+.PHONY: flow-hold-stages
+
+flow-hold-stages: flow-final
+	rm -rf $(FLOW_HOLD_STAGES_DIR)
+	mkdir -p $(FLOW_HOLD_STAGES_DIR)
+	$(call FLOW_HOLD_STAGE,cts,$(FLOW_RESULTS)/4_cts.odb,)
+	$(call FLOW_HOLD_STAGE,grt,$(FLOW_RESULTS)/5_1_grt.odb,)
+	$(call FLOW_HOLD_STAGE,routed,$(FLOW_ROUTED),$(FLOW_RESULTS)/6_final.spef)
+	$(call FLOW_HOLD_STAGE,repaired,$(FLOW_REPAIRED),$(FLOW_REPAIR_RESULTS)/6_final.spef)
+	$(call FLOW_HOLD_STAGE,final,$(FLOW_FINAL),$(FLOW_ECO_RESULTS)/6_final.spef)
+	python3 scripts/hold_stages.py --span cts:routed \
+	  $(foreach stage,cts grt routed repaired final,$(FLOW_HOLD_STAGES_DIR)/$(stage).txt) > $(FLOW_HOLD_STAGES_DIR)/summary.txt
+	cat $(FLOW_HOLD_STAGES_DIR)/summary.txt

@@ -318,11 +318,18 @@ def main():
         obstructions.setdefault(layer, []).append(box)
 
     # Whole-block obstruction. The block routes signals on M1 to M7 and its grid on M8 and M9, so the abstract must
-    # keep the chip's router off every one of those layers over the whole outline.
-    block_layers = [f"M{index}" for index in range(1, 10)]
-    open_layers = [layer for layer in block_layers if not covered((0.0, 0.0, width, height), obstructions.get(layer, []))]
+    # keep the chip's router off every one of those layers over the whole outline, but for the monitor's keep-out
+    # on M1 to M4.
+    keepout = (width - 15.0, height - 15.0, width, height)
+    rest = [(0.0, 0.0, width, height - 15.0), (0.0, height - 15.0, width - 15.0, height)]
+    open_layers = []
+    for index in range(1, 10):
+        layer = f"M{index}"
+        boxes = rest if index <= 4 else [(0.0, 0.0, width, height)]
+        if not all(covered(box, obstructions.get(layer, [])) for box in boxes):
+            open_layers.append(layer)
     result(not open_layers, "block_obstruction",
-           f"whole block on M1 to M9, uncovered on: {' '.join(open_layers) or 'none'}")
+           f"whole block on M5 to M9 and all but the keep-out on M1 to M4, uncovered on: {' '.join(open_layers) or 'none'}")
 
     # macro obstructions
     if not args.def_file or not args.macro_lef:
@@ -351,11 +358,16 @@ def main():
             result(placed and not open_layers, "macro_obstruction",
                    f"{len(placed)} macros, uncovered: {' '.join(open_layers[:6]) or 'none'}")
 
-    # monitor keep-out
-    keepout = (width - 15.0, height - 15.0, width, height)
-    open_layers = [layer for layer in ("M1", "M2", "M3", "M4") if not covered(keepout, obstructions.get(layer, []))]
-    result(not open_layers, "keepout_obstruction",
-           f"north-east 15 x 15 um on M1 to M4, uncovered on: {' '.join(open_layers) or 'none'}")
+    # monitor keep-out, open to the chip on M1 to M4: no obstruction and no pin shape reaching into it
+    closed = []
+    for layer in ("M1", "M2", "M3", "M4"):
+        shapes = obstructions.get(layer, []) + [shape[1:] for pin in block["pins"].values() for shape in pin["shapes"]
+                                                 if shape[0] == layer]
+        if any(r[0] < keepout[2] - snap and keepout[0] + snap < r[2] and r[1] < keepout[3] - snap
+               and keepout[1] + snap < r[3] for r in shapes):
+            closed.append(layer)
+    result(not closed, "keepout_open",
+           f"north-east 15 x 15 um open on M1 to M4, obstructed on: {' '.join(closed) or 'none'}")
 
     return 1 if failures else 0
 

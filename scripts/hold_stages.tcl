@@ -83,15 +83,20 @@ proc pin_class {iterm} {
 }
 
 # slack of every endpoint
-# An endpoint that no clocked path reaches has no hold slack and is written as unconstrained, so that the
-# comparison can count it instead of losing it.
+# The timer also counts output pins without loads as endpoints (unused macro read data, the tree's dummy loads),
+# which have no check and are left out. An endpoint that no clocked path reaches has no hold slack and is written as
+# unconstrained, so that the comparison can count it instead of losing it.
 set rows {}
+set unloaded 0
 set unconstrained 0
 set worst ""
 foreach pin [sta::endpoints] {
   set name [get_full_name $pin]
   if {[get_property $pin is_port]} {
     set class "output port"
+  } elseif {[get_property $pin direction] ne "input"} {
+    incr unloaded
+    continue
   } else {
     set class [pin_class [sta::sta_to_db_pin $pin]]
   }
@@ -125,5 +130,5 @@ foreach row [lsort -index 1 $rows] {
 }
 puts $out "endpoints\t[llength $rows]"
 close $out
-puts "hold_stages: [llength $rows] endpoints, $unconstrained unconstrained, worst hold slack\
-  [format %.2f $worst] ps, wrote $out_file"
+puts "hold_stages: [llength $rows] endpoints, $unconstrained unconstrained, $unloaded unloaded outputs left out,\
+  worst hold slack [format %.2f $worst] ps, wrote $out_file"

@@ -186,3 +186,25 @@ proc model_arc {kind port clock load} {
   }
   error "model_arcs: arc kind $kind is unknown"
 }
+
+# An empty chip around the model: its ports join the model's pins of the same names without wire.
+proc write_wrapper {netlist wrapper} {
+  set stream [open $netlist]
+  set text [read $stream]
+  close $stream
+  set ports {}
+  foreach {-> direction range name} [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\])?\s*(\w+)\s*;} $text] {
+    lappend ports [list $direction $range $name]
+  }
+  if {[llength $ports] < 2} {
+    error "model_arcs: no ports read from $netlist"
+  }
+  set stream [open $wrapper w]
+  puts $stream "module coral_cc_chip ([join [lmap port $ports {lindex $port 2}] {, }]);"
+  foreach port $ports {
+    puts $stream "  [lindex $port 0] [lindex $port 1] [lindex $port 2];"
+  }
+  puts $stream "  coral_cc block ([join [lmap port $ports {format ".%s(%s)" [lindex $port 2] [lindex $port 2]}] {, }]);"
+  puts $stream "endmodule"
+  close $stream
+}

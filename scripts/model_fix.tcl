@@ -1,50 +1,38 @@
-# write_timing_model sets the SDC's derates aside, so its setup and hold arcs are nominal, and a chip that derates the
-# model's cells can't put the block's 5% on them, because a check arc is no cell delay. Each check value is timed
-# again here with the block's derates (data late and capture clock early for setup, the other way round for hold),
-# with no uncertainty, and with the port's driver for the transition that it gives inside the block. The driver's
-# own delay, which OpenSTA puts on the net from the port, is taken out again, since the chip times its own driver.
+# The model as the chip's timer must read it. write_timing_model gives arcs without the SDC's derates, without the
+# drivers of the port budgets, and with each output's table from its longest path and its driver cell alone. Here
+# every arc is timed again on the database under the constraints' drivers: check arcs with the block's derates and
+# no uncertainty, clock-to-output arcs without derates, with no load and with the constraints' load. The delay that
+# the chip's timer will give the same drivers into the model's pins (model_drivers.tcl) is then taken out, so that
+# the chip, which adds its own drivers, derates and uncertainty, times each arc as the database does.
 
 source [file join [file dirname [info script]] model_arcs.tcl]
 
-# latest and earliest arrival at the loads of each input port, by edge
-proc load_arrivals {} {
-  sta::find_timing -full_update
-  set found {}
-  foreach port [all_inputs] {
-    set loads {}
-    set bterm [[ord::get_db_block] findBTerm [get_name $port]]
-    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-      foreach iterm [[$bterm getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads [sta::find_pin [$iterm getName]]
-        }
-      }
+proc read_drivers {path} {
+  set ::chip_drivers {}
+  set stream [open $path]
+  foreach line [split [read $stream] "\n"] {
+    if {$line eq ""} continue
+    if {![regexp {^driver (derated|nominal) (\S+) (rise|fall) (max|min) (\S+)$} $line -> context port edge side value]} {
+      error "model_fix: $path: not understood: $line"
     }
-    foreach edge {rise fall} {
-      foreach side {max min} {
-        set values [lmap pin $loads {expr {$pin eq "NULL" ? "" : [get_property $pin arrival_${side}_$edge]}}]
-        set values [lmap value $values {expr {[string is double -strict $value] && abs($value) < 1e9 ? $value : [continue]}}]
-        if {[llength $values]} {
-          dict set found [get_name $port] $edge $side [tcl::mathfunc::$side {*}$values]
-        }
-      }
-    }
+    dict set ::chip_drivers $context $port $edge $side $value
   }
-  return $found
+  close $stream
+  if {![dict size $::chip_drivers]} {
+    error "model_fix: $path holds no driver delays"
+  }
 }
 
-# the driver's own delay at an input, from the arrivals at its loads without and with the driver
-proc driver_delay {port edge side} {
-  foreach arrivals {::ideal_arrivals ::driven_arrivals} {
-    if {![dict exists [set $arrivals] $port $edge $side]} {
-      error "model_fix: no arrival at the loads of $port"
-    }
+proc chip_driver {context port edge side} {
+  if {![dict exists $::chip_drivers $context $port $edge $side]} {
+    error "model_fix: no $context driver delay at $port"
   }
-  return [expr {[dict get $::driven_arrivals $port $edge $side] - [dict get $::ideal_arrivals $port $edge $side]}]
+  return [dict get $::chip_drivers $context $port $edge $side]
 }
 
-# Setup or hold value of one input edge against a clock, in ps; empty where no check is reached. The session's
-# uncertainty must be zero, since the chip adds its own.
+# Setup or hold value of one input edge against a clock, in ps; empty where no check is reached. The session must
+# hold the drivers and derates of the constraints and no uncertainty. The chip times its data driver late and its
+# clock driver early for setup, the other way round for hold.
 proc check_value {kind port clock edge} {
   set delay [expr {$kind eq "setup" ? "max" : "min"}]
   set worst ""
@@ -53,19 +41,24 @@ proc check_value {kind port clock edge} {
     if {![$end is_check] || [get_name [$end target_clk]] ne $clock} continue
     set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
     set required [relative_required $end]
-    set value [expr {[ps [expr {$kind eq "setup" ? $data - $required : $required - $data}]] \
-      + ($kind eq "setup" ? -1 : 1) * [driver_delay $port $edge $delay]}]
+    set value [ps [expr {$kind eq "setup" ? $data - $required : $required - $data}]]
     if {$worst eq "" || $value > $worst} {
       set worst $value
     }
   }
-  return $worst
+  if {$worst eq ""} {
+    return ""
+  }
+  if {$kind eq "setup"} {
+    return [expr {$worst - [chip_driver derated $port $edge max] + [chip_driver derated $clock rise min]}]
+  }
+  return [expr {$worst - [chip_driver derated $clock rise max] + [chip_driver derated $port $edge min]}]
 }
 
 # The model text with every check value timed again. Returns the text and the number of values. A check group whose
 # port reaches no register check is dropped: write_timing_model makes a setup arc of the reset pins' internal
 # max-delay bound, which the chip must not time against its clock, since the resets are asynchronous.
-proc fix_model {text} {
+proc fix_checks {text} {
   set ::model_dropped {}
   set checks 0
   set result ""
@@ -111,32 +104,44 @@ proc fix_model {text} {
   return [list $result $checks]
 }
 
-# Output tables. write_timing_model gives each output one table, from its longest path, and takes the table's load
-# dependence from the driver cell alone. An output with a shorter path besides (a port gated by the reset, say) then
-# reads late in the chip's hold checks, and one whose driver sits behind a long wire inside the block reads too
-# little of the chip's load. Each output's arrival is timed here without derates, as the tables are, with no load
-# and with the load of the constraints. The table gains the slope that the wire adds, and the model for hold checks
-# has each clock-to-output table moved down by the spread between the longest and the shortest arrival.
-
+# Arrival at every output port from each clock's rising edge, by the output's edge, the longest (max) and the
+# shortest (min) path. A path's tag gives its own edge, its clock and the clock's edge.
 proc port_arrivals {} {
-  sta::find_timing -full_update
   set found {}
-  foreach port [all_outputs] {
-    set pin [sta::get_port_pin $port]
-    foreach edge {rise fall} {
-      foreach side {max min} {
-        set value [get_property $pin arrival_${side}_$edge]
-        if {![string is double -strict $value] || abs($value) > 1e6} {
-          error "model_fix: no arrival at output [get_name $port]"
-        }
-        dict set found [get_name $port] $edge $side $value
+  foreach side {max min} {
+    foreach end [find_timing_paths -to [all_outputs] -path_delay $side -group_path_count 1000000 -endpoint_path_count 16] {
+      if {![$end is_output_delay]} continue
+      set path [$end path]
+      if {![regexp {^\S+ \S+ ([\^v])(?:min|max) (\S+) \^ } [$path tag] -> mark clock]} continue
+      set port [get_full_name [$end pin]]
+      set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+      set value [ps [$end data_arrival_time]]
+      if {![dict exists $found $port $clock $edge $side]
+          || ($side eq "max" ? $value > [dict get $found $port $clock $edge $side] : $value < [dict get $found $port $clock $edge $side])} {
+        dict set found $port $clock $edge $side $value
       }
     }
   }
   return $found
 }
 
-# the table's values moved by a constant and a slope in ps/fF
+proc port_arrival {arrivals port clock edge side} {
+  if {![dict exists $arrivals $port $clock $edge $side]} {
+    error "model_fix: no $side path from $clock to a $edge at $port"
+  }
+  return [dict get $arrivals $port $clock $edge $side]
+}
+
+# load axis and delays of an output's clock-to-output table for one edge
+proc model_table {pin edge} {
+  set pattern [format {cell_%s\(\w+\)\s*\{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\);} $edge]
+  if {![regexp $pattern $pin -> axis values]} {
+    error "model_fix: no cell_$edge table"
+  }
+  return [list [split [string map {" " ""} $axis] ,] [split [string map {" " ""} $values] ,]]
+}
+
+# the table's delays moved by a constant and a slope in ps/fF
 proc move_table {pin edge offset slope} {
   set pattern [format {(cell_%s\(\w+\)\s*\{\s*index_1\(")([^"]+)("\);\s*values\(")([^"]+)("\);)} $edge]
   set moved ""
@@ -154,9 +159,12 @@ proc move_table {pin edge offset slope} {
   return [list $moved $count]
 }
 
-# The two models' texts and the number of tables moved. load is the constraints' output load in fF, and reload a
-# command that reads the parasitics again, since OpenSTA times a load set after them wrongly until then.
-proc output_tables {text library load reload} {
+# Clock-to-output tables, for setup from the longest and for hold from the shortest arrival at each port. A table's
+# load is the pin's own capacitance, the block's port net, plus the chip's. It keeps write_timing_model's shape but
+# meets the database's arrival, less the chip's clock driver, with no load outside and with the constraints' load
+# (load, in fF). reload reads the parasitics again, since OpenSTA times a load set after them
+# wrongly until then. Returns the two texts and the number of tables.
+proc fix_outputs {text library load reload} {
   foreach type {cell_delay net_delay} {
     set_timing_derate -early 1.0 -$type
     set_timing_derate -late 1.0 -$type
@@ -168,11 +176,11 @@ proc output_tables {text library load reload} {
 
   set tables 0
   set results {}
-  foreach model {max min} {
+  foreach side {max min} {
     set result ""
     set index 0
     set source $text
-    if {$model eq "min"} {
+    if {$side eq "min"} {
       regsub {library\("[^"]+"\)} $source "library(\"$library\")" source
     }
     while {[regexp -indices -start $index {pin\("([^"]+)"\) \{} $source found name]} {
@@ -182,20 +190,21 @@ proc output_tables {text library load reload} {
       set end [expr {$open + [string length $pin]}]
       append result [string range $source $index [expr {$open - 1}]]
       if {[regexp {direction\s*:\s*output;} $pin]} {
-        if {![dict exists $unloaded $port]} {
-          error "model_fix: no arrival at output $port"
+        if {![regexp {related_pin\s*:\s*"([^"]+)";} $pin -> clock]} {
+          error "model_fix: output $port has no clock"
+        }
+        if {![regexp {capacitance\s*:\s*([-0-9.eE]+);} $pin -> own]} {
+          error "model_fix: output $port has no capacitance"
         }
         foreach edge {rise fall} {
-          set latest [dict get $unloaded $port $edge max]
-          set table [model_table $pin $edge]
-          set measured [expr {[dict get $loaded $port $edge max] - $latest}]
-          set modelled [expr {[interpolate {*}$table $load] - [interpolate {*}$table 0.0]}]
+          lassign [model_table $pin $edge] axis values
+          set written [interpolate $axis $values $own]
+          set bare [port_arrival $unloaded $port $clock $edge $side]
+          set target [expr {$bare - [chip_driver nominal $clock rise $side]}]
+          set measured [expr {[port_arrival $loaded $port $clock $edge $side] - $bare}]
+          set modelled [expr {[interpolate $axis $values [expr {$own + $load}]] - $written}]
           set slope [expr {($measured - $modelled) / $load}]
-          set offset 0.0
-          if {$model eq "min"} {
-            set offset [expr {[dict get $unloaded $port $edge min] - $latest}]
-          }
-          lassign [move_table $pin $edge $offset $slope] pin count
+          lassign [move_table $pin $edge [expr {$target - $written - $slope * $own}] $slope] pin count
           incr tables $count
         }
       }
@@ -206,13 +215,4 @@ proc output_tables {text library load reload} {
     lappend results $result
   }
   return [list {*}$results $tables]
-}
-
-# load axis and delays of an output's clock-to-output table for one edge
-proc model_table {pin edge} {
-  set pattern [format {cell_%s\(\w+\)\s*\{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\);} $edge]
-  if {![regexp $pattern $pin -> axis values]} {
-    error "model_fix: no cell_$edge table"
-  }
-  return [list [split [string map {" " ""} $axis] ,] [split [string map {" " ""} $values] ,]]
 }

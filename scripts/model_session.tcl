@@ -29,25 +29,9 @@ switch -- $side {
   model {
     read_liberty -max [setting MODEL_LIB]
     read_liberty -min [setting MODEL_LIB_MIN]
-    set stream [open [setting MODEL_NETLIST]]
-    set netlist [read $stream]
-    close $stream
-    set ports {}
-    foreach {-> direction range name} [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\])?\s*(\w+)\s*;} $netlist] {
-      lappend ports [list $direction $range $name]
-    }
-    if {[llength $ports] < 2} {
-      error "model_session: no ports read from [setting MODEL_NETLIST]"
-    }
+    source [file join [file dirname [info script]] model_arcs.tcl]
     set wrapper [setting MODEL_WORK]/coral_cc_chip_$corner.v
-    set stream [open $wrapper w]
-    puts $stream "module coral_cc_chip ([join [lmap port $ports {lindex $port 2}] {, }]);"
-    foreach port $ports {
-      puts $stream "  [lindex $port 0] [lindex $port 1] [lindex $port 2];"
-    }
-    puts $stream "  coral_cc block ([join [lmap port $ports {format ".%s(%s)" [lindex $port 2] [lindex $port 2]}] {, }]);"
-    puts $stream "endmodule"
-    close $stream
+    write_wrapper [setting MODEL_NETLIST] $wrapper
     read_verilog $wrapper
     link_design coral_cc_chip
   }

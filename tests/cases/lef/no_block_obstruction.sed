@@ -1,5 +1,4 @@
-# fails: block_obstruction macro_obstruction keepout_obstruction
-/^    LAYER M[1-9] ;$/{
-N
-/\n     RECT  0 0 155\.88 233\.82 ;$/d
+# fails: block_obstruction macro_obstruction
+/^    LAYER M1 ;$/,/^  END$/{
+/^     RECT /d
 }
