@@ -69,14 +69,19 @@ def main():
     result(size is not None and abs(size[0] - die[2] + die[0]) < 0.0005 and abs(size[1] - die[3] + die[1]) < 0.0005,
            "lef_size", f"LEF SIZE {size[0]} BY {size[1]}" if size else "LEF has no SIZE")
 
-    # layers in use against the map
+    # Metal layers in use against the map. The cells' own layers (wells, fins, gates, implants) are not in the
+    # routing map and are only counted.
     known = {value: name for name, value in names.items()}
     used = sorted({(info.layer, info.datatype) for index, info in zip(layout.layer_indexes(), layout.layer_infos())
                    if not top.bbox_per_layer(index).empty()})
-    unknown = [f"{layer}/{datatype}" for layer, datatype in used if (layer, datatype) not in known]
-    metals = sorted({known[value].split(".")[0] for value in used if value in known and known[value].startswith("M")})
-    result(not unknown, "layers", f"{len(used)} layers, metals {' '.join(metals)}"
-           + (f", not in the map: {' '.join(unknown)}" if unknown else ""))
+    metal_numbers = {names[f"M{index}"][0]: f"M{index}" for index in range(1, 10)}
+    metals = sorted({known[value].split(".")[0] for value in used if value in known and known[value][0] == "M"})
+    stray = [f"{layer}/{datatype}" for layer, datatype in used
+             if layer in metal_numbers and (layer, datatype) not in known]
+    others = [value for value in used if value not in known and value[0] not in metal_numbers]
+    result(metals == [f"M{index}" for index in range(1, 10)] and not stray, "metal_layers",
+           f"metals {' '.join(metals)}" + (f", metal datatypes not in the map: {' '.join(stray)}" if stray else "")
+           + f"; {len(others)} layers of the cells' own layouts besides")
 
     # every LEF pin shape drawn on its layer in the GDS
     missing = []
@@ -84,13 +89,16 @@ def main():
     for name, pin in sorted(macro["pins"].items()):
         for layer, x0, y0, x1, y1 in pin["shapes"]:
             count += 1
-            index = layout.find_layer(*names[layer]) if layer in names else None
             box = db.Box(round(x0 / unit), round(y0 / unit), round(x1 / unit), round(y1 / unit))
-            drawn = db.Region() if index is None else db.Region(top.begin_shapes_rec_overlapping(index, box))
+            drawn = db.Region()
+            for purpose in (layer, f"{layer}.PIN"):
+                index = layout.find_layer(*names[purpose]) if purpose in names else None
+                if index is not None:
+                    drawn += db.Region(top.begin_shapes_rec_overlapping(index, box))
             if not (db.Region(box) - drawn).is_empty():
                 missing.append(f"{name} {layer}")
     result(count and not missing, "pin_shapes",
-           f"{count - len(missing)} of {count} LEF pin shapes drawn in the GDS"
+           f"{count - len(missing)} of {count} LEF pin shapes drawn in the GDS on their layer or its pin purpose"
            + (f", missing: {' '.join(missing[:5])}" if missing else ""))
 
     # monitor keep-out on M1 to M4
