@@ -394,7 +394,7 @@ handoff-compare-database:
 	rm -f $(MODEL_COMPARE_DIR)/*_database.txt
 	$(call MODEL_DATABASE,slow) > $(MODEL_COMPARE_DIR)/slow_database.log 2>&1 & \
 	$(call MODEL_DATABASE,fast) > $(MODEL_COMPARE_DIR)/fast_database.log 2>&1; fast=$$?; \
-	wait $$!; slow=$$?; tail -1 $(MODEL_COMPARE_DIR)/slow_database.log $(MODEL_COMPARE_DIR)/fast_database.log; \
+	wait $$!; slow=$$?; tail -n 1 $(MODEL_COMPARE_DIR)/slow_database.log $(MODEL_COMPARE_DIR)/fast_database.log; \
 	test $$slow -eq 0 -a $$fast -eq 0
 
 handoff-compare-model:
@@ -411,13 +411,14 @@ handoff-compare: handoff-compare-database handoff-compare-model
 	done; exit $$status
 
 # Each case shifts one arc of a copy of the models, and the judge must fail on that arc and on no other arc that the
-# undamaged models pass.
-handoff-compare-cases: handoff-compare
+# undamaged models pass. It reads the judge's verdict on the undamaged models, so make handoff-compare must have run.
+handoff-compare-cases:
+	@test -s $(MODEL_COMPARE_DIR)/slow.txt || { echo "handoff-compare-cases: no verdict on the undamaged models"; exit 1; }
 	set -e; for case in tests/cases/model/*.py; do \
 	  name=$$(basename $$case .py); \
 	  rm -rf build/handoff_cases/$$name; mkdir -p build/handoff_cases/$$name; \
-	  for corner in slow fast; do \
-	    python3 $$case $(HANDOFF_DIR)/coral_cc_$$corner.lib build/handoff_cases/$$name/coral_cc_$$corner.lib; \
+	  for model in coral_cc_slow coral_cc_slow_min coral_cc_fast coral_cc_fast_min; do \
+	    python3 $$case $(HANDOFF_DIR)/$$model.lib build/handoff_cases/$$name/$$model.lib; \
 	  done; \
 	  if cmp -s $(HANDOFF_DIR)/coral_cc_slow.lib build/handoff_cases/$$name/coral_cc_slow.lib; then \
 	    echo "case $$name: the case left the slow model unchanged"; exit 1; \
@@ -452,8 +453,9 @@ handoff-chip: flow-report-final
 	grep -h "^views of\|^worst slack" $(CHIP_DIR)/*.log
 	python3 scripts/judge_chip.py --flow $(FLOW_ECO_RESULTS)/coral_timing.rpt $(CHIP_DIR)/slow_func.log $(CHIP_DIR)/fast_func.log
 
-# The judge must fail on a copy of the flow's report with one figure moved.
-handoff-chip-cases: handoff-chip
+# The judge must fail on a copy of the flow's report with one figure moved. It reads the sessions of make handoff-chip.
+handoff-chip-cases:
+	@test -s $(CHIP_DIR)/slow_func.log -a -s $(CHIP_DIR)/fast_func.log || { echo "handoff-chip-cases: no chip sessions"; exit 1; }
 	set -e; for case in tests/cases/chip/*.sed; do \
 	  name=$$(basename $$case .sed); \
 	  sed -f $$case $(FLOW_ECO_RESULTS)/coral_timing.rpt > $(CHIP_DIR)/$$name.rpt; \
