@@ -6,7 +6,7 @@ Coral-CC is the constant cache of one shader core, and the chip carries 144 copi
 Hand-off views
 --------------
 
-``make handoff`` writes the views below from the final database to ``build/handoff/``. The views of release 1.0 come from the final database of run signoff-8 (commit f8ab620), which signed off, and were written and read back in run handoff-2. Figures that rest on the SRAM macros' typical-only views are estimates.
+``make handoff`` writes the views below from the final database to ``build/handoff/``. The views of release 1.0.1 come from the final database of run signoff-9, a clean build whose flow, constraints and sign-off configuration are those of the release commit, which signed off, and were written and read back in run handoff-3. Figures that rest on the SRAM macros' typical-only views are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,7 @@ Clocks
 
 ``core_clk`` (0.909 ns) and ``mem_clk`` (1.818 ns) must come from the same source, with every rising edge of ``mem_clk`` on a rising edge of ``core_clk``. The crossing between them inside the block is timed, not synchronized. The chip must deliver the two clock pins of each copy within 25 ps of each other. The block's constraints allow for exactly this skew as inter-clock uncertainty, and the block's timing model cannot show a larger one. Each clock pin is timed with a BUFx4 (RVT) as its driver. In scan shift both clocks run at 10 ns.
 
-The mean clock arrival at the block's registers, from the clock pin, is given below for balancing at the chip level (run signoff-8, extracted parasitics). The port budgets count from these means.
+The mean clock arrival at the block's registers, from the clock pin, is given below for balancing at the chip level (runs signoff-8 and signoff-9, extracted parasitics). The port budgets count from these means.
 
 .. list-table::
    :header-rows: 1
@@ -172,14 +172,37 @@ Each corner's model is a pair of Liberty files, written from the final database 
 
 The chip must apply its own conditions to the model, exactly as the block's constraints apply them to the block: the derates of 0.95 and 1.05 on cell and net delays (which reach the model's clock-to-output arcs and the chip's own clock and data paths), the clock uncertainty (30 ps for setup and 8 ps for hold within a clock, 55 and 33 ps across the two clocks), its own drivers on the inputs and the clock pins, and its own loads on the outputs. The model holds no port budget. The chip times its registers against the model's arcs directly, and the budgets of Port timing are what the block was closed against.
 
-@@MODEL_FIGURES@@
+The model is characterised under the port budgets' own conditions. Every arc is timed on the final database with a BUFx2 (RVT) on each data input, a BUFx4 (RVT) on each clock pin and 5 fF on each output, and the delay that the chip's timer gives the same drivers into the model's lumped pin capacitance is then taken out. With other drivers the check arcs keep the transition of a BUFx2 at the pin, and with other loads the clock-to-output tables keep the shape that the driving cell gives, with a linear term for the block's own port wire. Neither departure was measured.
+
+``make handoff-compare`` times every port arc at each corner twice under the functional constraints, on the database and on the model pair inside an empty chip whose ports join the model's pins, and fails on a missing arc or on one more than 1 ps apart. It also traces the named arcs of the table below from the model's context (no derate, no uncertainty, ideal drivers, no load) to the sign-off context one part at a time, on both sides. For release 1.0.1 (run handoff-3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - SS
+     - FF
+   * - setup of 788 input arcs
+     - largest difference 0.0 ps
+     - 0.0 ps
+   * - hold of 788 input arcs
+     - 0.0 ps
+     - 0.0 ps
+   * - longest clock-to-output, 1,094 arcs
+     - 0.0 ps
+     - 0.0 ps
+   * - shortest clock-to-output, 1,094 arcs
+     - 0.0 ps
+     - 0.0 ps
+
+Each difference was under 0.05 ps. The tolerance of 1 ps allows for the rounding of the written values and of the table interpolation. Release 1.0's comparison (run handoff-2) set the model's bare arcs against the database's sign-off paths and found them up to 76 ps apart. Run handoff-3 traces such differences to their parts.
 
 Power
 -----
 
-The block's supply pins are its VDD and VSS straps on M9, and the chip connects to them there. The block keeps its own static IR drop within 2% of the supply on each rail, measured from those pins. Drops in a hierarchy add, so this 2% is part of the chip's budget, and the chip's grid must keep its own drop to the block's pins within the rest. Each rail has 14 pin shapes, 1.6 um wide straps at a pitch of 10.8 um. On the testbench's sustained workload the block draws 75.0 mW at the typical corner, of which 63.2 mW are in the macros, 5.5 mW in the clock tree and 1.06 mW leakage (run signoff-8). The macro figures rest on the typical-only SRAM views and the macro allowances of the specification, so they are estimates. The static drop, fed at the pin shapes, is 0.97% on VDD and 1.09% on VSS (run signoff-8).
+The block's supply pins are its VDD and VSS straps on M9, and the chip connects to them there. The block keeps its own static IR drop within 2% of the supply on each rail, measured from those pins. Drops in a hierarchy add, so this 2% is part of the chip's budget, and the chip's grid must keep its own drop to the block's pins within the rest. Each rail has 14 pin shapes, 1.6 um wide straps at a pitch of 10.8 um. On the testbench's sustained workload the block draws 75.0 mW at the typical corner, of which 63.2 mW are in the macros, 5.5 mW in the clock tree and 1.06 mW leakage (runs signoff-8 and signoff-9). The macro figures rest on the typical-only SRAM views and the macro allowances of the specification, so they are estimates. The static drop, fed at the pin shapes, is 0.97% on VDD and 1.09% on VSS (runs signoff-8 and signoff-9).
 
 Scan
 ----
 
-The block has 16 scan chains, with ``scan_in[k]`` and ``scan_out[k]`` at the ends of chain k. Chains 0 to 13 are clocked by ``core_clk`` and chains 14 and 15 by ``mem_clk``. No chain mixes clocks. Shift runs at 10 ns (100 MHz) on both clock pins. ``scan_en`` selects shift and is also the test enable of every clock gate in the block, so all gated clocks run while it is high. The chip must hold ``scan_en`` at 0 in functional mode. Chains 3, 6, 10 and 13 hold 532 flops, the other chains on ``core_clk`` 531 each, chain 14 holds 279 and chain 15 holds 280, 7,997 in all. A shift through every chain of the final netlist was simulated and passes (run signoff-8).
+The block has 16 scan chains, with ``scan_in[k]`` and ``scan_out[k]`` at the ends of chain k. Chains 0 to 13 are clocked by ``core_clk`` and chains 14 and 15 by ``mem_clk``. No chain mixes clocks. Shift runs at 10 ns (100 MHz) on both clock pins. ``scan_en`` selects shift and is also the test enable of every clock gate in the block, so all gated clocks run while it is high. The chip must hold ``scan_en`` at 0 in functional mode. Chains 3, 6, 10 and 13 hold 532 flops, the other chains on ``core_clk`` 531 each, chain 14 holds 279 and chain 15 holds 280, 7,997 in all. A shift through every chain of the final netlist was simulated and passes (runs signoff-8 and signoff-9).

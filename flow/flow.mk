@@ -246,9 +246,13 @@ flow-report: flow-place
 	$(call FLOW_RUN,report_timing,flow/coral_cc/report_timing.tcl,REPORT_ODB=$(CURDIR)/$(FLOW_PLACED)) \
 	  > $(FLOW_REPORTS)/coral_timing.rpt
 
+# One corner a session, as sign-off times them: with both corners loaded the fast corner's figures took latencies of
+# the slow one (17 ps of setup and 5 ps of hold on the database of run signoff-9).
 flow-report-final: flow-final
-	$(call FLOW_RUN,report_timing_final,flow/coral_cc/report_timing.tcl,REPORT_ODB=$(CURDIR)/$(FLOW_FINAL) \
-	  REPORT_SPEF=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_final.spef) > $(FLOW_ECO_RESULTS)/coral_timing.rpt
+	$(foreach corner,slow fast,$(call FLOW_RUN,report_timing_final_$(corner),flow/coral_cc/report_timing.tcl, \
+	  REPORT_ODB=$(CURDIR)/$(FLOW_FINAL) REPORT_SPEF=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_final.spef CORNERS=$(corner)) \
+	  > $(FLOW_ECO_RESULTS)/coral_timing_$(corner).rpt &&) true
+	grep -h "^corner" $(FLOW_ECO_RESULTS)/coral_timing_slow.rpt $(FLOW_ECO_RESULTS)/coral_timing_fast.rpt
 
 flow-picture: flow-place
 	@mkdir -p build/flow/picture
@@ -451,18 +455,20 @@ handoff-chip: flow-report-final
 	$(foreach corner,slow fast,$(foreach mode,func shift,$(call CHIP_SESSION,$(corner),$(mode)) \
 	  || { tail -5 $(CHIP_DIR)/$(corner)_$(mode).log; exit 1; };))
 	grep -h "^views of\|^worst slack" $(CHIP_DIR)/*.log
-	python3 scripts/judge_chip.py --flow $(FLOW_ECO_RESULTS)/coral_timing.rpt $(CHIP_DIR)/slow_func.log $(CHIP_DIR)/fast_func.log
+	python3 scripts/judge_chip.py --flow $(FLOW_ECO_RESULTS)/coral_timing_slow.rpt $(FLOW_ECO_RESULTS)/coral_timing_fast.rpt \
+	  $(CHIP_DIR)/slow_func.log $(CHIP_DIR)/fast_func.log
 
 # The judge must fail on a copy of the flow's report with one figure moved. It reads the sessions of make handoff-chip.
 handoff-chip-cases:
 	@test -s $(CHIP_DIR)/slow_func.log -a -s $(CHIP_DIR)/fast_func.log || { echo "handoff-chip-cases: no chip sessions"; exit 1; }
 	set -e; for case in tests/cases/chip/*.sed; do \
 	  name=$$(basename $$case .sed); \
-	  sed -f $$case $(FLOW_ECO_RESULTS)/coral_timing.rpt > $(CHIP_DIR)/$$name.rpt; \
-	  if cmp -s $(FLOW_ECO_RESULTS)/coral_timing.rpt $(CHIP_DIR)/$$name.rpt; then \
+	  sed -f $$case $(FLOW_ECO_RESULTS)/coral_timing_slow.rpt > $(CHIP_DIR)/$$name.rpt; \
+	  if cmp -s $(FLOW_ECO_RESULTS)/coral_timing_slow.rpt $(CHIP_DIR)/$$name.rpt; then \
 	    echo "case $$name: the case left the report unchanged"; exit 1; \
 	  fi; \
-	  if python3 scripts/judge_chip.py --flow $(CHIP_DIR)/$$name.rpt $(CHIP_DIR)/slow_func.log $(CHIP_DIR)/fast_func.log \
+	  if python3 scripts/judge_chip.py --flow $(CHIP_DIR)/$$name.rpt $(FLOW_ECO_RESULTS)/coral_timing_fast.rpt \
+	       $(CHIP_DIR)/slow_func.log $(CHIP_DIR)/fast_func.log \
 	       > $(CHIP_DIR)/$$name.txt; then \
 	    echo "case $$name: the judge passed a moved figure"; exit 1; \
 	  fi; \

@@ -5,23 +5,25 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--flow", required=True, help="the flow's timing report on the final database")
+    parser.add_argument("--flow", required=True, nargs="+", help="the flow's timing reports on the final database")
     parser.add_argument("--tolerance", type=float, default=1.0, help="ps")
     parser.add_argument("chip", nargs="+", help="logs of the chip-level sessions, one corner each")
     args = parser.parse_args()
 
     failures = 0
-    try:
-        with open(args.flow) as stream:
-            flow = stream.read()
-    except OSError as error:
-        print(f"FAIL read {error}")
-        return 1
-    figures = {corner: (float(setup), float(hold)) for corner, setup, hold in
-               re.findall(r"^corner (\w+): worst setup slack (\S+) ps, worst hold slack (\S+) ps$", flow, re.M)}
-    if not figures:
-        print(f"FAIL read {args.flow}: no worst slack by corner")
-        return 1
+    figures = {}
+    for path in args.flow:
+        try:
+            with open(path) as stream:
+                flow = stream.read()
+        except OSError as error:
+            print(f"FAIL read {error}")
+            return 1
+        found = re.findall(r"^corner (\w+): worst setup slack (\S+) ps, worst hold slack (\S+) ps$", flow, re.M)
+        if not found:
+            print(f"FAIL read {path}: no worst slack by corner")
+            return 1
+        figures.update({corner: (float(setup), float(hold)) for corner, setup, hold in found})
 
     print(f"{'corner':<8} {'check':<6} {'chip session':>13} {'flow report':>12} {'difference':>11}")
     for path in args.chip:
@@ -41,7 +43,7 @@ def main():
             continue
         name = corner.group(1)
         if name not in figures:
-            print(f"FAIL read {args.flow}: no figures for corner {name}")
+            print(f"FAIL read: no flow figures for corner {name}")
             failures += 1
             continue
         for check, chip, reference in (("setup", float(setup.group(1)), figures[name][0]),

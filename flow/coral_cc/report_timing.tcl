@@ -15,12 +15,13 @@ if {[info exists ::env(REPORT_SPEF)]} {
   estimate_parasitics -placement
 }
 
-# setup slack by capturing clock at the slow corner
+# setup slack by capturing clock at the session's first corner
+set ::main_corner [lindex $::env(CORNERS) 0]
 proc clock_slack {clock} {
   set worst 0.0
   set total 0.0
   set count 0
-  foreach path [find_timing_paths -path_delay max -corner slow -to [get_clocks $clock] -group_path_count 100000 \
+  foreach path [find_timing_paths -path_delay max -corner $::main_corner -to [get_clocks $clock] -group_path_count 100000 \
                   -endpoint_path_count 1 -slack_max 0.0] {
     set slack [get_property $path slack]
     set worst [expr {min($worst, $slack)}]
@@ -31,7 +32,7 @@ proc clock_slack {clock} {
 }
 
 proc worst_path {label args} {
-  set paths [find_timing_paths -path_delay max -corner slow {*}$args]
+  set paths [find_timing_paths -path_delay max -corner $::main_corner {*}$args]
   if {![llength $paths]} {
     puts "$label: no path"
     return
@@ -39,11 +40,11 @@ proc worst_path {label args} {
   set path [lindex [lsort -real -index 1 [lmap path $paths {list $path [get_property $path slack]}]] 0 0]
   puts [format "%s: slack %.1f ps, from %s to %s" $label [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-  report_checks -path_delay max -corner slow -format full_clock_expanded -fields {cap slew fanout} -digits 1 \
+  report_checks -path_delay max -corner $::main_corner -format full_clock_expanded -fields {cap slew fanout} -digits 1 \
     -from [get_property $path startpoint] -to [get_property $path endpoint]
 }
 
-puts "timing at the slow corner, [file tail $::env(REPORT_ODB)]"
+puts "timing at the $::main_corner corner, [file tail $::env(REPORT_ODB)]"
 foreach clock {core_clk mem_clk} {
   puts [clock_slack $clock]
 }

@@ -4,13 +4,18 @@ Coral-CC is the bindless constant cache of the GPU shader core. It takes a warp'
 
 ![coral_cc final layout (run signoff-8): standard and fill cells blue, macros dark, replay-loop fence green, keep-out red](runs/final.png)
 
-Release 1.0 is commit f8ab620. One `make signoff` from a clean clone of that commit with an empty build folder (run signoff-8) gave **SIGNOFF PASS** with all 28 applicable checks passing and every own check passing, and `signoff run signoff/coral_cc.toml --release` on the same build gave SIGNOFF PASS as well (29 checks passed, the run record within its bounds; runs/signoff-8.rst). The hand-off views were written from that build and read back (runs/handoff-2.rst). Nothing is open and the pending list is empty. Power and IR drop rest on the SRAM macros' typical-only views and are estimates, and LVS traces metal and vias to the cells' pins, since the kit has no LVS deck. `coral_cc` is one flat hardened level with no partitions, so there is no hierarchy to time flat.
+Release 1.0.1 is commit 72f23f5. It keeps the layout of release 1.0 (commit f8ab620) and changes the hand-off views and their checks:
+
+- The timing model is a pair of Liberty files a corner, the second for hold checks, and every arc is timed from the final database under the port budgets' drivers and load, less what the chip's timer gives those drivers itself. `make handoff-compare` times all 3,764 port arcs of each corner on the database and on the model and judges each at 1 ps; every arc agreed within 0.05 ps at SS and FF, against differences of up to 76 ps in release 1.0.
+- The LEF abstract leaves the monitor's keep-out open on M1 to M4 for the chip, and obstructs every layer over the rest of the block. The LEF and GDS read-back checks fail on their damaged cases, and the views read into a chip-level session of their own give the flow's worst slack.
+
+The views come from run signoff-9, a `make signoff` from a clean clone of commit 857f7dc with an empty build folder, which gave **SIGNOFF PASS** with all 28 applicable checks and every own check passing. That commit's flow, constraints and sign-off configuration are those of the release commit, which changes only hand-off scripts, their tests, a report and documents. The run repeated signoff-8 exactly: its `--record` wrote a `runs/signoff.csv` identical to release 1.0's. `signoff run signoff/coral_cc.toml --release` on the same build, in the clone brought to commit 1e803bf (whose tree differs from 72f23f5 only in hand-off checks), gave @@RELEASE@@ (runs/signoff-9.rst), and the views were written and read back in run handoff-3. Nothing is open and the pending list is empty. Power and IR drop rest on the SRAM macros' typical-only views and are estimates, and LVS traces metal and vias to the cells' pins, since the kit has no LVS deck. `coral_cc` is one flat hardened level with no partitions, so there is no hierarchy to time flat. Release 1.0 stays buildable from commit f8ab620.
 
 The outline is frozen at 155.88 x 233.82 um (36,448 um2, within the specification's 36,450). RTL freeze is declared at commit 36ce995. After it, an RTL change needs a reason from a report, a review or a failing test. Two changes came after it. Commit 150d022 answered the three worst setup misses of run signoff-2: the request buffer's clock-gate enables come from registers rather than from `req_valid`, AS finds the first active lane's line with a tree of two-way selects, and the descriptor fill strobe has a registered copy for each DC lane group. Commits cd83157 and 936b675 answered the seven setup misses of signoff-4, all from one `dc_handle[1]`: each DC lane group has its own copy of the fill-entry select.
 
 ## Targets
 
-The figures are from the final database of run signoff-8 (commit f8ab620) and its sign-off run, unless the row says otherwise.
+The figures are from the final database of run signoff-8 (commit f8ab620) and its sign-off run, unless the row says otherwise. Run signoff-9, the build of release 1.0.1, gave the same figures, since its run record is identical.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -54,7 +59,7 @@ The bench figures are the sign-off tool's (run signoff-8): the bench's 16 items 
 | `tests/` | four-state reset simulation and the inputs that the project's checks are seen to fail on (`tests/cases/`) |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | Tcl flow scripts and make settings for synthesis, floorplan, power grid, scan, placement, clock trees, routing and the final database |
-| `scripts/` | approved cell list, cell report, floorplan check, scan swap and stitch, clock and hold reports, LEF read-back and timing-model comparison, parasitics comparison |
+| `scripts/` | approved cell list, cell report, floorplan check, scan swap and stitch, clock and hold reports, timing-model correction and comparison, LEF and GDS read-back, chip-level session, parasitics comparison |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 
 ## Tools
@@ -67,6 +72,6 @@ The project needs the `signoff` command installed on the build machine, which is
 
 It builds the approved cell list, runs `signoff run signoff/coral_cc.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation and its failing case, synthesis and the flow through global placement with the floorplan and scan check in both modes, the approved-list report, and `signoff run --early` on the placed database.
 
-Other targets: `make flow-place` runs the flow through the repair after detailed placement, `make flow-report` reports its timing, `make flow-final` runs clock trees, routing, fill, the repair on the routed database, the threshold swap on the repaired database (RVT and LVT logic cells on the last setup paths to their SLVT twins, which have the same metal, so no wire changes) and the GDS from the placement without that repair step, `make flow-report-final` reports the final database's timing with its extracted parasitics, `make scan-shift` (and `scan-shift-bad`) simulates the chains of a netlist, `make cell-report` reports any database against the approved list, `make flow-clock-cts`, `make flow-clock-grt` and `make flow-clock-final` report each clock's insertion delay and the deviation of its port registers from the mean at SS, TT and FF after the tree, after global route and on the final database, `make flow-hold` counts the hold buffers by endpoint class, `make flow-pictures` draws the placement, the clock tree and the static IR map of the last run, and `make handoff` writes the hand-off views of the final database to `build/handoff/`: GDS, LEF abstract with the west-edge pin order, Verilog netlist, SPEF for each corner, Liberty at the slow and the fast corner, and the SDC of each mode written out with the reference register of each port budget. `make handoff-check` reads the LEF back (`make handoff-check-cases` sees it fail on a LEF with two pins swapped), and `make handoff-compare` compares arcs of the Liberty model with the database's own timing.
+Other targets: `make flow-place` runs the flow through the repair after detailed placement, `make flow-report` reports its timing, `make flow-final` runs clock trees, routing, fill, the repair on the routed database, the threshold swap on the repaired database (RVT and LVT logic cells on the last setup paths to their SLVT twins, which have the same metal, so no wire changes) and the GDS from the placement without that repair step, `make flow-report-final` reports the final database's timing with its extracted parasitics, `make scan-shift` (and `scan-shift-bad`) simulates the chains of a netlist, `make cell-report` reports any database against the approved list, `make flow-clock-cts`, `make flow-clock-grt` and `make flow-clock-final` report each clock's insertion delay and the deviation of its port registers from the mean at SS, TT and FF after the tree, after global route and on the final database, `make flow-hold` counts the hold buffers by endpoint class, `make flow-pictures` draws the placement, the clock tree and the static IR map of the last run, and `make handoff` writes the hand-off views of the final database to `build/handoff/`: GDS, LEF abstract with the west-edge pin order, Verilog netlist, SPEF for each corner, the timing model pair at the slow and the fast corner, and the SDC of each mode written out with the reference register of each port budget. `make handoff-check` reads the LEF and the GDS back (`make handoff-check-cases` sees each item fail on a damaged copy), `make handoff-compare` judges every port arc of the timing model against the database at 1 ps and traces the named arcs part by part (`make handoff-compare-cases` sees it fail on a model with one arc 10 ps late), `make handoff-chip` reads the views into a timing session of their own at each corner and mode and holds its worst slack to the flow's report within 1 ps (`make handoff-chip-cases`), and `make flow-hold-stages` measures what each stage after the tree takes from hold, by endpoint class.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, then runs the project's own checks and `signoff run signoff/coral_cc.toml` with every check, both modes and every corner. In run signoff-8 it ran in one piece from an empty build folder to the verdict in 3 h 7 min (runs/signoff-8.rst), with detailed routing 43 minutes on 14 threads (and 6.5 minutes held), the repair stage with its second route about 55 minutes, the threshold swap and its reports about 15 minutes, and the own checks and the sign-off run about 30 minutes on 8 jobs. It needs about 28 GB of memory while it routes, so nothing large should run beside it: an earlier start was killed for lack of memory when a trial ran beside its router. The own checks are the floorplan and scan check on the final database with its failing case, the approved-list and SLVT report, the scan shift simulation through all 16 chains with its failing case, the four-state reset simulation with its failing case, and the clock reports after the tree, after global route and on the final database. It takes hours, so CI does not run it.
