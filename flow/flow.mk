@@ -246,8 +246,7 @@ flow-report: flow-place
 	$(call FLOW_RUN,report_timing,flow/coral_cc/report_timing.tcl,REPORT_ODB=$(CURDIR)/$(FLOW_PLACED)) \
 	  > $(FLOW_REPORTS)/coral_timing.rpt
 
-# One corner a session, as sign-off times them: with both corners loaded the fast corner's figures took latencies of
-# the slow one (17 ps of setup and 5 ps of hold on the database of run signoff-9).
+# one corner a session, as sign-off times them
 flow-report-final: flow-final
 	$(foreach corner,slow fast,$(call FLOW_RUN,report_timing_final_$(corner),flow/coral_cc/report_timing.tcl, \
 	  REPORT_ODB=$(CURDIR)/$(FLOW_FINAL) REPORT_SPEF=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_final.spef CORNERS=$(corner)) \

@@ -412,6 +412,42 @@ Each run that decided something has a record beside this table. Timing is at the
      - not applicable
      - not applicable
      - as signoff-8
+   * - signoff-9, final
+     - 857f7dc
+     - the release build made again from an empty build folder: every stage, own checks and the whole sign-off run (SIGNOFF PASS), then the release run at 1e803bf (SIGNOFF PASS, 29 checks); run record identical to signoff-8's
+     - +12.9
+     - 0
+     - +3.0 ps
+     - 0 at global route
+     - 0 outside the stock rules
+     - 66,947 cells, 10,176 hold buffers
+   * - scan-2
+     - 38c660a (branch scan-restitch)
+     - trial: clock-tree and global-route stages on signoff-9's placement with the chains stitched again after the tree, at 4 threads; no detailed route
+     - -4.70 at global route (+0.44 baseline)
+     - -4.70
+     - +4.39 ps at global route (+9.73 baseline)
+     - not read
+     - not run
+     - 6,505 hold buffers at global route (9,934 baseline), 178 on scan inputs (4,393)
+   * - hold-2
+     - 1e803bf
+     - hold buffers by class and hold slack of every endpoint at FF on five databases of signoff-9 (make flow-hold, make flow-hold-stages)
+     - not applicable
+     - not applicable
+     - +3.0 ps final
+     - not applicable
+     - not applicable
+     - 10,176 hold buffers
+   * - handoff-3
+     - 4344f12
+     - make handoff on the final database of signoff-9, LEF and GDS read-back with their cases, model comparison of every port arc with its case, chip-level session with its case
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - as signoff-9
 
 The figures of cts-1 are at placement parasitics and those of route-1 at global-route parasitics, both the flow's own with propagated clocks. From route-2 on, timing reads extracted parasitics. The flow's report of route-2 and eco-1 reads the flow's own extraction once for both corners, and the sign-off runs extract afresh.
 

@@ -34,4 +34,16 @@ The flow repeats exactly at its pinned thread counts, and this run gave the same
 
 The figures of the README's targets table are signoff-8's and equal this run's, since the record is the same.
 
-@@RELEASE@@
+Release run
+-----------
+
+The clone was then brought to commit 1e803bf, whose tree differs from 857f7dc only in hand-off scripts, their cases, a report script and documents, and ``signoff run signoff/coral_cc.toml -j 8 --release --out build/signoff/release`` ran on the same build from 20:01 to 20:19:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... setup_slack_ns=0.012863 hold_slack_ns=0.002986 power_mw=74.963 wire_length_um=6.8452e+05 ...
+   SIGNOFF PASS coral_cc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This build is the one behind release 1.0.1 (commit 4344f12, which adds only hand-off check fixes and the per-corner flow report to 1e803bf). The hand-off views were written from it in run handoff-3.

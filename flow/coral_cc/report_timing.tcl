@@ -2,13 +2,15 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_ODB)
 
-# extracted parasitics and propagated clocks on a routed database, else placement estimates with ideal clocks
+# Extracted parasitics and propagated clocks on a routed database, else placement estimates with ideal clocks. The
+# port budgets take the mean clock arrival when the constraints are read, so the parasitics come first: read the
+# other way round, the fast corner's hold read 5 ps better than sign-off's on the final database of run signoff-9.
 if {[info exists ::env(REPORT_SPEF)]} {
-  set ::clock_tree_built 1
-  read_sdc $::env(CORAL_SDC)
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(REPORT_SPEF)
   }
+  set ::clock_tree_built 1
+  read_sdc $::env(CORAL_SDC)
 } else {
   read_sdc $::env(CORAL_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl

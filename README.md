@@ -4,12 +4,12 @@ Coral-CC is the bindless constant cache of the GPU shader core. It takes a warp'
 
 ![coral_cc final layout (run signoff-8): standard and fill cells blue, macros dark, replay-loop fence green, keep-out red](runs/final.png)
 
-Release 1.0.1 is commit 72f23f5. It keeps the layout of release 1.0 (commit f8ab620) and changes the hand-off views and their checks:
+Release 1.0.1 is commit 4344f12. It keeps the layout of release 1.0 (commit f8ab620) and changes the hand-off views and their checks:
 
 - The timing model is a pair of Liberty files a corner, the second for hold checks, and every arc is timed from the final database under the port budgets' drivers and load, less what the chip's timer gives those drivers itself. `make handoff-compare` times all 3,764 port arcs of each corner on the database and on the model and judges each at 1 ps; every arc agreed within 0.05 ps at SS and FF, against differences of up to 76 ps in release 1.0.
 - The LEF abstract leaves the monitor's keep-out open on M1 to M4 for the chip, and obstructs every layer over the rest of the block. The LEF and GDS read-back checks fail on their damaged cases, and the views read into a chip-level session of their own give the flow's worst slack.
 
-The views come from run signoff-9, a `make signoff` from a clean clone of commit 857f7dc with an empty build folder, which gave **SIGNOFF PASS** with all 28 applicable checks and every own check passing. That commit's flow, constraints and sign-off configuration are those of the release commit, which changes only hand-off scripts, their tests, a report and documents. The run repeated signoff-8 exactly: its `--record` wrote a `runs/signoff.csv` identical to release 1.0's. `signoff run signoff/coral_cc.toml --release` on the same build, in the clone brought to commit 1e803bf (whose tree differs from 72f23f5 only in hand-off checks), gave @@RELEASE@@ (runs/signoff-9.rst), and the views were written and read back in run handoff-3. Nothing is open and the pending list is empty. Power and IR drop rest on the SRAM macros' typical-only views and are estimates, and LVS traces metal and vias to the cells' pins, since the kit has no LVS deck. `coral_cc` is one flat hardened level with no partitions, so there is no hierarchy to time flat. Release 1.0 stays buildable from commit f8ab620.
+The views come from run signoff-9, a `make signoff` from a clean clone of commit 857f7dc with an empty build folder, which gave **SIGNOFF PASS** with all 28 applicable checks and every own check passing. That commit's flow, constraints and sign-off configuration are those of the release commit, which changes only hand-off scripts, their tests, a report and documents. The run repeated signoff-8 exactly: its `--record` wrote a `runs/signoff.csv` identical to release 1.0's. `signoff run signoff/coral_cc.toml --release` on the same build, in the clone brought to commit 1e803bf (whose tree differs from 4344f12 only in hand-off checks and the flow's timing report), gave SIGNOFF PASS with 29 checks, the run record within its bounds (runs/signoff-9.rst), and the views were written and read back in run handoff-3. Nothing is open and the pending list is empty. Power and IR drop rest on the SRAM macros' typical-only views and are estimates, and LVS traces metal and vias to the cells' pins, since the kit has no LVS deck. `coral_cc` is one flat hardened level with no partitions, so there is no hierarchy to time flat. Release 1.0 stays buildable from commit f8ab620.
 
 The outline is frozen at 155.88 x 233.82 um (36,448 um2, within the specification's 36,450). RTL freeze is declared at commit 36ce995. After it, an RTL change needs a reason from a report, a review or a failing test. Two changes came after it. Commit 150d022 answered the three worst setup misses of run signoff-2: the request buffer's clock-gate enables come from registers rather than from `req_valid`, AS finds the first active lane's line with a tree of two-way selects, and the descriptor fill strobe has a registered copy for each DC lane group. Commits cd83157 and 936b675 answered the seven setup misses of signoff-4, all from one `dc_handle[1]`: each DC lane group has its own copy of the fill-entry select.
 
