@@ -284,8 +284,8 @@ flow-pictures:
 
 # hand-off views
 # Liberty comes from one corner a run, from an SDC without driving cells. The SDC of each mode is written back out
-# of a session on the final database, so that it names the reference register of each port budget itself and needs
-# no helper script.
+# of a session on the final database at each corner, so that it names the reference register of each port budget
+# itself and needs no helper script.
 HANDOFF_DIR = build/handoff
 HANDOFF_WORK = build/handoff_work
 HANDOFF_RUN = $(call FLOW_RUN,handoff_$(1),flow/coral_cc/handoff.tcl,HANDOFF_ODB=$(CURDIR)/$(FLOW_FINAL) \
@@ -308,10 +308,10 @@ handoff: flow-final
 	$(foreach corner,slow fast,$(call HANDOFF_RUN,$(corner),HANDOFF_VIEW=liberty CORNERS=$(corner) \
 	  HANDOFF_SDC=$(CURDIR)/$(HANDOFF_WORK)/model.sdc HANDOFF_CONSTRAINTS=$(CURDIR)/constraints/coral_cc_func.sdc \
 	  HANDOFF_LIBS="$(call MODEL_LIBS,$(corner))" HANDOFF_NETLIST=$(CURDIR)/$(HANDOFF_DIR)/coral_cc.v) &&) true
-	$(foreach mode,func shift,$(call HANDOFF_RUN,$(mode),HANDOFF_VIEW=sdc \
-	  HANDOFF_SDC=$(CURDIR)/constraints/coral_cc_$(mode).sdc) &&) true
+	$(foreach corner,slow fast,$(foreach mode,func shift,$(call HANDOFF_RUN,$(mode)_$(corner),HANDOFF_VIEW=sdc \
+	  CORNERS=$(corner) HANDOFF_SDC=$(CURDIR)/constraints/coral_cc_$(mode).sdc) &&)) true
 	$(foreach view,coral_cc.lef coral_cc_slow.lib coral_cc_fast.lib coral_cc_slow_min.lib coral_cc_fast_min.lib \
-	  coral_cc_func.sdc coral_cc_shift.sdc,test -s $(HANDOFF_DIR)/$(view) &&) true
+	  coral_cc_func_slow.sdc coral_cc_func_fast.sdc coral_cc_shift_slow.sdc coral_cc_shift_fast.sdc,test -s $(HANDOFF_DIR)/$(view) &&) true
 	ls -l $(HANDOFF_DIR)
 
 # LEF read-back: outline, pin edges and west-edge order, supply pins, obstructions
@@ -443,7 +443,7 @@ handoff-compare-cases:
 # stock commands only. In the functional mode its worst slack must equal the flow's report on the final database.
 CHIP_DIR = build/handoff_chip
 CHIP_SESSION = env CHIP_LIBS="$(call MODEL_LIBS,$(1))" CHIP_NETLIST=$(CURDIR)/$(HANDOFF_DIR)/coral_cc.v \
-	CHIP_SPEF=$(CURDIR)/$(HANDOFF_DIR)/coral_cc_$(1).spef CHIP_SDC=$(CURDIR)/$(HANDOFF_DIR)/coral_cc_$(2).sdc \
+	CHIP_SPEF=$(CURDIR)/$(HANDOFF_DIR)/coral_cc_$(1).spef CHIP_SDC=$(CURDIR)/$(HANDOFF_DIR)/coral_cc_$(2)_$(1).sdc \
 	CHIP_CORNER=$(1) CHIP_MODE=$(2) sta -no_init -exit scripts/chip_timing.tcl > $(CHIP_DIR)/$(1)_$(2).log 2>&1
 
 .PHONY: handoff-chip handoff-chip-cases

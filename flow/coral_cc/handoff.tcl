@@ -66,11 +66,13 @@ if {$view eq "liberty"} {
   puts "model_fix: $tables clock-to-output tables timed again, from the longest paths and from the shortest for hold"
 }
 
-# constraints with each port budget's reference register written out
+# Constraints with each port budget's reference register written out, one corner a session, since the register
+# nearest the mean arrival is chosen for the corners loaded: from both corners at once, the fast corner's setup read
+# 2 ps off sign-off's on the final database of run signoff-9.
 if {$view eq "sdc"} {
   read_spef $::env(HANDOFF_SPEF)
   read_sdc $::env(HANDOFF_SDC)
-  write_sdc -no_timestamp $out/[file tail $::env(HANDOFF_SDC)]
+  write_sdc -no_timestamp $out/[file rootname [file tail $::env(HANDOFF_SDC)]]_$::env(CORNERS).sdc
 }
 
 # The abstract obstructs every layer over the whole block but leaves the monitor's keep-out open below M5, so that
