@@ -454,7 +454,7 @@ handoff-chip: flow-report-final
 	$(foreach corner,slow fast,$(foreach mode,func shift,$(call CHIP_SESSION,$(corner),$(mode)) \
 	  || { tail -5 $(CHIP_DIR)/$(corner)_$(mode).log; exit 1; };))
 	grep -h "^views of\|^worst slack" $(CHIP_DIR)/*.log
-	python3 scripts/judge_chip.py --flow $(FLOW_ECO_RESULTS)/coral_timing_slow.rpt $(FLOW_ECO_RESULTS)/coral_timing_fast.rpt \
+	python3 scripts/judge_chip.py --flow $(FLOW_ECO_RESULTS)/coral_timing_slow.rpt --flow $(FLOW_ECO_RESULTS)/coral_timing_fast.rpt \
 	  $(CHIP_DIR)/slow_func.log $(CHIP_DIR)/fast_func.log
 
 # The judge must fail on a copy of the flow's report with one figure moved. It reads the sessions of make handoff-chip.
@@ -466,12 +466,14 @@ handoff-chip-cases:
 	  if cmp -s $(FLOW_ECO_RESULTS)/coral_timing_slow.rpt $(CHIP_DIR)/$$name.rpt; then \
 	    echo "case $$name: the case left the report unchanged"; exit 1; \
 	  fi; \
-	  if python3 scripts/judge_chip.py --flow $(CHIP_DIR)/$$name.rpt $(FLOW_ECO_RESULTS)/coral_timing_fast.rpt \
+	  if python3 scripts/judge_chip.py --flow $(CHIP_DIR)/$$name.rpt --flow $(FLOW_ECO_RESULTS)/coral_timing_fast.rpt \
 	       $(CHIP_DIR)/slow_func.log $(CHIP_DIR)/fast_func.log \
-	       > $(CHIP_DIR)/$$name.txt; then \
+	       > $(CHIP_DIR)/$$name.txt 2>&1; then \
 	    echo "case $$name: the judge passed a moved figure"; exit 1; \
 	  fi; \
 	  grep "FAIL" $(CHIP_DIR)/$$name.txt | sed "s/^/case $$name: /"; \
+	  grep -q "^slow *setup .* FAIL$$" $(CHIP_DIR)/$$name.txt \
+	    || { echo "case $$name: the judge failed, but not on the moved figure"; exit 1; }; \
 	done
 
 # hold slack of every endpoint at the fast corner after each stage from the tree on, each database with the

@@ -5,7 +5,7 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--flow", required=True, nargs="+", help="the flow's timing reports on the final database")
+    parser.add_argument("--flow", required=True, action="append", help="a flow's timing report on the final database")
     parser.add_argument("--tolerance", type=float, default=1.0, help="ps")
     parser.add_argument("chip", nargs="+", help="logs of the chip-level sessions, one corner each")
     args = parser.parse_args()
