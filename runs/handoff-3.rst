@@ -1,7 +1,7 @@
 Hand-off 3: views of release 1.0.1, the timing model traced and judged, read-back checks
 =========================================================================================
 
-``make handoff`` wrote the views of the final database of run signoff-9 (the threshold-swap database ``vt/6_final.odb``) to ``build/handoff/`` in the clone at commit 1e803bf. ``make handoff-check``, ``make handoff-check-cases``, ``make handoff-compare`` and ``make handoff-compare-cases`` ran after it, and again, with ``make handoff-chip`` and ``make handoff-chip-cases``, after the clone was brought to the hand-off check fixes of commits b6ed6ef to c75e4ad. The views are the same files in both rounds.
+``make handoff`` wrote the views of the final database of run signoff-9 (the threshold-swap database ``vt/6_final.odb``) to ``build/handoff/`` in that run's clone, brought to commit 7f6c450, and ``make handoff-check``, ``make handoff-check-cases``, ``make handoff-compare``, ``make handoff-compare-cases``, ``make handoff-chip`` and ``make handoff-chip-cases`` ran after it. The chip-session targets ran once more at commit 6067f94, which fixed the judge's arguments, and that is the round below. Earlier rounds at commits 1e803bf to c75e4ad found the faults that those commits fixed, named in each section.
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +24,9 @@ Hand-off 3: views of release 1.0.1, the timing model traced and judged, read-bac
    * - timing model, for setup and for hold, at each corner
      - ``coral_cc_slow.lib``, ``coral_cc_slow_min.lib``, ``coral_cc_fast.lib``, ``coral_cc_fast_min.lib``
      - 1.6 to 1.7 MB each
-   * - constraints
-     - ``coral_cc_func.sdc``, ``coral_cc_shift.sdc``
-     - 0.9 and 0.8 MB
+   * - constraints, each mode at each corner
+     - ``coral_cc_func_slow.sdc``, ``coral_cc_func_fast.sdc``, ``coral_cc_shift_slow.sdc``, ``coral_cc_shift_fast.sdc``
+     - 0.8 to 0.9 MB each
 
 Timing model
 ------------
@@ -249,4 +249,47 @@ The abstract obstructs M1 to M9 over the whole block but for the monitor's keep-
 
 In the first round the GDS check failed on the undamaged GDS: it looked for the LEF pins on the drawing layers, where the flow puts them only on the pin purpose (for example M5.PIN, 50/251), and it held the cells' own layers (wells, fins, gates) against the routing layer map. Both were fixed in commit b6ed6ef.
 
-@@CHIP@@
+Chip-level session
+------------------
+
+``make handoff-chip`` read the netlist, the SPEF of the corner and the written SDC of the mode and corner into a fresh ``sta`` session each, with stock commands only (``scripts/chip_timing.tcl``), and judged the functional mode against ``make flow-report-final``. The sign-off figures are those of the release run on the same build, whose parasitics sign-off extracted afresh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - chip session, setup / hold
+     - flow report
+     - sign-off
+   * - SS, functional
+     - +12.86 / +12.30 ps
+     - +12.86 / +12.30 ps
+     - +12.86 / +12.30 ps
+   * - FF, functional
+     - +168.36 / +2.99 ps
+     - +168.36 / +2.99 ps
+     - +168.36 / +2.99 ps
+   * - SS, shift
+     - +893.99 / +16.63 ps
+     - not reported
+     - recovery +893.99 ps, setup +5,666 ps / hold +12.30 ps
+   * - FF, shift
+     - +899.86 / +2.99 ps
+     - not reported
+     - setup +5,799 ps / hold +2.99 ps
+
+::
+
+   corner   check   chip session  flow report  difference
+   slow     setup          12.86        12.86       +0.00  PASS
+   slow     hold           12.30        12.30       +0.00  PASS
+   fast     setup         168.36       168.36       +0.00  PASS
+   fast     hold            2.99         2.99       +0.00  PASS
+   PASS chip session against the flow report within 1 ps
+   case slow_setup_moved: slow     setup          12.86       999.00     -986.14  FAIL
+
+The chip session's worst setup in the shift mode is the reset pins' max-delay path, which sign-off reports as recovery. Its shift-mode hold at SS is 4.3 ps above sign-off's, which was not traced. The flow reports no shift mode, so the 1 ps judgement covers the functional mode only.
+
+Two faults were found on the way. The flow's report read the constraints before the parasitics, and the port budgets take the mean clock arrival when the constraints are read, so its fast corner read 17 ps of setup and 5 ps of hold away from sign-off; it now reads the parasitics first (commit c75e4ad). The hand-off SDC was written from a session with both corners, whose reference register for the budgets put the fast corner's setup 2 ps off; each corner now has its own SDC (commit 7f6c450). In the first round the judge's case passed on an argument error of the judge rather than on the moved figure, and the case now requires the failure on that figure (commit 6067f94).
+
+Not run: a chip-level floorplan with the abstract, and any tool other than OpenSTA on the views.

@@ -440,7 +440,7 @@ Each run that decided something has a record beside this table. Timing is at the
      - not applicable
      - 10,176 hold buffers
    * - handoff-3
-     - 4344f12
+     - 7f6c450 and 6067f94
      - make handoff on the final database of signoff-9, LEF and GDS read-back with their cases, model comparison of every port arc with its case, chip-level session with its case
      - not applicable
      - not applicable

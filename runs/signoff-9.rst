@@ -46,4 +46,4 @@ The clone was then brought to commit 1e803bf, whose tree differs from 857f7dc on
    figures: ... setup_slack_ns=0.012863 hold_slack_ns=0.002986 power_mw=74.963 wire_length_um=6.8452e+05 ...
    SIGNOFF PASS coral_cc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-This build is the one behind release 1.0.1 (commit 4344f12, which adds only hand-off check fixes and the per-corner flow report to 1e803bf). The hand-off views were written from it in run handoff-3.
+This build is the one behind release 1.0.1 (commit 6067f94, which adds only hand-off fixes and the flow report's read order to 1e803bf). The hand-off views were written from it in run handoff-3.

@@ -2,14 +2,14 @@
 
 Coral-CC is the bindless constant cache of the GPU shader core. It takes a warp's constant load (a 20-bit buffer handle, a 32-lane active mask and a 16-bit byte offset per lane), finds the buffer's descriptor in a two-way descriptor cache, reads every active lane's dword from a 16 KB four-way line cache and returns one 1,024-bit response. It is one flat block, `coral_cc`, with seven SRAM macros, built for ASAP7 at a 1.1 GHz core clock with the yield-approved cell subset. The chip carries one copy in each of its 144 shader cores.
 
-![coral_cc final layout (run signoff-8): standard and fill cells blue, macros dark, replay-loop fence green, keep-out red](runs/final.png)
+![coral_cc final layout (run signoff-8, repeated exactly by signoff-9): standard and fill cells blue, macros dark, replay-loop fence green, keep-out red](runs/final.png)
 
-Release 1.0.1 is commit 4344f12. It keeps the layout of release 1.0 (commit f8ab620) and changes the hand-off views and their checks:
+Release 1.0.1 is commit 6067f94. It keeps the layout of release 1.0 (commit f8ab620) and changes the hand-off views and their checks:
 
 - The timing model is a pair of Liberty files a corner, the second for hold checks, and every arc is timed from the final database under the port budgets' drivers and load, less what the chip's timer gives those drivers itself. `make handoff-compare` times all 3,764 port arcs of each corner on the database and on the model and judges each at 1 ps; every arc agreed within 0.05 ps at SS and FF, against differences of up to 76 ps in release 1.0.
 - The LEF abstract leaves the monitor's keep-out open on M1 to M4 for the chip, and obstructs every layer over the rest of the block. The LEF and GDS read-back checks fail on their damaged cases, and the views read into a chip-level session of their own give the flow's worst slack.
 
-The views come from run signoff-9, a `make signoff` from a clean clone of commit 857f7dc with an empty build folder, which gave **SIGNOFF PASS** with all 28 applicable checks and every own check passing. That commit's flow, constraints and sign-off configuration are those of the release commit, which changes only hand-off scripts, their tests, a report and documents. The run repeated signoff-8 exactly: its `--record` wrote a `runs/signoff.csv` identical to release 1.0's. `signoff run signoff/coral_cc.toml --release` on the same build, in the clone brought to commit 1e803bf (whose tree differs from 4344f12 only in hand-off checks and the flow's timing report), gave SIGNOFF PASS with 29 checks, the run record within its bounds (runs/signoff-9.rst), and the views were written and read back in run handoff-3. Nothing is open and the pending list is empty. Power and IR drop rest on the SRAM macros' typical-only views and are estimates, and LVS traces metal and vias to the cells' pins, since the kit has no LVS deck. `coral_cc` is one flat hardened level with no partitions, so there is no hierarchy to time flat. Release 1.0 stays buildable from commit f8ab620.
+The views come from run signoff-9, a `make signoff` from a clean clone of commit 857f7dc with an empty build folder, which gave **SIGNOFF PASS** with all 28 applicable checks and every own check passing. That commit's flow, constraints and sign-off configuration are those of the release commit, which changes only hand-off scripts, their tests, a report and documents. The run repeated signoff-8 exactly: its `--record` wrote a `runs/signoff.csv` identical to release 1.0's. `signoff run signoff/coral_cc.toml --release` on the same build, in the clone brought to commit 1e803bf (whose tree differs from 6067f94 only in hand-off scripts and checks and the flow's timing report), gave SIGNOFF PASS with 29 checks, the run record within its bounds (runs/signoff-9.rst), and the views were written and read back in run handoff-3. Nothing is open and the pending list is empty. Power and IR drop rest on the SRAM macros' typical-only views and are estimates, and LVS traces metal and vias to the cells' pins, since the kit has no LVS deck. `coral_cc` is one flat hardened level with no partitions, so there is no hierarchy to time flat. Release 1.0 stays buildable from commit f8ab620.
 
 The outline is frozen at 155.88 x 233.82 um (36,448 um2, within the specification's 36,450). RTL freeze is declared at commit 36ce995. After it, an RTL change needs a reason from a report, a review or a failing test. Two changes came after it. Commit 150d022 answered the three worst setup misses of run signoff-2: the request buffer's clock-gate enables come from registers rather than from `req_valid`, AS finds the first active lane's line with a tree of two-way selects, and the descriptor fill strobe has a registered copy for each DC lane group. Commits cd83157 and 936b675 answered the seven setup misses of signoff-4, all from one `dc_handle[1]`: each DC lane group has its own copy of the fill-entry select.
 
@@ -35,8 +35,9 @@ The figures are from the final database of run signoff-8 (commit f8ab620) and it
 | placed size | about 50,000 planned | 66,947 standard cells after the clock trees and repairs; 52,754 cells after synthesis | signoff-8 |
 | scan chains | 16, 14 on core_clk and 2 on mem_clk | 7,997 flops; the shift simulation passes through all 16 chains of the final netlist | signoff-8 |
 | DRC, LVS, antennas, routing | clean | clean: no DRC marker outside the rules that stock blocks break, LVS traced to every pin, 0 router markers; the kit has no antenna rules | signoff-8 |
+| hand-off timing model against the database | every port arc within 1 ps, setup and hold, SS and FF | 3,764 arcs a corner, all within 0.05 ps; the views' own session equals the flow's worst slack | handoff-3 |
 
-The bench figures are the sign-off tool's (run signoff-8): the bench's 16 items pass, coverage is 100% of lines and branches, and the mutant check catches 28 of 30 and 18 of 20, with the same four survivors as before. Runs and their records are in `runs/`.
+The bench figures are the sign-off tool's (run signoff-8): the bench's 16 items pass, coverage is 100% of lines and branches, and the mutant check catches 28 of 30 and 18 of 20, with the same four survivors as before. Runs and their records are in `runs/`. The hold-buffer work towards release 1.1 has its baseline by endpoint class in runs/hold-2.rst and a first trial, chains stitched again after the clock tree, in runs/scan-2.rst.
 
 ## Documents
 
