@@ -68,7 +68,7 @@ flow-place: flow-floorplan
 # Clock tree, routing and the final database start from the placement without its repair step, since the repair
 # after the tree times real clocks.
 FLOW_LATE_HOOKS = flow/coral_cc/late.mk flow/coral_cc/cts_pre.tcl flow/coral_cc/cts_post.tcl flow/coral_cc/final_report_pre.tcl \
-	flow/coral_cc/global_route_pre.tcl
+	flow/coral_cc/global_route_pre.tcl scripts/scan_restitch.tcl
 
 $(FLOW_WORK)/late_hooks.stamp: $(FLOW_LATE_HOOKS) $(FLOW_WORK)/hooks.stamp
 	$(FLOW_ORFS) clean_cts clean_route clean_finish

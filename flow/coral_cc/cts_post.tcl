@@ -373,6 +373,15 @@ while {[get_property [get_pins $root_name] arrival_max_rise] - $start < $core_me
 global_connect
 estimate_parasitics -placement
 puts [format "mem_clk delay buffers: %d, mean register arrival at slow now %.1f ps" $added [mean_clock_arrival mem_clk slow]]
+
+# scan chains by clock net
+# The chains were stitched by location at global placement, before the tree existed, and most links joined flops on
+# different leaf nets. The hold check on such a link sees the early and late derates on the clock path below the last
+# common buffer, and the repair gave it a hold buffer (run hold-1). The chains are stitched again here in tree order,
+# so that most links join flops of one leaf net and the rest join neighbouring branches.
+source $::env(CORAL_ROOT)/scripts/scan_restitch.tcl
+estimate_parasitics -placement
+
 orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 report_clock_skew -setup
 report_clock_skew -hold
