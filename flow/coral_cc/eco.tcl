@@ -7,11 +7,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # The kit has one extraction rule set, so both corners read the same extracted parasitics. Each corner reads them
 # in its own right, since one read left fast-corner hold a few picoseconds off sign-off's.
-set ::clock_tree_built 1
-read_sdc $::env(CORAL_SDC)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+# The port budgets take the mean clock arrival when the constraints are read, so the parasitics come first: read the
+# other way round, three port-fed endpoints of run signoff-9 read 7 ps more hold slack here than at sign-off (run hold-2).
+set ::clock_tree_built 1
+read_sdc $::env(CORAL_SDC)
 
 # The scan shift paths are repaired together with the functional ones, as after the clock tree.
 unset_case_analysis [get_ports scan_en]

@@ -18,11 +18,13 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VT_IN)
-set ::clock_tree_built 1
-read_sdc $::env(CORAL_SDC)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(VT_SPEF)
 }
+# The port budgets take the mean clock arrival when the constraints are read, so the parasitics come first: read the
+# other way round, three port-fed endpoints of run signoff-9 read 7 ps more hold slack here than at sign-off (run hold-2).
+set ::clock_tree_built 1
+read_sdc $::env(CORAL_SDC)
 set_propagated_clock [all_clocks]
 
 set target $::env(VT_SETUP_TARGET)
