@@ -90,7 +90,9 @@ flow-routed: flow-route
 # guides, and gives the final database and GDS as the flow's variant eco.
 # The second route took up to 28 ps from paths that the repair had met (runs eco-1 and signoff-2), and 27 ps against
 # a 15 ps margin in signoff-4, which ended at -12.5 ps. The repair aims 35 ps past zero: the largest loss seen and
-# 7 ps besides. Hold aims 10 ps past zero, since the second route of signoff-5 took it from +5.0 to +0.9 ps.
+# 7 ps besides. Hold aims 10 ps past zero: the second route of signoff-5 took it from +5.0 to +0.9 ps, and that of
+# signoff-9 took up to 7.1 ps from endpoints near the margin (run hold-2), which leaves about 3 ps for the difference
+# between the flow's extraction and sign-off's, not measured.
 ECO_SETUP_MARGIN = 35
 ECO_HOLD_MARGIN = 10
 # slow-corner slew at a register clock pin that keeps the typical corner within its 60 ps

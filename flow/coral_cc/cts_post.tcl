@@ -283,6 +283,35 @@ proc driving_buffer {iterm} {
   return ""
 }
 
+# Registers that capture a data input port take their hold check against the port budget's reference register at
+# the clock's mean arrival, with a minimum input delay of 0 ps. The request buffer's registers hang behind their entry
+# gates and arrived up to 20 ps after the mean, inside the 20 ps allowance above, and took 1,872 hold buffers on the
+# final database of run signoff-9 (run hold-2). Gates with such registers move up while their registers arrive after
+# the mean (CORAL_PORT_GATE_LATE, 0 ps), so that they sit at or before it, unless the buffer stage that a move skips
+# would put them more than CORAL_PORT_GATE_EARLY (30 ps) before it, which keeps them inside the port-register skew
+# limit of 45.5 ps with room for the routed clock wire.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  if {$name eq "scan_en" || [string match scan_in* $name] || [string match *_rst_n $name]} continue
+  lappend data_inputs $port
+}
+set ::port_registers [dict create]
+foreach path [find_timing_paths -path_delay min -from $data_inputs -group_path_count 100000 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  if {[llength [get_ports -quiet [get_full_name $endpoint]]]} continue
+  dict set ::port_registers [get_full_name [get_cells -of_objects $endpoint]] 1
+}
+puts "registers behind data input ports: [dict size $::port_registers]"
+proc gate_allowance {registers} {
+  foreach register $registers {
+    if {[dict exists $::port_registers [get_full_name [get_cells -of_objects $register]]]} {
+      return $::env(CORAL_PORT_GATE_LATE)
+    }
+  }
+  return 20.0
+}
+
 set gates_moved 0
 set stages_removed 0
 set buffers_removed 0
@@ -302,15 +331,21 @@ foreach inst [$block getInsts] {
   set registers [gate_registers [[$inst findITerm GCLK] getNet]]
   if {![llength $registers]} continue
   set moved 0
+  set allowance [gate_allowance $registers]
   while {1} {
     set total 0.0
     foreach register $registers {
       set total [expr {$total + [clock_arrival $register]}]
     }
     set late [expr {$total / [llength $registers] - $clock_mean}]
-    if {$late <= 20.0} break
+    if {$late <= $allowance} break
     set buffer [driving_buffer $iterm]
     if {$buffer eq ""} break
+    if {$allowance != 20.0} {
+      set stage [expr {[get_property [sta_pin [$buffer findITerm Y]] arrival_max_rise] - \
+        [get_property [sta_pin [$buffer findITerm A]] arrival_max_rise]}]
+      if {$late - $stage < -$::env(CORAL_PORT_GATE_EARLY)} break
+    }
     set inner [$iterm getNet]
     $iterm disconnect
     $iterm connect [[$buffer findITerm A] getNet]
@@ -321,6 +356,9 @@ foreach inst [$block getInsts] {
     }
     estimate_parasitics -placement
     incr moved
+  }
+  if {$allowance != 20.0} {
+    puts [format "%s: port registers, %d stages up, now %.1f ps after the %s mean" [$inst getName] $moved $late $clock]
   }
   if {$moved} {
     incr gates_moved
@@ -335,7 +373,14 @@ estimate_parasitics -placement
 
 # mem_clk insertion delay
 # The mem_clk tree is small and arrives well ahead of the core tree, so buffers go between the pin and its root
-# until the mean register arrivals match at the slow corner. Paths between the clocks then see no systematic skew.
+# until the mean mem_clk register arrival at the slow corner stands CORAL_MEM_CLK_OFFSET (late.mk) after the core_clk
+# mean. Nearly all mem_clk registers are the memory port's beat registers, whose fill data runs through an inverter
+# or two into the banks' write-data pins. The check there carries the macro's 55 ps derated hold time and the 33 ps of
+# inter-clock hold uncertainty, and with the means matched (10 ps early) each bit missed by about 65 ps at FF and took
+# six hold buffers (runs hold-1 and hold-2), while the same paths kept over 300 ps of setup slack at SS. A later
+# mem_clk takes that from the crossing's setup, of which the descriptor unit's paths from the beat registers keep the
+# least (34 ps at SS on run signoff-9's final database), and adds it to the hold need of the 45 core_clk to mem_clk
+# endpoints (18 ps of hold slack at FF there).
 set core_mean [mean_clock_arrival core_clk slow]
 set mem_mean [mean_clock_arrival mem_clk slow]
 puts [format "mean register arrival at slow: core_clk %.1f ps, mem_clk %.1f ps" $core_mean $mem_mean]
@@ -353,7 +398,7 @@ set start [get_property [get_pins $root_name] arrival_max_rise]
 set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 lassign [$root_pin getAvgXY] found root_x root_y
 set added 0
-while {[get_property [get_pins $root_name] arrival_max_rise] - $start < $core_mean - $mem_mean - 10.0} {
+while {[get_property [get_pins $root_name] arrival_max_rise] - $start < $core_mean - $mem_mean + $::env(CORAL_MEM_CLK_OFFSET)} {
   set buffer [odb::dbInst_create $block $master mem_clk_delay_$added]
   set net [odb::dbNet_create $block mem_clk_delay_net_$added]
   $net setSigType CLOCK
@@ -366,7 +411,7 @@ while {[get_property [get_pins $root_name] arrival_max_rise] - $start < $core_me
   $buffer setPlacementStatus PLACED
   incr added
   estimate_parasitics -placement
-  if {$added > 8} {
+  if {$added > 16} {
     error "mem_clk still early after $added buffers"
   }
 }
@@ -379,8 +424,10 @@ puts [format "mem_clk delay buffers: %d, mean register arrival at slow now %.1f 
 # different leaf nets. The hold check on such a link sees the early and late derates on the clock path below the last
 # common buffer, and the repair gave it a hold buffer (run hold-1). The chains are stitched again here in tree order,
 # so that most links join flops of one leaf net and the rest join neighbouring branches.
-source $::env(CORAL_ROOT)/scripts/scan_restitch.tcl
-estimate_parasitics -placement
+if {$::env(CORAL_SCAN_RESTITCH)} {
+  source $::env(CORAL_ROOT)/scripts/scan_restitch.tcl
+  estimate_parasitics -placement
+}
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 report_clock_skew -setup
