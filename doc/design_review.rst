@@ -1,7 +1,7 @@
 Coral-CC design review
 ======================
 
-The plan was reviewed by reading it against the requirements, in separate passes on ordinary operation, on limits, errors and mode changes, and on the timing, area, pin and power budgets. A finding was reported only with a case that fails, worked through the plan step by step. Rows R1 to R12 are the findings of that review. Rows R13 to R16 are further failing cases against the revised plan and specification, R16 found by a probe of the testbench. Rows R17 to R20 were found in the sign-off results of runs signoff-4 and signoff-5, and R21 and R22 in those of signoff-6, and they were reviewed against the plan's clocking, power grid, DC and closure sections. The fixes are in Coral-CC design plan and Coral-CC interface. The last column gives each covering test or run with its result, or says that it has not been run.
+The plan was reviewed by reading it against the requirements, in separate passes on ordinary operation, on limits, errors and mode changes, and on the timing, area, pin and power budgets. A finding was reported only with a case that fails, worked through the plan step by step. Rows R1 to R12 are the findings of that review. Rows R13 to R16 are further failing cases against the revised plan and specification, R16 found by a probe of the testbench. Rows R17 to R20 were found in the sign-off results of runs signoff-4 and signoff-5, and R21 and R22 in those of signoff-6, and they were reviewed against the plan's clocking, power grid, DC and closure sections. Rows R23 to R25 come from the hold-buffer counts of release 1.0 (runs hold-1 and hold-2) and from trial scan-2, and were reviewed against the plan's clocking, scan and routing-layer sections for release 1.1, whose clock structure and scan order they change. The fixes are in Coral-CC design plan and Coral-CC interface. The last column gives each covering test or run with its result, or says that it has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,18 @@ The plan was reviewed by reading it against the requirements, in separate passes
      - high
      - The clock nets that the repair did not change keep their wires through the second route, and a threshold swap on the final database takes the last picoseconds without touching a wire (Coral-CC design plan, Closure after routing).
      - Trial eco-4 on the routed database of signoff-6: -1.27 ps and TNS -3.3 ps after the second route, against -10.4 and -48.9 ps. Trial vt-1 on the final database of signoff-6: -10.4 to +17.1 ps with 22 cells, hold unchanged. Run signoff-8: the second route took 32 ps (-9.25 ps after it) and the swap of 8 cells gave +12.9 ps at sign-off, hold +3.0 ps.
+   * - R23
+     - The plan matched the insertion delays of ``core_clk`` and ``mem_clk`` so that the crossing would need little hold repair. The crossing is one-sided: the beat registers write the fill data through an inverter or two into the banks' write-data pins, whose check carries the macro's 55 ps derated hold time and 33 ps of inter-clock hold uncertainty, so each bit missed by about 62 ps at FF and the write data took 3,434 hold buffers in release 1.0 (run hold-2), while the same paths kept over 300 ps of setup slack at SS.
+     - medium
+     - The ``mem_clk`` mean register arrival stands 30 ps after the ``core_clk`` mean at SS, and the banks take their clock one tree stage early (Coral-CC design plan, Clock trees and clock gates, and Clock specification). The descriptor unit's paths from the beat registers keep the least setup on the crossing, and the 45 ``core_clk`` to ``mem_clk`` endpoints take the added hold.
+     - Trial hold-3 on the release placement: write-data hold buffers 3,298 to 1,084 after the tree and 3,558 to 1,359 after global route, 90 added on ``core_clk`` to ``mem_clk`` paths, setup +0.01 ps at global route. Whole run: signoff-10.
+   * - R24
+     - The chains were stitched by location before the clock tree existed, so 5,561 of 7,976 links joined flops on different clock nets, and every buffered link was one of them: 4,563 hold buffers on scan inputs in release 1.0 (run hold-2).
+     - medium
+     - The chains are stitched again after the tree in tree order, with their clocks, ports and lengths kept (Coral-CC design plan, Scan).
+     - Trial scan-2: links between clock nets 5,564 to 931, scan checks and the shift simulation pass after the tree and after global route. Trial hold-3: scan-input buffers 3,894 to 155 after the tree. Whole run: signoff-10.
+   * - R25
+     - The nets between tree buffers could route on M4. In trial scan-2 one such net took M4 where it had taken M6, and two banks were clocked 21 ps later at FF, which cost 4.7 ps of setup and about 500 write-data buffers at global route.
+     - medium
+     - Those nets route on M5 to M7 (Coral-CC design plan, Routing layers).
+     - Trial hold-3: the register clock pins' routed arrival less their estimate fell from a median of 20.2 to 6.6 ps (max 68.9 to 51.0 ps), and with the chains stitched again global route ended at +0.15 ps setup. Whole run: signoff-10.

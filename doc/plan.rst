@@ -458,14 +458,14 @@ The M9 straps are the feed points for IR analysis. Static drop is at most 2% of 
 Clock trees and clock gates
 ---------------------------
 
-The ``core_clk`` tree is built in LVT cells from the pin at the centre of the west edge. Clock gates are instantiated by hand through ``coral_clock_gate`` (one ICG, instance names starting with ``u_cg_``) on the collector lanes and the lane input registers. A collector lane's gate is enabled by its match bit or by the warp's first pass. A gate sits ahead of its own subtree and so is clocked earlier than the registers, by about 175 ps at the far lane group (run signoff-2), so no gate enable comes from an input port: the request buffer's write entry is free whenever the buffer is ready, and its lane registers load on every ready cycle, with enables from ``ready_q``, ``port_enable`` and the write pointer. An unaccepted load stays outside the count. The macros' clock pins hang on the ungated register tree. The ``mem_clk`` tree serves the memory port in the south. The insertion delays of the two trees are matched so that the timed crossing needs little hold repair. Port registers are balanced on their tree, because port budgets count from the mean clock arrival at the registers. After the tree is built, leaf nets that arrive early get one more buffer, and a clock gate whose registers arrive more than 20 ps after the clock's mean takes its clock from one tree stage higher, since the tree builder put the collector's lane 15 gate one stage deeper than the other lanes and its registers set the port-register skew of run signoff-3.
+The ``core_clk`` tree is built in LVT cells from the pin at the centre of the west edge. Clock gates are instantiated by hand through ``coral_clock_gate`` (one ICG, instance names starting with ``u_cg_``) on the collector lanes and the lane input registers. A collector lane's gate is enabled by its match bit or by the warp's first pass. A gate sits ahead of its own subtree and so is clocked earlier than the registers, by about 175 ps at the far lane group (run signoff-2), so no gate enable comes from an input port: the request buffer's write entry is free whenever the buffer is ready, and its lane registers load on every ready cycle, with enables from ``ready_q``, ``port_enable`` and the write pointer. An unaccepted load stays outside the count. The macros' clock pins hang on the ungated register tree, one tree stage above the registers around them. The ``mem_clk`` tree serves the memory port in the south. Its mean register arrival stands 30 ps after that of ``core_clk`` at SS, and the banks take their clock one stage early. The crossing is one-sided for hold: the memory port's beat registers write the fill data through an inverter or two into the banks' write-data pins, whose check carries the macro's 55 ps derated hold time and the 33 ps of inter-clock hold uncertainty, and with matched trees each bit took six hold buffers (3,434 in release 1.0, run hold-2), while the same paths kept over 300 ps of setup slack at SS. The other direction holds 45 ``core_clk`` to ``mem_clk`` endpoints, and the tightest setup from ``mem_clk`` is on the descriptor unit's paths from the beat registers (34 ps at SS in release 1.0). Port registers are balanced on their tree, because port budgets count from the mean clock arrival at the registers. After the tree is built, leaf nets that arrive early get one more buffer, and a clock gate whose registers arrive more than 20 ps after the clock's mean takes its clock from one tree stage higher, since the tree builder put the collector's lane 15 gate one stage deeper than the other lanes and its registers set the port-register skew of run signoff-3.
 
 Each clock gate takes ``scan_en`` on its test enable, and all gated clocks run in shift. In functional mode ``scan_en`` is held at 0.
 
 Scan
 ----
 
-The block has full scan in 16 chains, 14 on ``core_clk`` (``scan_in[0]`` to ``scan_in[13]``) and 2 on ``mem_clk`` (``scan_in[14]`` and ``scan_in[15]``). No chain mixes clocks. The flops are mux-D scan flops (SDFH), swapped in and stitched by the project's own script after placement, in chains ordered by location. Chains of one clock are balanced in length. Until stitching, ``scan_out`` is tied low in the RTL. The eight reset synchronizer flops stay out of the chains, because no ASAP7 scan flop has an asynchronous reset. The macros are not scanned. Shift runs at 10 ns on both clocks.
+The block has full scan in 16 chains, 14 on ``core_clk`` (``scan_in[0]`` to ``scan_in[13]``) and 2 on ``mem_clk`` (``scan_in[14]`` and ``scan_in[15]``). No chain mixes clocks. The flops are mux-D scan flops (SDFH), swapped in and stitched by the project's own script after placement, in chains ordered by location, and stitched again after the clock tree in tree order: the flops of each clock net in one run, and the nets in the order of their branches. A link between flops on different clock nets sees the early and late derates on the clock path below their last common buffer, and in release 1.0 every buffered link was one of these (4,563 hold buffers on scan inputs, run hold-2). Chains of one clock are balanced in length. Until stitching, ``scan_out`` is tied low in the RTL. The eight reset synchronizer flops stay out of the chains, because no ASAP7 scan flop has an asynchronous reset. The macros are not scanned. Shift runs at 10 ns on both clocks.
 
 Clock specification
 ~~~~~~~~~~~~~~~~~~~
@@ -482,7 +482,7 @@ Clock specification
      - about 560 registers, the 64x256 macro
    * - insertion delay at SS, register mean
      - about 355 ps
-     - matched to ``core_clk`` within 35 ps
+     - 30 ps to 55 ps after ``core_clk``
    * - register spread at SS, 2nd to 98th percentile
      - at most 60 ps
      - at most 35 ps
@@ -502,10 +502,10 @@ Clock specification
      - a BUFx12 for each group of leaf buffers within 30 um on the register tree's last H-tree nets
      - none (its last-level nets took at most 15 ps of wire in run signoff-6)
    * - routing layers
-     - M4 to M7 between tree buffers, M2 to M7 on leaf nets
+     - M5 to M7 between tree buffers, M2 to M7 on leaf nets
      - the same
 
-The tree builder sizes the tree on M5 wire parasitics. The platform's MIN_CLK_ROUTING_LAYER (M4) is not applied by the stock scripts, so the global-route hook sets the clock layers to M4 to M7 and the repair stage keeps them. Before that setting one 53 um branch between two tree buffers went from 38.9 to 61.1 ps of wire delay between two routes with its buffers in the same places (run signoff-4). The global router applies the clock layers to the nets between tree buffers only. Leaf nets, from the last buffer or gate to the registers, route on M2 to M7 like signals, and they carry most of the clock wire (53% of 27,201 um on M2 and M3 in the routed database of run signoff-5, before its repair stage). The tree builder gives its root nets double spacing, and leaf nets route at default width. The longest wire between two clock buffers was 53 um in signoff-4, and no buffer distance is set.
+The tree builder sizes the tree on M5 wire parasitics. The platform's MIN_CLK_ROUTING_LAYER (M4) is not applied by the stock scripts, so the global-route hook sets the clock layers to M5 to M7 and the repair stage keeps them. Before any setting one 53 um branch between two tree buffers went from 38.9 to 61.1 ps of wire delay between two routes with its buffers in the same places (run signoff-4). With M4 to M7, one net of trial scan-2 took M4 where the same net had taken M6 before and clocked two banks 21 ps later at FF; with M5 to M7 the registers' routed arrival less their placement estimate fell from a median of 20.2 ps to 6.6 ps on the release placement (trial hold-3). The global router applies the clock layers to the nets between tree buffers only. Leaf nets, from the last buffer or gate to the registers, route on M2 to M7 like signals, and they carry most of the clock wire (53% of 27,201 um on M2 and M3 in the routed database of run signoff-5, before its repair stage). The tree builder gives its root nets double spacing, and leaf nets route at default width. The longest wire between two clock buffers was 53 um in signoff-4, and no buffer distance is set.
 
 The port registers are the request lane registers and the response and collector registers along the west edge, the memory-port registers on the south edge, and the two reset synchronizers. They hang on the common tree. A structure of their own, such as a balanced spine along the west edge, is not built. The tree builder's last H-tree level drives 9 to 23 leaf buffers per region over up to 114 um, and in run signoff-6 one such net took 102 ps of wire to its far leaf buffer, which put the request buffer's handle registers 64 ps after the mean. After the tree, each of those nets feeds its leaf buffers through one BUFx12 per 30 um group (leaf feeds). The clock-tree hook then routes the block globally once and corrects each register's estimated arrival by its arrival on that route, since the placement estimate priced the gate tree's long branches at about half their routed delay. On those corrected arrivals, leaf balancing adds a buffer to early leaf nets, and a clock gate whose registers arrive more than 20 ps after the mean moves up one tree stage. On signoff-6's placement this gave a worst port-register deviation of 35.0, 34.7 and 34.2 ps at SS, TT and FF at global route, against 61.2, 68.8 and 74.4 ps (trial cts-3). The flow's clock report (``make flow-clock-cts``, ``make flow-clock-grt`` and ``make flow-clock-final``) gives the insertion, the spread and the worst port-register deviation of each clock at SS, TT and FF: after the tree on placement estimates, after global route on its routes, and on the final database on extracted parasitics.
 
@@ -522,7 +522,7 @@ Routing layers
      - cell pins only
    * - M2 to M7
      - signal routing
-   * - M4 to M7
+   * - M5 to M7
      - clock nets between tree buffers
    * - M4, M6
      - west-edge pins
