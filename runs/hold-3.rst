@@ -124,9 +124,43 @@ Flops behind input ports
 
 The baseline's input-port sinks (1,446, the request buffer's lane registers and the memory port's beat registers) missed by a median of 27.9 ps at FF without their buffers, with 4 hold buffers on the median path. The budget's reference register sits at the clock's mean, and the check compares its early arrival with the capture register's late arrival, 5% each way on about 200 ps of clock, with 8 ps of uncertainty and the flop's hold time on top. A register at the mean still misses by about 20 ps.
 
-The port trial moved the request buffer's entry gates. The hook's log gave the registers of seven entry gates at -7.0 to -43.9 ps from the mean (one gate two stages up), and two stayed at -11.1 and -7.0 ps without a move. The input-port class fell from 1,897 to 1,347 buffers after the tree and the median miss from 27.9 to 20.0 ps, but the same registers now launch earlier into the registers behind them, and paths between registers of one clock took 277 buffers against 47, and the scan inputs 160 more, so the total fell by only 160. The two-stage move put that gate's registers 43.9 ps before the mean, near the port-register limit of 45.5 ps. The candidate bounds a move by the buffer stage that it skips (``CORAL_PORT_GATE_EARLY``, 30 ps) and keeps the setting off (``CORAL_PORT_GATE_LATE=20``). The bounded move ran in trial port2 on top of the candidate.
+The port trial moved the request buffer's entry gates. The hook's log gave the registers of seven entry gates at -7.0 to -43.9 ps from the mean (one gate two stages up), and two stayed at -11.1 and -7.0 ps without a move. The input-port class fell from 1,897 to 1,347 buffers after the tree and the median miss from 27.9 to 20.0 ps, but the same registers now launch earlier into the registers behind them, and paths between registers of one clock took 277 buffers against 47, and the scan inputs 160 more, so the total fell by only 160. The two-stage move put that gate's registers 43.9 ps before the mean, near the port-register limit of 45.5 ps. The candidate bounds a move by the buffer stage that it skips (``CORAL_PORT_GATE_EARLY``, 30 ps) and keeps the setting off (``CORAL_PORT_GATE_LATE=20``).
+
+The bounded move ran in trial port2 on top of the candidate (commit f61ce30, ``CORAL_PORT_GATE_LATE=0``). The skipped stage was over 30 ps wherever a move was due, so only the two entry gates of lane group 1 moved, as the 20 ps rule moves them too, and the registers of the entry gates stayed between -9.6 and +9.8 ps of the mean. The bounded move is therefore no fix. Its counts are those of the candidate: the clock-tree stage of run signoff-10, which builds the candidate with the setting off, inserted the same 3,350 hold buffers.
+
+Candidate
+---------
+
+Trial port2, which equals the candidate at these stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - after the tree
+     - after global route
+   * - macro write data
+     - 1,129
+     - 1,331
+   * - flop data
+     - 2,072
+     - 2,195
+   * - scan input
+     - 149
+     - 163
+   * - all
+     - 3,350
+     - 3,689
+   * - worst hold, FF
+     - +6.9 ps
+     - +9.3 ps
+   * - setup, SS
+     - -3.97 ps
+     - -1.13 ps
+
+Against the baseline's 9,157 and 9,905, the flop data, mostly behind input ports, are now the largest class.
 
 Not run or not traced
 ---------------------
 
-Detailed routing, the repair stage and sign-off for any single trial; the candidate combines scan, mem and the clock layers in run signoff-10. The clock reports and the floorplan and scan check were not run on these trials. The port trial's overflow and the extra buffers between registers were not traced.
+Detailed routing, the repair stage and sign-off for any single trial. The candidate combines scan, mem and the clock layers, and run signoff-10 builds it whole. The clock reports and the floorplan and scan check were not run on these trials. The port trial's overflow and the extra buffers between registers were not traced.
