@@ -448,6 +448,15 @@ Each run that decided something has a record beside this table. Timing is at the
      - not applicable
      - not applicable
      - as signoff-9
+   * - hold-3
+     - 4559ce5 and f61ce30
+     - clock tree and global route on the placement of signoff-9, four trials side by side (chains stitched again, mem_clk later with the banks early, port gates moved, baseline) and the bounded port-gate move on the candidate
+     - -1.13 at global route (candidate); +0.55 baseline
+     - not read
+     - +9.3 ps at global route (candidate)
+     - 0, but the port-gate trial stopped with one gcell over (GRT-0116)
+     - not run
+     - 3,689 hold buffers at global route (candidate), 9,905 baseline
 
 The figures of cts-1 are at placement parasitics and those of route-1 at global-route parasitics, both the flow's own with propagated clocks. From route-2 on, timing reads extracted parasitics. The flow's report of route-2 and eco-1 reads the flow's own extraction once for both corners, and the sign-off runs extract afresh.
 
