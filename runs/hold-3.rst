@@ -128,6 +128,32 @@ The port trial moved the request buffer's entry gates. The hook's log gave the r
 
 The bounded move ran in trial port2 on top of the candidate (commit f61ce30, ``CORAL_PORT_GATE_LATE=0``). The skipped stage was over 30 ps wherever a move was due, so only the two entry gates of lane group 1 moved, as the 20 ps rule moves them too, and the registers of the entry gates stayed between -9.6 and +9.8 ps of the mean. The bounded move is therefore no fix. Its counts are those of the candidate: the clock-tree stage of run signoff-10, which builds the candidate with the setting off, inserted the same 3,350 hold buffers.
 
+A third attempt left the leaf nets that hold input-port registers out of the leaf balancing while they arrive less than 30 ps before the clock's mean (trial leaf: commit 0fde8bc on branch port-leaf, ``CORAL_PORT_LEAF=1`` on top of the candidate; not in the flow). The first balancing round delayed 381 leaf nets where the candidate's delayed 424.
+
+.. list-table::
+   :header-rows: 1
+
+   * - launching side of the flop-data buffers, and all
+     - candidate, after the tree / global route
+     - leaf, after the tree / global route
+   * - input port
+     - 1,877 / 1,954
+     - 1,520 / 1,608
+   * - register of the same clock
+     - 94 / 117
+     - 403 / 447
+   * - macro write data (all classes' total)
+     - 1,129 / 1,331
+     - 1,742 / 2,103
+   * - all hold buffers
+     - 3,350 / 3,689
+     - 3,856 / 4,366
+   * - setup at global route, SS
+     - -1.13 ps
+     - -10.19 ps
+
+The input-port class fell by 357 after the tree, but the early port registers launch into the registers behind them, which took 309 more, and the lower ``core_clk`` mean moved the ``mem_clk`` target with it, so the write data took 613 more. Neither the gate moves nor the balancing took the port registers early without handing their hold need to other paths, and none of the three attempts is in the flow. The class keeps its buffers for the cause above: the reference register at the mean, the derates on both clock paths and no credit for their common part.
+
 Candidate
 ---------
 
