@@ -152,7 +152,7 @@ A third attempt left the leaf nets that hold input-port registers out of the lea
      - -1.13 ps
      - -10.19 ps
 
-The input-port class fell by 357 after the tree, but the early port registers launch into the registers behind them, which took 309 more, and the lower ``core_clk`` mean moved the ``mem_clk`` target with it, so the write data took 613 more. Neither the gate moves nor the balancing took the port registers early without handing their hold need to other paths, and none of the three attempts is in the flow. The class keeps its buffers for the cause above: the reference register at the mean, the derates on both clock paths and no credit for their common part.
+The input-port class fell by 357 after the tree, but the early port registers launch into the registers behind them, which took 309 more, and the lower ``core_clk`` mean moved the ``mem_clk`` target with it, so the write data took 613 more. Neither the gate moves nor the balancing took the port registers early without handing their hold need to other paths, and none of the three attempts is in the flow. The class keeps its buffers for the cause above: the reference register at the mean and the early and late derates on the two clock paths. Whether the timer gives any credit for their common part was not read.
 
 Candidate
 ---------
