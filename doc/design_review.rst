@@ -125,15 +125,15 @@ The plan was reviewed by reading it against the requirements, in separate passes
    * - R23
      - The plan matched the insertion delays of ``core_clk`` and ``mem_clk`` so that the crossing would need little hold repair. The crossing is one-sided: the beat registers write the fill data through an inverter or two into the banks' write-data pins, whose check carries the macro's 55 ps derated hold time and 33 ps of inter-clock hold uncertainty, so each bit missed by about 62 ps at FF and the write data took 3,434 hold buffers in release 1.0 (run hold-2), while the same paths kept over 300 ps of setup slack at SS.
      - medium
-     - The ``mem_clk`` mean register arrival stands 30 ps after the ``core_clk`` mean at SS, and the banks take their clock one tree stage early (Coral-CC design plan, Clock trees and clock gates, and Clock specification). The descriptor unit's paths from the beat registers keep the least setup on the crossing, and the 45 ``core_clk`` to ``mem_clk`` endpoints take the added hold.
-     - Trial hold-3 on the release placement: write-data hold buffers 3,298 to 1,084 after the tree and 3,558 to 1,359 after global route, 90 added on ``core_clk`` to ``mem_clk`` paths, setup +0.01 ps at global route. Whole run: signoff-10.
+     - The ``mem_clk`` root is delayed by the difference of the mean register arrivals plus 30 ps at SS (means 18.5 ps apart at sign-off), and the banks take their clock one tree stage early (Coral-CC design plan, Clock trees and clock gates, and Clock specification). The descriptor unit's paths from the beat registers keep the least setup on the crossing, and the 45 ``core_clk`` to ``mem_clk`` endpoints take the added hold.
+     - Trial hold-3 on the release placement: write-data hold buffers 3,298 to 1,084 after the tree and 3,558 to 1,359 after global route, 90 added on ``core_clk`` to ``mem_clk`` paths, setup +0.01 ps at global route. Run signoff-10: write-data hold buffers 3,434 to 1,488 in the final netlist, SIGNOFF PASS.
    * - R24
      - The chains were stitched by location before the clock tree existed, so 5,561 of 7,976 links joined flops on different clock nets, and every buffered link was one of them: 4,563 hold buffers on scan inputs in release 1.0 (run hold-2).
      - medium
      - The chains are stitched again after the tree in tree order, with their clocks, ports and lengths kept (Coral-CC design plan, Scan).
-     - Trial scan-2: links between clock nets 5,564 to 931, scan checks and the shift simulation pass after the tree and after global route. Trial hold-3: scan-input buffers 3,894 to 155 after the tree. Whole run: signoff-10.
+     - Trial scan-2: links between clock nets 5,564 to 931, scan checks and the shift simulation pass after the tree and after global route. Trial hold-3: scan-input buffers 3,894 to 155 after the tree. Run signoff-10: 4,563 to 180 in the final netlist, the shift simulation passes through all 16 chains, SIGNOFF PASS.
    * - R25
      - The nets between tree buffers could route on M4. In trial scan-2 one such net took M4 where it had taken M6, and two banks were clocked 21 ps later at FF, which cost 4.7 ps of setup and about 500 write-data buffers at global route.
      - medium
      - Those nets route on M5 to M7 (Coral-CC design plan, Routing layers).
-     - Trial hold-3: the register clock pins' routed arrival less their estimate fell from a median of 20.2 to 6.6 ps (max 68.9 to 51.0 ps), and with the chains stitched again global route ended at +0.15 ps setup. Whole run: signoff-10.
+     - Trial hold-3: the register clock pins' routed arrival less their estimate fell from a median of 20.2 to 6.6 ps (max 68.9 to 51.0 ps), and with the chains stitched again global route ended at +0.15 ps setup. Run signoff-10: SIGNOFF PASS, but the repair stage's incremental global route ended congested with the unchanged clock nets' wires kept, which now passes to the detailed route (0 violations).

@@ -13,7 +13,7 @@ Each trial ran the clock-tree stage and the global-route stage with their repair
    * - scan
      - chains stitched again after the tree (``scripts/scan_restitch.tcl``, run scan-2)
    * - mem
-     - ``mem_clk`` mean 30 ps after ``core_clk`` at SS (``CORAL_MEM_CLK_OFFSET=30``), and the four banks one tree stage early (``CTS_EARLY_MACROS``)
+     - ``mem_clk`` root delayed by the difference of the mean register arrivals plus 30 ps at SS (``CORAL_MEM_CLK_OFFSET=30``, less 10 ps before), and the four banks one tree stage early (``CTS_EARLY_MACROS``)
    * - port
      - clock gates whose registers capture data input ports moved up while those arrive after the mean (``CORAL_PORT_GATE_LATE=0``)
 

@@ -2,42 +2,46 @@
 
 Coral-CC is the bindless constant cache of the GPU shader core. It takes a warp's constant load (a 20-bit buffer handle, a 32-lane active mask and a 16-bit byte offset per lane), finds the buffer's descriptor in a two-way descriptor cache, reads every active lane's dword from a 16 KB four-way line cache and returns one 1,024-bit response. It is one flat block, `coral_cc`, with seven SRAM macros, built for ASAP7 at a 1.1 GHz core clock with the yield-approved cell subset. The chip carries one copy in each of its 144 shader cores.
 
-![coral_cc final layout (run signoff-8, repeated exactly by signoff-9): standard and fill cells blue, macros dark, replay-loop fence green, keep-out red](runs/final.png)
+![coral_cc final layout (run signoff-10, release 1.1): standard and fill cells blue, macros dark, replay-loop fence green, keep-out red](runs/final.png)
 
-Release 1.0.1 is commit 6067f94. It keeps the layout of release 1.0 (commit f8ab620) and changes the hand-off views and their checks:
+Release 1.1 is commit 2c9d202: the flow of run signoff-10's build and the run record it wrote. Later commits add records and documents, and correct two comments and one log line of the flow (runs/runs.rst). It removes hold buffers at their causes, class by class, and keeps every target of release 1.0 signed off. Against release 1.0.1 (commit 6067f94, which stays buildable from its commit):
 
-- The timing model is a pair of Liberty files a corner, the second for hold checks, and every arc is timed from the final database under the port budgets' drivers and load, less what the chip's timer gives those drivers itself. `make handoff-compare` times all 3,764 port arcs of each corner on the database and on the model and judges each at 1 ps; every arc agreed within 0.05 ps at SS and FF, against differences of up to 76 ps in release 1.0.
-- The LEF abstract leaves the monitor's keep-out open on M1 to M4 for the chip, and obstructs every layer over the rest of the block. The LEF and GDS read-back checks fail on their damaged cases, and the views read into a chip-level session of their own give the flow's worst slack.
+- Scan chains are stitched again after the clock tree, in tree order of the clock nets, so that most links join flops of one clock net. Scan-input hold buffers fell from 4,563 to 180.
+- The `mem_clk` tree is delayed at its root by the difference of the two clocks' mean register arrivals plus 30 ps at SS, which put its mean 25.2 ps after `core_clk`'s after the tree and 18.5 ps after it at sign-off's SS, and the four banks take their clock one tree stage early. The fill data from the beat registers into the banks' write-data pins took 1,488 hold buffers, against 3,434.
+- Clock nets between tree buffers route on M5 to M7, which kept the routed clock arrivals near the tree's estimate (runs scan-2 and hold-3).
+- The repair stage and the threshold swap read the parasitics before the constraints, and the repair stage's incremental global route may end congested.
 
-The views come from run signoff-9, a `make signoff` from a clean clone of commit 857f7dc with an empty build folder, which gave **SIGNOFF PASS** with all 28 applicable checks and every own check passing. That commit's flow, constraints and sign-off configuration are those of the release commit, which changes only hand-off scripts, their tests, a report and documents. The run repeated signoff-8 exactly: its `--record` wrote a `runs/signoff.csv` identical to release 1.0's. `signoff run signoff/coral_cc.toml --release` on the same build, in the clone brought to commit 1e803bf (whose tree differs from 6067f94 only in hand-off scripts and checks and the flow's timing report), gave SIGNOFF PASS with 29 checks, the run record within its bounds (runs/signoff-9.rst), and the views were written and read back in run handoff-3. Nothing is open and the pending list is empty. Power and IR drop rest on the SRAM macros' typical-only views and are estimates, and LVS traces metal and vias to the cells' pins, since the kit has no LVS deck. `coral_cc` is one flat hardened level with no partitions, so there is no hierarchy to time flat. Release 1.0 stays buildable from commit f8ab620.
+The hold buffers fell from 10,176 to 3,873, the standard cells from 66,947 to 60,712 and their area from 8,749.0 to 8,307.5 um2. The aim of 3,300 is missed: the flops behind input ports keep 1,955 buffers after three attempts, because the port budgets count from a reference register at the clock's mean with early and late derates on both clock paths, and every move of the port registers handed their hold need to the registers behind them (runs/hold-3.rst). The full table against release 1.0, with the reason for each figure that got worse, is in runs/signoff-10.rst.
+
+The build is run signoff-10: `make signoff` from a clean clone of commit f61ce30 with an empty build folder ran through detailed routing and stopped in the repair stage on a congested incremental global route. Commit b64d862 lets that route end congested, and `make signoff` then ran again in the same clone from the repair stage onward, to **SIGNOFF PASS** with all 28 applicable checks and every own check passing. The build is therefore not one piece from a clean checkout of the release commit: the stages before the repair stage are those of f61ce30, whose files for them equal the release commit's, and a repeat from a clean checkout has not been run. `signoff run signoff/coral_cc.toml --release` on the same build, in the clone brought to the release commit, gave RELEASE_VERDICT, and the hand-off views were written from it and read back (run signoff-10). Nothing is open and the pending list is empty. Power and IR drop rest on the SRAM macros' typical-only views and are estimates, and LVS traces metal and vias to the cells' pins, since the kit has no LVS deck. `coral_cc` is one flat hardened level with no partitions, so there is no hierarchy to time flat.
 
 The outline is frozen at 155.88 x 233.82 um (36,448 um2, within the specification's 36,450). RTL freeze is declared at commit 36ce995. After it, an RTL change needs a reason from a report, a review or a failing test. Two changes came after it. Commit 150d022 answered the three worst setup misses of run signoff-2: the request buffer's clock-gate enables come from registers rather than from `req_valid`, AS finds the first active lane's line with a tree of two-way selects, and the descriptor fill strobe has a registered copy for each DC lane group. Commits cd83157 and 936b675 answered the seven setup misses of signoff-4, all from one `dc_handle[1]`: each DC lane group has its own copy of the fill-entry select.
 
 ## Targets
 
-The figures are from the final database of run signoff-8 (commit f8ab620) and its sign-off run, unless the row says otherwise. Run signoff-9, the build of release 1.0.1, gave the same figures, since its run record is identical.
+The figures are from the final database of run signoff-10 (release 1.1, commits f61ce30 and b64d862) and its sign-off run, unless the row says otherwise. Release 1.0's figures are in runs/signoff-8.rst and runs/signoff-9.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps | slack of at least 0 | +12.9 ps at SS, +133.1 ps at TT, +168.4 ps at FF, in both modes | signoff-8 |
-| hold, SS and FF, 8 ps | slack of at least 0 | +3.0 ps at FF, +12.3 ps at SS, met in both modes at every corner | signoff-8 |
-| port budgets (410 in, 500 out, 730 memory) | as locked | sdc, constrained and exceptions pass; port-register skew of core_clk 31.8 ps at SS, 29.7 ps at TT, 29.2 ps at FF, 0 of 2,084 over 45.5 ps; mem_clk 11.1 ps | signoff-8 |
-| die area | at most 36,450 um2 | 36,448 um2, frozen outline 155.88 x 233.82 um | signoff-8 |
-| starting utilization | 48% | 48.02% of the synthesized netlist inside the frozen core | signoff-6 (same netlist in signoff-8) |
-| outline | 1.5 times taller than wide | 1.50 | signoff-8 |
-| keep-out, 15 x 15 um at the north-east corner | no cells, no M1 to M4 | 0 cells and 0 routed shapes on M1 to M4 inside (floorplan check, final stage) | signoff-8 |
-| hit latency, single-line warp | at most 9 cycles | 8 | signoff-8 |
-| cycles a pass on hits | at most 1.0 | 1.0 | signoff-8 |
-| instances outside the approved list | 0 | 0 in the final netlist (runs/cells-8.txt) | signoff-8 |
-| SLVT share | at most 25% | 12.67% (8,484 of 66,947 standard cells) | signoff-8 |
-| static IR drop per rail | at most 2% | VDD 0.97% (6.8 mV), VSS 1.09% (7.6 mV), fed at each rail's 14 M9 pin shapes, at the workload's 75.0 mW (an estimate, as the macros have a typical view only) | signoff-8 |
-| clock-pin slew, TT | at most 60 ps | 52.6 ps, 0 of 8,005 register clock pins over | signoff-8 |
-| placed size | about 50,000 planned | 66,947 standard cells after the clock trees and repairs; 52,754 cells after synthesis | signoff-8 |
-| scan chains | 16, 14 on core_clk and 2 on mem_clk | 7,997 flops; the shift simulation passes through all 16 chains of the final netlist | signoff-8 |
-| DRC, LVS, antennas, routing | clean | clean: no DRC marker outside the rules that stock blocks break, LVS traced to every pin, 0 router markers; the kit has no antenna rules | signoff-8 |
-| hand-off timing model against the database | every port arc within 1 ps, setup and hold, SS and FF | 3,764 arcs a corner, all within 0.05 ps; the views' own session equals the flow's worst slack | handoff-3 |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps | slack of at least 0 | +5.3 ps at SS, +120.4 ps at TT, +159.9 ps at FF, in both modes | signoff-10 |
+| hold, SS and FF, 8 ps | slack of at least 0 | +6.4 ps at FF, +27.2 ps at SS, met in both modes at every corner | signoff-10 |
+| port budgets (410 in, 500 out, 730 memory) | as locked | sdc, constrained and exceptions pass; port-register skew of core_clk 32.6 ps at SS, 21.8 ps at TT, 17.8 ps at FF, 0 of 2,085 over 45.5 ps; mem_clk 12.5 ps | signoff-10 |
+| die area | at most 36,450 um2 | 36,448 um2, frozen outline 155.88 x 233.82 um | signoff-10 |
+| starting utilization | 48% | 48.02% of the synthesized netlist inside the frozen core | signoff-10 (floorplan check) |
+| outline | 1.5 times taller than wide | 1.50 | signoff-10 |
+| keep-out, 15 x 15 um at the north-east corner | no cells, no M1 to M4 | 0 cells and 0 routed shapes on M1 to M4 inside (floorplan check, final stage) | signoff-10 |
+| hit latency, single-line warp | at most 9 cycles | 8 | signoff-10 |
+| cycles a pass on hits | at most 1.0 | 1.0 | signoff-10 |
+| instances outside the approved list | 0 | 0 in the final netlist (cell report) | signoff-10 |
+| SLVT share | at most 25% | 13.95% (8,472 of 60,712 standard cells) | signoff-10 |
+| static IR drop per rail | at most 2% | VDD 0.97% (6.8 mV), VSS 1.09% (7.6 mV), fed at each rail's 14 M9 pin shapes, at the workload's 74.8 mW (an estimate, as the macros have a typical view only) | signoff-10 |
+| clock-pin slew, TT | at most 60 ps | 56.4 ps, 0 of 8,005 register clock pins over | signoff-10 |
+| placed size | about 50,000 planned | 60,712 standard cells after the clock trees and repairs, 3,873 of them hold buffers; 52,754 cells after synthesis | signoff-10 |
+| scan chains | 16, 14 on core_clk and 2 on mem_clk | 7,997 flops, stitched again after the clock tree; the shift simulation passes through all 16 chains of the final netlist | signoff-10 |
+| DRC, LVS, antennas, routing | clean | clean: no DRC marker outside the rules that stock blocks break, LVS traced to every pin, 0 router markers; the kit has no antenna rules | signoff-10 |
+| hand-off timing model against the database | every port arc within 1 ps, setup and hold, SS and FF | 3,764 arcs a corner, all within 0.05 ps, and the case with one arc 10 ps late fails on that arc; the views' own session against the flow's worst slack: CHIP_FIGURE | signoff-10 |
 
-The bench figures are the sign-off tool's (run signoff-8): the bench's 16 items pass, coverage is 100% of lines and branches, and the mutant check catches 28 of 30 and 18 of 20, with the same four survivors as before. Runs and their records are in `runs/`. The hold-buffer work towards release 1.1 has its baseline by endpoint class in runs/hold-2.rst and a first trial, chains stitched again after the clock tree, in runs/scan-2.rst.
+The bench figures are the sign-off tool's (run signoff-10): the bench's 16 items pass, coverage is 100% of lines and branches, and the mutant check catches 28 of 30 and 18 of 20, with the same four survivors as before. Runs and their records are in `runs/`: the hold-buffer baseline of release 1.0 by endpoint class in runs/hold-2.rst, the fixes judged at the clock tree and global route in runs/scan-2.rst and runs/hold-3.rst, and the release build in runs/signoff-10.rst.
 
 ## Documents
 
