@@ -373,8 +373,9 @@ estimate_parasitics -placement
 
 # mem_clk insertion delay
 # The mem_clk tree is small and arrives well ahead of the core tree, so buffers go between the pin and its root
-# until the mean mem_clk register arrival at the slow corner stands CORAL_MEM_CLK_OFFSET (late.mk) after the core_clk
-# mean. Nearly all mem_clk registers are the memory port's beat registers, whose fill data runs through an inverter
+# until the root's arrival at the slow corner has moved by the core_clk mean less the mem_clk mean plus
+# CORAL_MEM_CLK_OFFSET (late.mk). The means do not move one for one with the root: at 30 ps they stood 25.2 ps apart
+# after the tree and 18.5 ps apart at sign-off's SS (run signoff-10). Nearly all mem_clk registers are the memory port's beat registers, whose fill data runs through an inverter
 # or two into the banks' write-data pins. The check there carries the macro's 55 ps derated hold time and the 33 ps of
 # inter-clock hold uncertainty, and with the means matched (10 ps early) each bit missed by about 65 ps at FF and took
 # six hold buffers (runs hold-1 and hold-2), while the same paths kept over 300 ps of setup slack at SS. A later

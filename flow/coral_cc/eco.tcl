@@ -195,8 +195,10 @@ puts "eco: scope $scope, [dict size $touched] changed nets, [destroy_wires $stri
 set congestion_report $::env(REPORTS_DIR)/eco_congestion.rpt
 file delete -force $congestion_report
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
-set congested 0
+# In its incremental mode the router wrote no such report in run signoff-10 (its warning GRT-0115 gives the
+# congestion), so a missing report is said as such and not counted as none.
 if {[file exists $congestion_report]} {
+  set congested 0
   set stream [open $congestion_report]
   foreach line [split [read $stream] "\n"] {
     if {[string match "violation type:*" $line]} {
@@ -204,8 +206,10 @@ if {[file exists $congestion_report]} {
     }
   }
   close $stream
+  puts "eco: incremental global route ends with $congested congested regions"
+} else {
+  puts "eco: the incremental global route wrote no congestion report; its GRT-0115 warning above, if any, says it ended congested"
 }
-puts "eco: incremental global route ends with $congested congested regions"
 
 set_propagated_clock [all_clocks]
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]

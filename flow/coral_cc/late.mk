@@ -23,9 +23,10 @@ export HOLD_SLACK_MARGIN = 10
 # Scan chains are stitched again after the tree, by clock net (cts_post.tcl, scripts/scan_restitch.tcl); 0 keeps the
 # chains of global placement.
 export CORAL_SCAN_RESTITCH = 1
-# mean mem_clk register arrival less the core_clk mean at SS after the tree (cts_post.tcl), in ps. With the banks one
-# stage early, 30 took the write-data hold buffers after the tree from 3,298 to 1,084 on the release placement, for
-# 90 buffers on core_clk to mem_clk paths, and global route ended at +0.01 ps setup (trial hold-3).
+# delay of the mem_clk root at SS beyond the difference of the two clocks' mean register arrivals (cts_post.tcl), in
+# ps. With the banks one stage early, 30 took the write-data hold buffers after the tree from 3,298 to 1,084 on the
+# release placement, for 90 buffers on core_clk to mem_clk paths, and global route ended at +0.01 ps setup (trial
+# hold-3). The means then stood 25.2 ps apart after the tree and 18.5 ps apart at sign-off's SS (run signoff-10).
 export CORAL_MEM_CLK_OFFSET = 30
 # Clock gates whose registers capture data input ports move up the tree while those arrive more than this many ps
 # after the clock's mean (cts_post.tcl), as other gates do at 20 ps. 0 moved the request buffer's entry gates and took
