@@ -457,10 +457,21 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0, but the port-gate trial stopped with one gcell over (GRT-0116)
      - not run
      - 3,689 hold buffers at global route (candidate), 9,905 baseline
+   * - signoff-10
+     - f61ce30, then b64d862 from the repair stage; release run at 2c9d202
+     - make signoff from a clean clone (stopped in the repair stage with GRT-0116), then again in the same clone from the repair stage; SIGNOFF PASS with 28 checks, own checks passed; release run SIGNOFF PASS with 29 checks; make handoff, its read-back and model checks with their cases
+     - +5.3 at SS
+     - 0
+     - +6.4 ps at FF
+     - 0 at global route; the repair stage's incremental route ended congested (GRT-0115)
+     - clean
+     - 8,307.5 um2 of standard cells, 60,712 cells, 3,873 hold buffers
 
 The figures of cts-1 are at placement parasitics and those of route-1 at global-route parasitics, both the flow's own with propagated clocks. From route-2 on, timing reads extracted parasitics. The flow's report of route-2 and eco-1 reads the flow's own extraction once for both corners, and the sign-off runs extract afresh.
 
 The placement-2 timing figures come from a timing run outside the flow's own report, on the database that the flow's repair step wrote for that netlist once the fence was legal. That repair step had no dont-use list, and its hold repair put in 522 fractional HB4xp67 delay cells, which the cell report flagged as outside the approved list. The flow now sets the list before that step.
+
+After release 1.1 (commit 2c9d202), commit 46d805d corrects the comments of the ``mem_clk`` setting in ``late.mk`` and ``cts_post.tcl``, which called it the distance of the means, and the repair stage's line on its incremental global route, which counted no congested region where the router had written no report. A ``make signoff`` at a later commit therefore runs the clock-tree stage and what follows it again, with comments and a log line as the only changes; no such run was made.
 
 scan-1 (files of commit 35be4fe) simulated a scan shift through all 16 chains of the repaired placement and passed.
 

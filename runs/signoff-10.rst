@@ -178,7 +178,23 @@ Release 1.0's figures are those of signoff-9, whose record equals signoff-8's. S
 Release run
 -----------
 
-The clone was brought to commit 2c9d202, which adds the renewed ``runs/signoff.csv`` to b64d862 and changes nothing else that the build reads, and ``signoff run signoff/coral_cc.toml -j 8 --release --out build/signoff/release`` ran on the same build (its verdict is in the run table).
+The clone was brought to commit 2c9d202, the release commit, which adds the renewed ``runs/signoff.csv`` to b64d862 and changes nothing else that the build reads, and ``signoff run signoff/coral_cc.toml -j 8 --release --out build/signoff/release`` ran on the same build from 01:19 to 01:39:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... cell_area_um2=8307.5 wire_length_um=6.8945e+05 power_mw=74.846 period_ns=0.909 setup_slack_ns=0.005282 hold_slack_ns=0.006424 ...
+   SIGNOFF PASS coral_cc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Hand-off views
+--------------
+
+In the same clone at 2c9d202, beside the release run: ``make handoff``, ``handoff-check`` and ``handoff-check-cases``, ``handoff-compare`` and ``handoff-compare-cases``, ``handoff-chip`` and ``handoff-chip-cases``.
+
+- LEF and GDS read-back: all 15 items pass (1,945 signal pins on the die edge, west order, 14 supply shapes a rail on M9, the block and the 7 macros obstructed, the keep-out open on M1 to M4, 1,973 pin shapes drawn in the GDS). The six damaged copies each fail in their named items (keep-out closed, no block obstruction, swapped pins, tag macro open, renamed top, shape past the die).
+- Timing model: ``PASS model slow: 3764 arcs, 0 missing or outside 1 ps`` and the same at fast; the largest difference of each arc kind printed as 0.0 ps. The case with ``req_valid`` setup 10 ps later fails on that arc alone (``model 114.4 database 104.4 difference +10.0``).
+- Chip-level session with the views: setup and hold at SS (5.28 and 27.23 ps) and FF (159.90 and 6.42 ps) equal the flow report's, which are also sign-off's: ``PASS chip session against the flow report within 1 ps``. Its case, with the flow report's SS setup moved to 999 ps, fails on that figure.
 
 Own checks
 ----------

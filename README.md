@@ -13,7 +13,7 @@ Release 1.1 is commit 2c9d202: the flow of run signoff-10's build and the run re
 
 The hold buffers fell from 10,176 to 3,873, the standard cells from 66,947 to 60,712 and their area from 8,749.0 to 8,307.5 um2. The aim of 3,300 is missed: the flops behind input ports keep 1,955 buffers after three attempts, because the port budgets count from a reference register at the clock's mean with early and late derates on both clock paths, and every move of the port registers handed their hold need to the registers behind them (runs/hold-3.rst). The full table against release 1.0, with the reason for each figure that got worse, is in runs/signoff-10.rst.
 
-The build is run signoff-10: `make signoff` from a clean clone of commit f61ce30 with an empty build folder ran through detailed routing and stopped in the repair stage on a congested incremental global route. Commit b64d862 lets that route end congested, and `make signoff` then ran again in the same clone from the repair stage onward, to **SIGNOFF PASS** with all 28 applicable checks and every own check passing. The build is therefore not one piece from a clean checkout of the release commit: the stages before the repair stage are those of f61ce30, whose files for them equal the release commit's, and a repeat from a clean checkout has not been run. `signoff run signoff/coral_cc.toml --release` on the same build, in the clone brought to the release commit, gave RELEASE_VERDICT, and the hand-off views were written from it and read back (run signoff-10). Nothing is open and the pending list is empty. Power and IR drop rest on the SRAM macros' typical-only views and are estimates, and LVS traces metal and vias to the cells' pins, since the kit has no LVS deck. `coral_cc` is one flat hardened level with no partitions, so there is no hierarchy to time flat.
+The build is run signoff-10: `make signoff` from a clean clone of commit f61ce30 with an empty build folder ran through detailed routing and stopped in the repair stage on a congested incremental global route. Commit b64d862 lets that route end congested, and `make signoff` then ran again in the same clone from the repair stage onward, to **SIGNOFF PASS** with all 28 applicable checks and every own check passing. The build is therefore not one piece from a clean checkout of the release commit: the stages before the repair stage are those of f61ce30, whose files for them equal the release commit's, and a repeat from a clean checkout has not been run. `signoff run signoff/coral_cc.toml --release` on the same build, in the clone brought to the release commit, gave SIGNOFF PASS with 29 checks and the run record within its bounds, and the hand-off views were written from it and read back (run signoff-10). Nothing is open and the pending list is empty. Power and IR drop rest on the SRAM macros' typical-only views and are estimates, and LVS traces metal and vias to the cells' pins, since the kit has no LVS deck. `coral_cc` is one flat hardened level with no partitions, so there is no hierarchy to time flat.
 
 The outline is frozen at 155.88 x 233.82 um (36,448 um2, within the specification's 36,450). RTL freeze is declared at commit 36ce995. After it, an RTL change needs a reason from a report, a review or a failing test. Two changes came after it. Commit 150d022 answered the three worst setup misses of run signoff-2: the request buffer's clock-gate enables come from registers rather than from `req_valid`, AS finds the first active lane's line with a tree of two-way selects, and the descriptor fill strobe has a registered copy for each DC lane group. Commits cd83157 and 936b675 answered the seven setup misses of signoff-4, all from one `dc_handle[1]`: each DC lane group has its own copy of the fill-entry select.
 
@@ -39,7 +39,7 @@ The figures are from the final database of run signoff-10 (release 1.1, commits 
 | placed size | about 50,000 planned | 60,712 standard cells after the clock trees and repairs, 3,873 of them hold buffers; 52,754 cells after synthesis | signoff-10 |
 | scan chains | 16, 14 on core_clk and 2 on mem_clk | 7,997 flops, stitched again after the clock tree; the shift simulation passes through all 16 chains of the final netlist | signoff-10 |
 | DRC, LVS, antennas, routing | clean | clean: no DRC marker outside the rules that stock blocks break, LVS traced to every pin, 0 router markers; the kit has no antenna rules | signoff-10 |
-| hand-off timing model against the database | every port arc within 1 ps, setup and hold, SS and FF | 3,764 arcs a corner, all within 0.05 ps, and the case with one arc 10 ps late fails on that arc; the views' own session against the flow's worst slack: CHIP_FIGURE | signoff-10 |
+| hand-off timing model against the database | every port arc within 1 ps, setup and hold, SS and FF | 3,764 arcs a corner, all within 0.05 ps, and the case with one arc 10 ps late fails on that arc; the views' own session against the flow's worst slack: equal at both corners (SS 5.28 / 27.23 ps, FF 159.90 / 6.42 ps), which are also sign-off's | signoff-10 |
 
 The bench figures are the sign-off tool's (run signoff-10): the bench's 16 items pass, coverage is 100% of lines and branches, and the mutant check catches 28 of 30 and 18 of 20, with the same four survivors as before. Runs and their records are in `runs/`: the hold-buffer baseline of release 1.0 by endpoint class in runs/hold-2.rst, the fixes judged at the clock tree and global route in runs/scan-2.rst and runs/hold-3.rst, and the release build in runs/signoff-10.rst.
 
