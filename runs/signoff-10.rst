@@ -200,3 +200,13 @@ Own checks
 ----------
 
 The floorplan and scan check on the final database passed in both modes (16 chains of the lengths above, 0 of 7,997 scan flops outside them, 0 with SE off ``scan_en``) and its failing case failed on its item; the shift simulation passed through all 16 chains and failed on its damaged netlist; the approved-list report, the four-state reset simulation and its case, and the clock reports after the tree, after global route and on the final database ran.
+
+Not done
+--------
+
+- A repeat of this build in one piece from a clean checkout of the release commit. The build's stages before the repair stage ran from f61ce30 and the rest from b64d862 in the same clone.
+- The remaining small classes were not read path by path: 126 buffers between registers of one clock, the 120 that the later ``mem_clk`` added on ``core_clk`` to ``mem_clk`` paths, 14 on ``core_clk`` write data and 16 behind ``scan_in``.
+- A shorter leaf stage (cluster size and diameter, leaf drive) was not tried, since the chains stitched again left 180 scan-input buffers; its effect on clock power is not known.
+- The write data keep 1,488 buffers. A later ``mem_clk`` than this setting was not tried, since the descriptor unit's paths from the beat registers keep only 31.1 ps of setup at SS, and neither were registers for the fill data beside the banks.
+- The overflow that the repair stage's incremental global route ended with was not read; the router's warning gives no figure and no report was written.
+- The chip session in shift mode was not compared with sign-off.
