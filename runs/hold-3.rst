@@ -128,7 +128,7 @@ The port trial moved the request buffer's entry gates. The hook's log gave the r
 
 The bounded move ran in trial port2 on top of the candidate (commit f61ce30, ``CORAL_PORT_GATE_LATE=0``). The skipped stage was over 30 ps wherever a move was due, so only the two entry gates of lane group 1 moved, as the 20 ps rule moves them too, and the registers of the entry gates stayed between -9.6 and +9.8 ps of the mean. The bounded move is therefore no fix. Its counts are those of the candidate: the clock-tree stage of run signoff-10, which builds the candidate with the setting off, inserted the same 3,350 hold buffers.
 
-A third attempt left the leaf nets that hold input-port registers out of the leaf balancing while they arrive less than 30 ps before the clock's mean (trial leaf: commit 0fde8bc on branch port-leaf, ``CORAL_PORT_LEAF=1`` on top of the candidate; not in the flow). The first balancing round delayed 381 leaf nets where the candidate's delayed 424.
+A third attempt left the leaf nets that hold input-port registers out of the leaf balancing while they arrive less than 30 ps before the clock's mean (trial leaf: a switch ``CORAL_PORT_LEAF=1`` in the clock-tree hook on top of the candidate, commit 0fde8bc on a side branch, port-leaf, not on the main line and not in the flow). The first balancing round delayed 381 leaf nets where the candidate's delayed 424.
 
 .. list-table::
    :header-rows: 1
