@@ -41,6 +41,24 @@ The figures are from the final database of run signoff-10 (release 1.1, commits 
 | DRC, LVS, antennas, routing | clean | clean: no DRC marker outside the rules that stock blocks break, LVS traced to every pin, 0 router markers; the kit has no antenna rules | signoff-10 |
 | hand-off timing model against the database | every port arc within 1 ps, setup and hold, SS and FF | 3,764 arcs a corner, all within 0.05 ps, and the case with one arc 10 ps late fails on that arc; the views' own session against the flow's worst slack: equal at both corners (SS 5.28 / 27.23 ps, FF 159.90 / 6.42 ps), which are also sign-off's | signoff-10 |
 
+### Release 1.1 against release 1.0
+
+Release 1.0's figures are from run signoff-9 (identical record to signoff-8), release 1.1's from signoff-10. Hold buffers are counted at the endpoint of the worst hold path through each, at FF (`scripts/hold_report.tcl`). runs/signoff-10.rst gives the reason for each figure that got worse.
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| hold buffers, final: macro write data / flop data / scan input | 3,434 / 2,179 / 4,563 | 1,488 / 2,205 / 180 |
+| hold buffers, all | 10,176 | 3,873 |
+| standard cells, standard-cell area | 66,947, 8,749.0 um2 | 60,712, 8,307.5 um2 |
+| workload power, leakage at TT (estimates) | 74.96 mW, 1.061 mW | 74.85 mW, 1.061 mW |
+| setup at SS, hold at FF | +12.9 ps, +3.0 ps | +5.3 ps, +6.4 ps |
+| core_clk port-register skew, SS / TT / FF | 31.8 / 29.7 / 29.2 ps | 32.6 / 21.8 / 17.8 ps |
+| clock-pin slew at TT | 52.6 ps | 56.4 ps |
+| IR drop, VDD / VSS | 0.97% / 1.09% | 0.97% / 1.09% |
+| SLVT share | 12.67% | 13.95% |
+| cells outside the approved list | 0 | 0 |
+| scan chain lengths | 531 or 532 (core_clk), 279 and 280 (mem_clk) | the same |
+
 The bench figures are the sign-off tool's (run signoff-10): the bench's 16 items pass, coverage is 100% of lines and branches, and the mutant check catches 28 of 30 and 18 of 20, with the same four survivors as before. Runs and their records are in `runs/`: the hold-buffer baseline of release 1.0 by endpoint class in runs/hold-2.rst, the fixes judged at the clock tree and global route in runs/scan-2.rst and runs/hold-3.rst, and the release build in runs/signoff-10.rst.
 
 ## Documents
