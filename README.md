@@ -41,6 +41,8 @@ The figures are from the final database of run signoff-10 (release 1.1, commits 
 | DRC, LVS, antennas, routing | clean | clean: no DRC marker outside the rules that stock blocks break, LVS traced to every pin, 0 router markers; the kit has no antenna rules | signoff-10 |
 | hand-off timing model against the database | every port arc within 1 ps, setup and hold, SS and FF | 3,764 arcs a corner, all within 0.05 ps, and the case with one arc 10 ps late fails on that arc; the views' own session against the flow's worst slack: equal at both corners (SS 5.28 / 27.23 ps, FF 159.90 / 6.42 ps), which are also sign-off's | signoff-10 |
 
+The bench figures are the sign-off tool's (run signoff-10): the bench's 16 items pass, coverage is 100% of lines and branches, and the mutant check catches 28 of 30 and 18 of 20, with the same four survivors as before. Runs and their records are in `runs/`: the hold-buffer baseline of release 1.0 by endpoint class in runs/hold-2.rst, the fixes judged at the clock tree and global route in runs/scan-2.rst and runs/hold-3.rst, and the release build in runs/signoff-10.rst.
+
 ### Release 1.1 against release 1.0
 
 Release 1.0's figures are from run signoff-9 (identical record to signoff-8), release 1.1's from signoff-10. Hold buffers are counted at the endpoint of the worst hold path through each, at FF (`scripts/hold_report.tcl`). runs/signoff-10.rst gives the reason for each figure that got worse.
@@ -58,8 +60,6 @@ Release 1.0's figures are from run signoff-9 (identical record to signoff-8), re
 | SLVT share | 12.67% | 13.95% |
 | cells outside the approved list | 0 | 0 |
 | scan chain lengths | 531 or 532 (core_clk), 279 and 280 (mem_clk) | the same |
-
-The bench figures are the sign-off tool's (run signoff-10): the bench's 16 items pass, coverage is 100% of lines and branches, and the mutant check catches 28 of 30 and 18 of 20, with the same four survivors as before. Runs and their records are in `runs/`: the hold-buffer baseline of release 1.0 by endpoint class in runs/hold-2.rst, the fixes judged at the clock tree and global route in runs/scan-2.rst and runs/hold-3.rst, and the release build in runs/signoff-10.rst.
 
 ## Documents
 
