@@ -75,7 +75,7 @@ Hold buffers by endpoint class
 
 By launching side on the final database: write data 1,474 from ``mem_clk`` and 14 from ``core_clk``; flop data 1,955 behind input ports, 126 between registers of one clock, 120 on ``core_clk`` to ``mem_clk`` paths and 4 on ``mem_clk`` to ``core_clk`` paths; scan input 164 from the previous flop and 16 from ``scan_in``.
 
-The aim of 3,300 or fewer is missed by 573. The input-port class keeps its buffers (1,955): three attempts in trial hold-3 moved the port registers early and handed their hold need to the registers behind them, and the cause is in the budget, whose reference register sits at the clock's mean with early and late derates on both clock paths. The write data keep 1,488: their median miss without buffers fell from about 65 to 13 ps after the tree, and a later ``mem_clk`` would take more setup from the descriptor unit's paths from the beat registers, which keep 31.1 ps at SS. The ``core_clk`` to ``mem_clk`` paths took 120 that they did not need before.
+The aim of 3,300 or fewer is missed by 573. The input-port class keeps its buffers (1,955): three attempts in trial hold-3 moved the port registers early and handed their hold need to the registers behind them, and the cause is in the budget, whose reference register sits at the clock's mean on the register tree, while the request registers hang behind their entry gates on the gate tree: the two clock paths share only the clock pin, so the early and late derates on both come back as no credit (run hold-3). The write data keep 1,488: their median miss without buffers fell from about 65 to 13 ps after the tree, and a later ``mem_clk`` would take more setup from the descriptor unit's paths from the beat registers, which keep 31.1 ps at SS. The ``core_clk`` to ``mem_clk`` paths took 120 that they did not need before.
 
 The crossing on the final databases
 -----------------------------------

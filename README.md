@@ -11,7 +11,7 @@ Release 1.1 is commit 2c9d202: the flow of run signoff-10's build and the run re
 - Clock nets between tree buffers route on M5 to M7, which kept the routed clock arrivals near the tree's estimate (runs scan-2 and hold-3).
 - The repair stage and the threshold swap read the parasitics before the constraints, and the repair stage's incremental global route may end congested.
 
-The hold buffers fell from 10,176 to 3,873, the standard cells from 66,947 to 60,712 and their area from 8,749.0 to 8,307.5 um2. The aim of 3,300 is missed: the flops behind input ports keep 1,955 buffers after three attempts, because the port budgets count from a reference register at the clock's mean with early and late derates on both clock paths, and every move of the port registers handed their hold need to the registers behind them (runs/hold-3.rst). The full table against release 1.0, with the reason for each figure that got worse, is in runs/signoff-10.rst.
+The hold buffers fell from 10,176 to 3,873, the standard cells from 66,947 to 60,712 and their area from 8,749.0 to 8,307.5 um2. The aim of 3,300 is missed: the flops behind input ports keep 1,955 buffers after three attempts, because the port budgets count from a reference register at the clock's mean on the register tree, while the request registers hang on the gate tree, so the early and late derates on the two clock paths get no credit, and every move of the port registers handed their hold need to the registers behind them (runs/hold-3.rst). The full table against release 1.0, with the reason for each figure that got worse, is in runs/signoff-10.rst.
 
 The build is run signoff-10: `make signoff` from a clean clone of commit f61ce30 with an empty build folder ran through detailed routing and stopped in the repair stage on a congested incremental global route. Commit b64d862 lets that route end congested, and `make signoff` then ran again in the same clone from the repair stage onward, to **SIGNOFF PASS** with all 28 applicable checks and every own check passing. The build is therefore not one piece from a clean checkout of the release commit: the stages before the repair stage are those of f61ce30, whose files for them equal the release commit's, and a repeat from a clean checkout has not been run. `signoff run signoff/coral_cc.toml --release` on the same build, in the clone brought to the release commit, gave SIGNOFF PASS with 29 checks and the run record within its bounds, and the hand-off views were written from it and read back (run signoff-10). Nothing is open and the pending list is empty. Power and IR drop rest on the SRAM macros' typical-only views and are estimates, and LVS traces metal and vias to the cells' pins, since the kit has no LVS deck. `coral_cc` is one flat hardened level with no partitions, so there is no hierarchy to time flat.
 
