@@ -152,7 +152,7 @@ A third attempt left the leaf nets that hold input-port registers out of the lea
      - -1.13 ps
      - -10.19 ps
 
-The input-port class fell by 357 after the tree, but the early port registers launch into the registers behind them, which took 309 more, and the lower ``core_clk`` mean moved the ``mem_clk`` target with it, so the write data took 613 more. Neither the gate moves nor the balancing took the port registers early without handing their hold need to other paths, and none of the three attempts is in the flow. The class keeps its buffers for the cause above: the reference register at the mean and the early and late derates on the two clock paths. A probe on signoff-10's final database at FF (``report_checks -path_delay min -from req_offset[4] -format full_clock_expanded``, outside the repository) shows why no credit comes back: the reference register (``u_replay_loop/pass_dword[7]``, 183.4 ps early) hangs on the register tree and the captured register (``u_request.g_group[0].offset1[2]``, 218.0 ps late) on the gate tree behind its entry gate, so the two clock paths share only the ``core_clk`` pin, and the report gives 0.0 ps of clock reconvergence pessimism. With 8.0 ps of uncertainty and 5.7 ps of hold time the path needs 48 ps from the port, and its six buffers give it 20.5 ps of slack. The same probe from ``mem_rsp_data[5]`` to its beat register had 32.2 ps of slack with only the port buffer and one gate, so the class's buffers sit behind the request ports.
+The input-port class fell by 357 after the tree, but the early port registers launch into the registers behind them, which took 309 more, and the lower ``core_clk`` mean moved the ``mem_clk`` target with it, so the write data took 613 more. Neither the gate moves nor the balancing took the port registers early without handing their hold need to other paths, and none of the three attempts is in the flow. The class keeps its buffers for the cause above: the reference register at the mean and the early and late derates on the two clock paths. A probe on signoff-10's final database at FF (``report_checks -path_delay min -from req_offset[4] -format full_clock_expanded``, outside the repository) shows why no credit comes back: the reference register (``u_replay_loop/pass_dword[7]``, 183.4 ps early) hangs on the register tree and the captured register (``u_request.g_group[0].offset1[2]``, 218.0 ps late) on the gate tree behind its entry gate, so the two clock paths share only the ``core_clk`` pin, and the report gives 0.0 ps of clock reconvergence pessimism. With 8.0 ps of uncertainty and 5.7 ps of hold time the path needs 48 ps from the port, and the port buffer and five hold buffers give it 20.5 ps of slack. The same probe from ``mem_rsp_data[5]`` to its beat register had 32.2 ps of slack with only the port buffer and one gate, so the class's buffers sit behind the request ports.
 
 Candidate
 ---------
