@@ -1,7 +1,7 @@
 Sign-off 10: release 1.1, hold buffers recovered by endpoint class
 ===================================================================
 
-``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` started at 22:25 from a clean clone of commit f61ce30 with an empty build folder. Synthesis, placement, the clock trees, global route and detailed route ran in that one piece. The repair stage on the routed database stopped at 23:41 with GRT-0116: its incremental global route ended congested. Commit b64d862 lets that route end congested and report it, the detailed route after it resolving the overflow. The clone was brought to b64d862 and ``make signoff`` started again in it at 23:48 with the same build folder. Make ran again only the repair stage and what follows it, since b64d862 changes only ``flow/coral_cc/eco.tcl`` and records. It ended at 01:17 with SIGNOFF PASS and every own check passing. No other router ran beside it. The build is therefore not one piece from a clean checkout of the release commit. The stages before the repair stage are those of f61ce30, whose files for those stages equal b64d862's, and the flow repeats exactly at its pinned thread counts (run signoff-9, and the clock-tree stage below, which equals trial port2's). A repeat from a clean checkout was not run.
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` started at 22:25 from a clean clone of commit f61ce30 with an empty build folder. Synthesis, placement, the clock trees, global route and detailed route ran in that one piece. The repair stage on the routed database stopped at 23:41 with GRT-0116: its incremental global route ended congested. Commit b64d862 lets that route end congested and report it, the detailed route after it resolving the overflow. The clone was brought to b64d862 and ``make signoff`` started again in it at 23:48 with the same build folder. Make ran again only the repair stage and what follows it, since b64d862 changes only ``flow/coral_cc/eco.tcl`` and records. It ended at 01:17 with SIGNOFF PASS and every own check passing. No other router ran beside it. The build is therefore not one piece from a clean checkout of the release commit. The stages before the repair stage are those of f61ce30, whose files for those stages equal b64d862's, and the flow repeats exactly at its pinned thread counts (run signoff-9, and the clock-tree stage below, which equals trial port2's). A repeat from a clean checkout was not run. Between f61ce30 and the release commit 2c9d202, ``git diff --stat`` lists ``flow/coral_cc/eco.tcl`` as the only file that the flow reads; the rest are ``doc/`` and ``runs/`` files, ``runs/signoff.csv`` among them.
 
 ::
 
