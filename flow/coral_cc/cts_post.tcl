@@ -374,14 +374,15 @@ estimate_parasitics -placement
 # mem_clk insertion delay
 # The mem_clk tree is small and arrives well ahead of the core tree, so buffers go between the pin and its root
 # until the root's arrival at the slow corner has moved by the core_clk mean less the mem_clk mean plus
-# CORAL_MEM_CLK_OFFSET (late.mk). The means do not move one for one with the root: at 30 ps they stood 25.2 ps apart
-# after the tree and 18.5 ps apart at sign-off's SS (run signoff-10). Nearly all mem_clk registers are the memory port's beat registers, whose fill data runs through an inverter
-# or two into the banks' write-data pins. The check there carries the macro's 55 ps derated hold time and the 33 ps of
-# inter-clock hold uncertainty, and with the means matched (10 ps early) each bit missed by about 65 ps at FF and took
-# six hold buffers (runs hold-1 and hold-2), while the same paths kept over 300 ps of setup slack at SS. A later
-# mem_clk takes that from the crossing's setup, of which the descriptor unit's paths from the beat registers keep the
-# least (34 ps at SS on run signoff-9's final database), and adds it to the hold need of the 45 core_clk to mem_clk
-# endpoints (18 ps of hold slack at FF there).
+# CORAL_MEM_CLK_OFFSET (late.mk), in whole buffers. The means do not move one for one with the root: at 30 ps (six
+# buffers) they stood 25.2 ps apart after the tree and 18.5 ps apart at sign-off's SS (run signoff-10), and at 60 ps
+# (seven buffers) 49.3 ps apart after the tree (trial hold-4). Nearly all mem_clk registers are the memory port's beat
+# registers, whose fill data runs through an inverter or two into the banks' write-data pins. The check there
+# carries the macro's 55 ps derated hold time and the 33 ps of inter-clock hold uncertainty, and with the means
+# matched (10 ps early) each bit missed by about 65 ps at FF and took six hold buffers (runs hold-1 and hold-2), while
+# the same paths kept over 300 ps of setup slack at SS. A later mem_clk takes that from the crossing's setup, of which
+# the descriptor unit's paths from the beat registers keep the least (34 ps at SS on run signoff-9's final database),
+# and adds it to the hold need of the 45 core_clk to mem_clk endpoints (18 ps of hold slack at FF there).
 set core_mean [mean_clock_arrival core_clk slow]
 set mem_mean [mean_clock_arrival mem_clk slow]
 puts [format "mean register arrival at slow: core_clk %.1f ps, mem_clk %.1f ps" $core_mean $mem_mean]

@@ -24,10 +24,13 @@ export HOLD_SLACK_MARGIN = 10
 # chains of global placement.
 export CORAL_SCAN_RESTITCH = 1
 # delay of the mem_clk root at SS beyond the difference of the two clocks' mean register arrivals (cts_post.tcl), in
-# ps. With the banks one stage early, 30 took the write-data hold buffers after the tree from 3,298 to 1,084 on the
-# release placement, for 90 buffers on core_clk to mem_clk paths, and global route ended at +0.01 ps setup (trial
-# hold-3). The means then stood 25.2 ps apart after the tree and 18.5 ps apart at sign-off's SS (run signoff-10).
-export CORAL_MEM_CLK_OFFSET = 30
+# ps. The root moves in steps of one delay buffer, about 25 ps. With the banks one stage early, 30 gave six buffers
+# and took the write-data hold buffers after the tree from 3,298 to 1,084 on the release placement (trial hold-3), and
+# the means stood 25.2 ps apart after the tree and 18.5 ps apart at sign-off's SS (run signoff-10). 50 gave the same
+# six buffers. 60 gives seven: the means stood 49.3 ps apart after the tree, the write-data hold buffers at global
+# route fell from 1,331 to 605 and all hold buffers from 3,689 to 3,002, the flop data took 38 more, and global route
+# ended at -0.2 ps setup, with 3.3 ps on the worst mem_clk to core_clk path at SS (trial hold-4).
+export CORAL_MEM_CLK_OFFSET = 60
 # Clock gates whose registers capture data input ports move up the tree while those arrive more than this many ps
 # after the clock's mean (cts_post.tcl), as other gates do at 20 ps. 0 moved the request buffer's entry gates and took
 # 550 buffers from the input-port class after the tree, but added 230 on paths from those registers and 170 on scan
