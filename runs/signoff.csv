@@ -2,16 +2,16 @@ name,figure,value
 coral_cc,bench_cycles,98538
 coral_cc,bench_hit_cycles_per_pass,1
 coral_cc,bench_hit_latency_cycles,8
-coral_cc,cell_area_um2,8307.51
+coral_cc,cell_area_um2,8255.91
 coral_cc,core_area_um2,34774.8
 coral_cc,die_area_um2,36447.9
 coral_cc,excepted_endpoints,16
 coral_cc,exceptions,10
-coral_cc,hold_slack_ns,0.006424
+coral_cc,hold_slack_ns,0.007186
 coral_cc,max_delays_ns,0.909
 coral_cc,period_ns,0.909
-coral_cc,power_mw,74.8463
-coral_cc,setup_slack_ns,0.005282
+coral_cc,power_mw,74.8349
+coral_cc,setup_slack_ns,0.007057
 coral_cc,synth_cells,52754
 coral_cc,timed_endpoints,36096
-coral_cc,wire_length_um,689448
+coral_cc,wire_length_um,688766
