@@ -466,6 +466,15 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0 at global route; the repair stage's incremental route ended congested (GRT-0115)
      - clean
      - 8,307.5 um2 of standard cells, 60,712 cells, 3,873 hold buffers
+   * - hold-4
+     - b02b276
+     - clock tree and global route on the placement of signoff-9, ``mem_clk`` setting 50 (six delay buffers, equal to the candidate) and 60 (seven)
+     - -0.2 at global route (60)
+     - not read
+     - +9.0 ps at global route (60)
+     - 0
+     - not run
+     - 3,002 hold buffers at global route (60), 3,689 with six delay buffers
 
 The figures of cts-1 are at placement parasitics and those of route-1 at global-route parasitics, both the flow's own with propagated clocks. From route-2 on, timing reads extracted parasitics. The flow's report of route-2 and eco-1 reads the flow's own extraction once for both corners, and the sign-off runs extract afresh.
 
