@@ -62,6 +62,8 @@ Crossing at global route (probe, worst and tenth percentile of the endpoints' sl
    FF hold   core_clk->mem_clk (45)     worst 10.3 ps             worst 10.2 ps
    FF hold   all                        worst 9.3 ps              worst 9.0 ps
 
+The global-route stage's own figures (its metrics file) are setup -1.13 ps and hold +9.76 ps in the candidate, and -0.15 ps and +10.01 ps in mem60.
+
 The later ``mem_clk`` halved the write data's buffers again at global route (1,331 to 605) for 36 more on the ``core_clk`` to ``mem_clk`` paths. The median setup slack of the ``mem_clk`` to ``core_clk`` endpoints at SS fell from 241.2 to 217.0 ps, but the worst and the tenth percentile moved by less than 6 ps, since the repairs after the tree and after global route work on the worst paths. All hold buffers at global route fell from 3,689 to 3,002. The candidate gained 184 from global route to the final database in run signoff-10; the same gain would leave about 3,190 in the final netlist, under the aim of 3,300, but that is an estimate and no run has reached it.
 
 Not done
