@@ -475,12 +475,23 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - not run
      - 3,002 hold buffers at global route (60), 3,689 with six delay buffers
+   * - signoff-11
+     - 2c9d202 (release 1.1)
+     - make signoff from a clean clone with an empty build folder, 04:33 to 06:35; stopped in the repair stage, whose router the kernel ended for want of memory (a detailed route of another build ran beside it)
+     - -1.13 at global route
+     - not read
+     - +9.76 ps at global route
+     - 0 at global route
+     - detailed route 691,613 um, as signoff-10; repair stage not finished
+     - 3,350 hold buffers after the tree and 339 added at global route, as signoff-10
 
 The figures of cts-1 are at placement parasitics and those of route-1 at global-route parasitics, both the flow's own with propagated clocks. From route-2 on, timing reads extracted parasitics. The flow's report of route-2 and eco-1 reads the flow's own extraction once for both corners, and the sign-off runs extract afresh.
 
 The placement-2 timing figures come from a timing run outside the flow's own report, on the database that the flow's repair step wrote for that netlist once the fence was legal. That repair step had no dont-use list, and its hold repair put in 522 fractional HB4xp67 delay cells, which the cell report flagged as outside the approved list. The flow now sets the list before that step.
 
 After release 1.1 (commit 2c9d202), commit 46d805d corrects the comments of the ``mem_clk`` setting in ``late.mk`` and ``cts_post.tcl``, which called it the distance of the means, and the repair stage's line on its incremental global route, which counted no congested region where the router had written no report. A ``make signoff`` at a later commit therefore runs the clock-tree stage and what follows it again, with comments and a log line as the only changes; no such run was made.
+
+signoff-11 repeated release 1.1 from a clean clone of its commit 2c9d202, to build it in one piece. Its stages through detailed routing gave the figures of signoff-10 (hold buffers after the tree and at global route, global-route setup and hold, routed wire). Its repair stage ran from 05:44, and from 06:24 the detailed route of signoff-12 ran beside it: a watcher outside the repository was to hold that route (SIGSTOP) while the repair stage ran, but its process pattern named the clone before the router's script, and the router's command line names them the other way round, so it never matched. At 06:35 the kernel ended the repair stage's router at 28.6 GB for want of memory, in the second pass of its detailed route. signoff-12's route went on. signoff-11 was not run again, so release 1.1 has still not been built in one piece.
 
 scan-1 (files of commit 35be4fe) simulated a scan shift through all 16 chains of the repaired placement and passed.
 
