@@ -37,7 +37,7 @@ Hand-off views
      - ``scripts/approved_cells.tcl``, ``make cell-report``
      - the script that builds the approved cell list from the installed libraries, and the report of instances outside the list (required to be zero) with the SLVT share
 
-``make handoff-check`` reads the LEF abstract back and checks its size against the die, every signal pin on the die edge, the west-edge pins in lane order, the supply pins on M9 only, the obstruction over the whole block and over each macro, and the keep-out left open. It reads the GDS back and checks its one top cell, its outline against the die and the LEF, its metal layers against the kit's layer map, every LEF pin shape drawn on its layer or that layer's pin purpose, and no metal in the keep-out on M1 to M4. ``make handoff-check-cases`` damages copies of both views (a swapped pin pair, the keep-out obstructed, the tag macro uncovered, no block obstruction, a renamed top cell, a shape past the die) and each must fail in the item it names. ``make handoff-compare`` judges the timing model (Timing model below), and ``make handoff-chip`` reads the netlist, parasitics and constraints into a timing session of their own at each corner and mode, with stock commands only, as a chip team would, and holds the functional mode's worst slack to the flow's report on the final database within 1 ps.
+``make handoff-check`` reads the LEF abstract back and checks its size against the die, every signal pin on the die edge, the west-edge pins in lane order, the supply pins on M9 only, the obstruction over the whole block and over each macro, and the keep-out left open. It reads the GDS back and checks its one top cell, its outline against the die and the LEF, its metal layers against the kit's layer map, every LEF pin shape drawn on its layer or that layer's pin purpose, and no metal in the keep-out on M1 to M4. ``make handoff-check-cases`` damages copies of both views (a swapped pin pair, the keep-out obstructed, the tag macro uncovered, no block obstruction, a renamed top cell, a shape past the die) and each must fail in the item it names. ``make handoff-compare`` judges the timing model (Timing model below), and ``make handoff-chip`` reads the netlist, parasitics and constraints into a timing session of their own at each corner and mode, with stock commands only, as a chip team would, and holds the worst slack of each mode to the flow's report on the final database in that mode within 1 ps (``make handoff-chip-cases`` moves one figure of a functional and of a shift-mode report, and each must fail on that figure).
 
 Outline and pins
 ----------------

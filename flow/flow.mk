@@ -248,12 +248,15 @@ flow-report: flow-place
 	$(call FLOW_RUN,report_timing,flow/coral_cc/report_timing.tcl,REPORT_ODB=$(CURDIR)/$(FLOW_PLACED)) \
 	  > $(FLOW_REPORTS)/coral_timing.rpt
 
-# one corner a session, as sign-off times them
+# one corner a session, as sign-off times them, in the functional mode (coral_timing_CORNER.rpt) and in shift mode
+# (coral_timing_shift_CORNER.rpt)
+FLOW_REPORT_FINAL = $(call FLOW_RUN,report_timing_final_$(2)$(1),flow/coral_cc/report_timing.tcl, \
+	REPORT_ODB=$(CURDIR)/$(FLOW_FINAL) REPORT_SPEF=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_final.spef CORNERS=$(1) \
+	CORAL_SDC=$(CURDIR)/constraints/coral_cc_$(3).sdc) > $(FLOW_ECO_RESULTS)/coral_timing_$(2)$(1).rpt
+
 flow-report-final: flow-final
-	$(foreach corner,slow fast,$(call FLOW_RUN,report_timing_final_$(corner),flow/coral_cc/report_timing.tcl, \
-	  REPORT_ODB=$(CURDIR)/$(FLOW_FINAL) REPORT_SPEF=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_final.spef CORNERS=$(corner)) \
-	  > $(FLOW_ECO_RESULTS)/coral_timing_$(corner).rpt &&) true
-	grep -h "^corner" $(FLOW_ECO_RESULTS)/coral_timing_slow.rpt $(FLOW_ECO_RESULTS)/coral_timing_fast.rpt
+	$(foreach corner,slow fast,$(call FLOW_REPORT_FINAL,$(corner),,func) && $(call FLOW_REPORT_FINAL,$(corner),shift_,shift) &&) true
+	grep -H "^corner" $(foreach report,slow fast shift_slow shift_fast,$(FLOW_ECO_RESULTS)/coral_timing_$(report).rpt)
 
 flow-picture: flow-place
 	@mkdir -p build/flow/picture
@@ -442,11 +445,14 @@ handoff-compare-cases:
 	done
 
 # The hand-off views read into a session of their own at each corner and mode, as a chip team reads them, with
-# stock commands only. In the functional mode its worst slack must equal the flow's report on the final database.
+# stock commands only. In each mode its worst slack must equal the flow's report on the final database in that mode.
 CHIP_DIR = build/handoff_chip
 CHIP_SESSION = env CHIP_LIBS="$(call MODEL_LIBS,$(1))" CHIP_NETLIST=$(CURDIR)/$(HANDOFF_DIR)/coral_cc.v \
 	CHIP_SPEF=$(CURDIR)/$(HANDOFF_DIR)/coral_cc_$(1).spef CHIP_SDC=$(CURDIR)/$(HANDOFF_DIR)/coral_cc_$(2)_$(1).sdc \
 	CHIP_CORNER=$(1) CHIP_MODE=$(2) sta -no_init -exit scripts/chip_timing.tcl > $(CHIP_DIR)/$(1)_$(2).log 2>&1
+CHIP_REPORTS = slow fast shift_slow shift_fast
+CHIP_FLOW = --flow $(if $(filter shift_%,$(1)),shift,func) $(2)
+CHIP_LOGS = $(foreach corner,slow fast,$(foreach mode,func shift,$(CHIP_DIR)/$(corner)_$(mode).log))
 
 .PHONY: handoff-chip handoff-chip-cases
 
@@ -456,26 +462,35 @@ handoff-chip: flow-report-final
 	$(foreach corner,slow fast,$(foreach mode,func shift,$(call CHIP_SESSION,$(corner),$(mode)) \
 	  || { tail -5 $(CHIP_DIR)/$(corner)_$(mode).log; exit 1; };))
 	grep -h "^views of\|^worst slack" $(CHIP_DIR)/*.log
-	python3 scripts/judge_chip.py --flow $(FLOW_ECO_RESULTS)/coral_timing_slow.rpt --flow $(FLOW_ECO_RESULTS)/coral_timing_fast.rpt \
-	  $(CHIP_DIR)/slow_func.log $(CHIP_DIR)/fast_func.log
+	python3 scripts/judge_chip.py \
+	  $(foreach report,$(CHIP_REPORTS),$(call CHIP_FLOW,$(report),$(FLOW_ECO_RESULTS)/coral_timing_$(report).rpt)) $(CHIP_LOGS)
 
-# The judge must fail on a copy of the flow's report with one figure moved. It reads the sessions of make handoff-chip.
+# Each case moves one figure in a copy of one of the flow's reports (its first lines name the report and the figure,
+# # report: REPORT and # fails: CORNER MODE CHECK), and the judge must fail on that figure. It reads the sessions of
+# make handoff-chip.
 handoff-chip-cases:
-	@test -s $(CHIP_DIR)/slow_func.log -a -s $(CHIP_DIR)/fast_func.log || { echo "handoff-chip-cases: no chip sessions"; exit 1; }
+	@for log in $(CHIP_LOGS); do test -s $$log || { echo "handoff-chip-cases: no chip session $$log"; exit 1; }; done
 	set -e; for case in tests/cases/chip/*.sed; do \
 	  name=$$(basename $$case .sed); \
-	  sed -f $$case $(FLOW_ECO_RESULTS)/coral_timing_slow.rpt > $(CHIP_DIR)/$$name.rpt; \
-	  if cmp -s $(FLOW_ECO_RESULTS)/coral_timing_slow.rpt $(CHIP_DIR)/$$name.rpt; then \
+	  report=$$(sed -n '1,2s/^# report: //p' $$case); \
+	  wanted=$$(sed -n '1,2s/^# fails: //p' $$case); \
+	  test -n "$$report" -a -n "$$wanted" || { echo "case $$name: names no report or no figure"; exit 1; }; \
+	  test -s $(FLOW_ECO_RESULTS)/coral_timing_$$report.rpt || { echo "case $$name: no report $$report"; exit 1; }; \
+	  sed -f $$case $(FLOW_ECO_RESULTS)/coral_timing_$$report.rpt > $(CHIP_DIR)/$$name.rpt; \
+	  if cmp -s $(FLOW_ECO_RESULTS)/coral_timing_$$report.rpt $(CHIP_DIR)/$$name.rpt; then \
 	    echo "case $$name: the case left the report unchanged"; exit 1; \
 	  fi; \
-	  if python3 scripts/judge_chip.py --flow $(CHIP_DIR)/$$name.rpt --flow $(FLOW_ECO_RESULTS)/coral_timing_fast.rpt \
-	       $(CHIP_DIR)/slow_func.log $(CHIP_DIR)/fast_func.log \
-	       > $(CHIP_DIR)/$$name.txt 2>&1; then \
+	  flow=""; for each in $(CHIP_REPORTS); do \
+	    path=$(FLOW_ECO_RESULTS)/coral_timing_$$each.rpt; test $$each = $$report && path=$(CHIP_DIR)/$$name.rpt; \
+	    mode=func; case $$each in shift_*) mode=shift;; esac; \
+	    flow="$$flow --flow $$mode $$path"; \
+	  done; \
+	  if python3 scripts/judge_chip.py $$flow $(CHIP_LOGS) > $(CHIP_DIR)/$$name.txt 2>&1; then \
 	    echo "case $$name: the judge passed a moved figure"; exit 1; \
 	  fi; \
 	  grep "FAIL" $(CHIP_DIR)/$$name.txt | sed "s/^/case $$name: /"; \
-	  grep -q "^slow *setup .* FAIL$$" $(CHIP_DIR)/$$name.txt \
-	    || { echo "case $$name: the judge failed, but not on the moved figure"; exit 1; }; \
+	  awk -v wanted="$$wanted" '$$NF == "FAIL" && $$1 " " $$2 " " $$3 == wanted {found = 1} END {exit !found}' \
+	    $(CHIP_DIR)/$$name.txt || { echo "case $$name: the judge failed, but not on $$wanted"; exit 1; }; \
 	done
 
 # hold slack of every endpoint at the fast corner after each stage from the tree on, each database with the

@@ -5,14 +5,16 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--flow", required=True, action="append", help="a flow's timing report on the final database")
+    parser.add_argument("--flow", required=True, action="append", nargs=2, metavar=("MODE", "REPORT"),
+                        help="a mode and the flow's timing report on the final database in that mode")
     parser.add_argument("--tolerance", type=float, default=1.0, help="ps")
     parser.add_argument("chip", nargs="+", help="logs of the chip-level sessions, one corner each")
     args = parser.parse_args()
 
     failures = 0
     figures = {}
-    for path in args.flow:
+    judged = set()
+    for mode, path in args.flow:
         try:
             with open(path) as stream:
                 flow = stream.read()
@@ -23,9 +25,9 @@ def main():
         if not found:
             print(f"FAIL read {path}: no worst slack by corner")
             return 1
-        figures.update({corner: (float(setup), float(hold)) for corner, setup, hold in found})
+        figures.update({(corner, mode): (float(setup), float(hold)) for corner, setup, hold in found})
 
-    print(f"{'corner':<8} {'check':<6} {'chip session':>13} {'flow report':>12} {'difference':>11}")
+    print(f"{'corner':<8} {'mode':<6} {'check':<6} {'chip session':>13} {'flow report':>12} {'difference':>11}")
     for path in args.chip:
         try:
             with open(path) as stream:
@@ -41,17 +43,22 @@ def main():
             print(f"FAIL read {path}: no corner or worst slack")
             failures += 1
             continue
-        name = corner.group(1)
-        if name not in figures:
-            print(f"FAIL read: no flow figures for corner {name}")
+        name, mode = corner.group(1), corner.group(2)
+        if (name, mode) not in figures:
+            print(f"FAIL read: no flow figures for corner {name}, mode {mode}")
             failures += 1
             continue
-        for check, chip, reference in (("setup", float(setup.group(1)), figures[name][0]),
-                                       ("hold", float(hold.group(1)), figures[name][1])):
+        judged.add((name, mode))
+        figure = figures[(name, mode)]
+        for check, chip, reference in (("setup", float(setup.group(1)), figure[0]),
+                                       ("hold", float(hold.group(1)), figure[1])):
             difference = chip - reference
             verdict = "PASS" if abs(difference) <= args.tolerance else "FAIL"
             failures += verdict == "FAIL"
-            print(f"{name:<8} {check:<6} {chip:13.2f} {reference:12.2f} {difference:+11.2f}  {verdict}")
+            print(f"{name:<8} {mode:<6} {check:<6} {chip:13.2f} {reference:12.2f} {difference:+11.2f}  {verdict}")
+    for name, mode in sorted(set(figures) - judged):
+        print(f"FAIL read: no chip session for corner {name}, mode {mode}")
+        failures += 1
     print(f"{'PASS' if failures == 0 else 'FAIL'} chip session against the flow report within {args.tolerance:g} ps")
     return 1 if failures else 0
 

@@ -1,1 +1,3 @@
+# report: slow
+# fails: slow func setup
 s/^\(corner slow: worst setup slack \)[-0-9.]*/\1999.00/

@@ -95,6 +95,6 @@ The project needs the `signoff` command installed on the build machine, which is
 
 It builds the approved cell list, runs `signoff run signoff/coral_cc.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation and its failing case, synthesis and the flow through global placement with the floorplan and scan check in both modes, the approved-list report, and `signoff run --early` on the placed database.
 
-Other targets: `make flow-place` runs the flow through the repair after detailed placement, `make flow-report` reports its timing, `make flow-final` runs clock trees, routing, fill, the repair on the routed database, the threshold swap on the repaired database (RVT and LVT logic cells on the last setup paths to their SLVT twins, which have the same metal, so no wire changes) and the GDS from the placement without that repair step, `make flow-report-final` reports the final database's timing with its extracted parasitics, `make scan-shift` (and `scan-shift-bad`) simulates the chains of a netlist, `make cell-report` reports any database against the approved list, `make flow-clock-cts`, `make flow-clock-grt` and `make flow-clock-final` report each clock's insertion delay and the deviation of its port registers from the mean at SS, TT and FF after the tree, after global route and on the final database, `make flow-hold` counts the hold buffers by endpoint class, `make flow-pictures` draws the placement, the clock tree and the static IR map of the last run, and `make handoff` writes the hand-off views of the final database to `build/handoff/`: GDS, LEF abstract with the west-edge pin order, Verilog netlist, SPEF for each corner, the timing model pair at the slow and the fast corner, and the SDC of each mode at each corner written out with the reference register of each port budget. `make handoff-check` reads the LEF and the GDS back (`make handoff-check-cases` sees each item fail on a damaged copy), `make handoff-compare` judges every port arc of the timing model against the database at 1 ps and traces the named arcs part by part (`make handoff-compare-cases` sees it fail on a model with one arc 10 ps late), `make handoff-chip` reads the views into a timing session of their own at each corner and mode and holds its worst slack to the flow's report within 1 ps (`make handoff-chip-cases`), and `make flow-hold-stages` measures what each stage after the tree takes from hold, by endpoint class.
+Other targets: `make flow-place` runs the flow through the repair after detailed placement, `make flow-report` reports its timing, `make flow-final` runs clock trees, routing, fill, the repair on the routed database, the threshold swap on the repaired database (RVT and LVT logic cells on the last setup paths to their SLVT twins, which have the same metal, so no wire changes) and the GDS from the placement without that repair step, `make flow-report-final` reports the final database's timing with its extracted parasitics in both modes, `make scan-shift` (and `scan-shift-bad`) simulates the chains of a netlist, `make cell-report` reports any database against the approved list, `make flow-clock-cts`, `make flow-clock-grt` and `make flow-clock-final` report each clock's insertion delay and the deviation of its port registers from the mean at SS, TT and FF after the tree, after global route and on the final database, `make flow-hold` counts the hold buffers by endpoint class, `make flow-pictures` draws the placement, the clock tree and the static IR map of the last run, and `make handoff` writes the hand-off views of the final database to `build/handoff/`: GDS, LEF abstract with the west-edge pin order, Verilog netlist, SPEF for each corner, the timing model pair at the slow and the fast corner, and the SDC of each mode at each corner written out with the reference register of each port budget. `make handoff-check` reads the LEF and the GDS back (`make handoff-check-cases` sees each item fail on a damaged copy), `make handoff-compare` judges every port arc of the timing model against the database at 1 ps and traces the named arcs part by part (`make handoff-compare-cases` sees it fail on a model with one arc 10 ps late), `make handoff-chip` reads the views into a timing session of their own at each corner and mode and holds the worst slack of each mode to the flow's report in that mode within 1 ps (`make handoff-chip-cases`), and `make flow-hold-stages` measures what each stage after the tree takes from hold, by endpoint class.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, then runs the project's own checks and `signoff run signoff/coral_cc.toml` with every check, both modes and every corner. In run signoff-8 it ran in one piece from an empty build folder to the verdict in 3 h 7 min (runs/signoff-8.rst), with detailed routing 43 minutes on 14 threads (and 6.5 minutes held), the repair stage with its second route about 55 minutes, the threshold swap and its reports about 15 minutes, and the own checks and the sign-off run about 30 minutes on 8 jobs. It needs about 28 GB of memory while it routes, so nothing large should run beside it: an earlier start was killed for lack of memory when a trial ran beside its router. The own checks are the floorplan and scan check on the final database with its failing case, the approved-list and SLVT report, the scan shift simulation through all 16 chains with its failing case, the four-state reset simulation with its failing case, and the clock reports after the tree, after global route and on the final database. It takes hours, so CI does not run it.
