@@ -71,4 +71,4 @@ Not done
 
 - A setting between six and seven buffers (a smaller last delay cell) was not tried.
 - The descriptor unit's paths were not read path by path at global route; the SS setup figures above are all ``mem_clk`` to ``core_clk`` endpoints together.
-- Neither trial went past global route.
+- Neither trial went past global route. Run signoff-12 built the setting of 60 in full (release 1.1.1): 3,166 hold buffers in the final netlist, against the estimate of about 3,190 above.

@@ -484,6 +484,15 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0 at global route
      - detailed route 691,613 um, as signoff-10; repair stage not finished
      - 3,350 hold buffers after the tree and 339 added at global route, as signoff-10
+   * - signoff-12
+     - 6bb8681; release run at cea2645 (release 1.1.1)
+     - make signoff from a clean clone with an empty build folder, in one piece, 05:44 to 08:41; SIGNOFF PASS with 28 checks, own checks passed; release run SIGNOFF PASS with 29 checks; make handoff, its read-back and model checks with their cases
+     - +7.1 at SS
+     - 0
+     - +7.2 ps at FF
+     - 0 at global route; no GRT-0115 in the repair stage
+     - clean
+     - 8,255.9 um2 of standard cells, 59,997 cells, 3,166 hold buffers
 
 The figures of cts-1 are at placement parasitics and those of route-1 at global-route parasitics, both the flow's own with propagated clocks. From route-2 on, timing reads extracted parasitics. The flow's report of route-2 and eco-1 reads the flow's own extraction once for both corners, and the sign-off runs extract afresh.
 
@@ -493,6 +502,8 @@ After release 1.1 (commit 2c9d202), commit 46d805d corrects the comments of the 
 
 signoff-11 repeated release 1.1 from a clean clone of its commit 2c9d202, to build it in one piece. Its stages through detailed routing gave the figures of signoff-10 (hold buffers after the tree and at global route, global-route setup and hold, routed wire). Its repair stage ran from 05:44, and from 06:24 the detailed route of signoff-12 ran beside it: a watcher outside the repository was to hold that route (SIGSTOP) while the repair stage ran, but its process pattern named the clone before the router's script, and the router's command line names them the other way round, so it never matched. At 06:35 the kernel ended the repair stage's router at 28.6 GB for want of memory, in the second pass of its detailed route. signoff-12's route went on. signoff-11 was not run again, so release 1.1 has still not been built in one piece.
 
+After release 1.1.1 (commit cea2645), later commits add records and documents, and make the chip-level session's judge (``make handoff-chip``) compare the shift mode too, with a shift-mode report from ``make flow-report-final`` and a case of its own. They change no script or recipe of the stages that build the final database.
+
 scan-1 (files of commit 35be4fe) simulated a scan shift through all 16 chains of the repaired placement and passed.
 
-``make ci`` on a clean clone of commit 204926d, with an empty HOME on 4 cores, passed in 26 minutes 39 seconds, on a clean clone of db6f9ac in 16 minutes 33 seconds, on a clean clone of 7fcf426 in 18 minutes 10 seconds, on a clean clone of d1392db in 17 minutes 12 seconds, on a clean clone of dd648f0 in 16 minutes 36 seconds, on a clean clone of e06fe9a in 14 minutes 53 seconds, on a clean clone of fb7a86d in 14 minutes 14 seconds on a clean clone of 4ba2cec in 14 minutes 52 seconds on a clean clone of a96102c in 12 minutes 20 seconds, on a clean clone of a311253 on 8 cores in 12 minutes 44 seconds, on a clean clone of 7f2837b on 6 cores in 10 minutes 44 seconds, on a clean clone of 4344f12 on 6 cores in 12 minutes 10 seconds, on a clean clone of 6067f94 on 6 cores in 10 minutes 55 seconds, and on a clean clone of 46d805d (release 1.1 and the corrections after it) on 6 cores in 11 minutes 38 seconds. Its global placement read an SLVT share of 13.08% and no cell outside the approved list, and 13.19% at 4ba2cec.
+``make ci`` on a clean clone of commit 204926d, with an empty HOME on 4 cores, passed in 26 minutes 39 seconds, on a clean clone of db6f9ac in 16 minutes 33 seconds, on a clean clone of 7fcf426 in 18 minutes 10 seconds, on a clean clone of d1392db in 17 minutes 12 seconds, on a clean clone of dd648f0 in 16 minutes 36 seconds, on a clean clone of e06fe9a in 14 minutes 53 seconds, on a clean clone of fb7a86d in 14 minutes 14 seconds on a clean clone of 4ba2cec in 14 minutes 52 seconds on a clean clone of a96102c in 12 minutes 20 seconds, on a clean clone of a311253 on 8 cores in 12 minutes 44 seconds, on a clean clone of 7f2837b on 6 cores in 10 minutes 44 seconds, on a clean clone of 4344f12 on 6 cores in 12 minutes 10 seconds, on a clean clone of 6067f94 on 6 cores in 10 minutes 55 seconds, on a clean clone of 46d805d (release 1.1 and the corrections after it) on 6 cores in 11 minutes 38 seconds, and through ``.ci/run`` on a clean clone of 3cc054c (release 1.1.1 and the shift-mode judge) in 14 minutes, beside the release run and hand-off of signoff-12 on the same machine; that run's global placement read an SLVT share of 15.20% and no cell outside the approved list, and its log holds no "No such file" line. Its global placement read an SLVT share of 13.08% and no cell outside the approved list, and 13.19% at 4ba2cec.
