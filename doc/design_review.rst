@@ -1,7 +1,7 @@
 Coral-CC design review
 ======================
 
-The plan was reviewed by reading it against the requirements, in separate passes on ordinary operation, on limits, errors and mode changes, and on the timing, area, pin and power budgets. A finding was reported only with a case that fails, worked through the plan step by step. Rows R1 to R12 are the findings of that review. Rows R13 to R16 are further failing cases against the revised plan and specification, R16 found by a probe of the testbench. Rows R17 to R20 were found in the sign-off results of runs signoff-4 and signoff-5, and R21 and R22 in those of signoff-6, and they were reviewed against the plan's clocking, power grid, DC and closure sections. Rows R23 to R25 come from the hold-buffer counts of release 1.0 (runs hold-1 and hold-2) and from trial scan-2, and were reviewed against the plan's clocking, scan and routing-layer sections for release 1.1, whose clock structure and scan order they change. The fixes are in Coral-CC design plan and Coral-CC interface. The last column gives each covering test or run with its result, or says that it has not been run.
+The plan was reviewed by reading it against the requirements, in separate passes on ordinary operation, on limits, errors and mode changes, and on the timing, area, pin and power budgets. A finding was reported only with a case that fails, worked through the plan step by step. Rows R1 to R12 are the findings of that review. Rows R13 to R16 are further failing cases against the revised plan and specification, R16 found by a probe of the testbench. Rows R17 to R20 were found in the sign-off results of runs signoff-4 and signoff-5, and R21 and R22 in those of signoff-6, and they were reviewed against the plan's clocking, power grid, DC and closure sections. Rows R23 to R25 come from the hold-buffer counts of release 1.0 (runs hold-1 and hold-2) and from trial scan-2, and were reviewed against the plan's clocking, scan and routing-layer sections for release 1.1, whose clock structure and scan order they change. Row R26 comes from the hold-buffer counts of release 1.1 (run signoff-10) and trial hold-4, and was reviewed against the plan's clocking section, the clock specification and the integration notes' clock and timing-model sections for release 1.1.1, whose ``mem_clk`` root it moves one delay buffer later. The fixes are in Coral-CC design plan and Coral-CC interface. The last column gives each covering test or run with its result, or says that it has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,8 @@ The plan was reviewed by reading it against the requirements, in separate passes
      - medium
      - Those nets route on M5 to M7 (Coral-CC design plan, Routing layers).
      - Trial hold-3: the register clock pins' routed arrival less their estimate fell from a median of 20.2 to 6.6 ps (max 68.9 to 51.0 ps), and with the chains stitched again global route ended at +0.15 ps setup. Run signoff-10: SIGNOFF PASS, but the repair stage's incremental global route ended congested with the unchanged clock nets' wires kept, which now passes to the detailed route (0 violations).
+   * - R26
+     - With the ``mem_clk`` root at the means' difference plus 30 ps, the write data kept 1,488 hold buffers in release 1.1 (run signoff-10), and their median miss without buffers was still 23.2 ps at global route (trial hold-3), while the tightest setup on the crossing, the descriptor unit's paths from the beat registers, kept 31.1 ps at SS, more than a further move of about 25 ps takes. The review of that move found three things that it changes beyond the crossing: the ``mem_clk`` insertion that the timing model carries and the integration notes give, the hold need of the 45 ``core_clk`` to ``mem_clk`` endpoints, and the worst setup of the block, which moves to those descriptor paths. The 25 ps between the clock pins and the port budgets, which count from each clock's own mean, do not change.
+     - low
+     - The setting is 60 ps: the loop adds a seventh delay buffer, and the means stand about 49 ps apart (Coral-CC design plan, Clock trees and clock gates, and Clock specification). The insertion table and the timing model of the integration notes are those of release 1.1.1.
+     - Trial hold-4 on the release placement: write-data hold buffers 1,331 to 605 at global route, all 3,689 to 3,002, setup -1.13 to -0.15 ps at global route. Run signoff-12: 3,166 hold buffers in the final netlist, write data 733, ``core_clk`` to ``mem_clk`` 163 (120 in signoff-10); the descriptor paths keep 7.1 ps of setup at SS; SIGNOFF PASS, and the release run passed with 29 checks.

@@ -6,7 +6,7 @@ Coral-CC is the constant cache of one shader core, and the chip carries 144 copi
 Hand-off views
 --------------
 
-``make handoff`` writes the views below from the final database to ``build/handoff/``. The views of release 1.1 come from the final database of run signoff-10, which signed off, and were written and read back in that run. Its build ran from a clean clone through detailed routing, and from the repair stage onward again in the same clone after a fix to that stage (runs/signoff-10.rst). Figures that rest on the SRAM macros' typical-only views are estimates.
+``make handoff`` writes the views below from the final database to ``build/handoff/``. The views of release 1.1.1 come from the final database of run signoff-12, which signed off, and were written and read back in that run. Its build ran in one piece from a clean clone (runs/signoff-12.rst). Figures that rest on the SRAM macros' typical-only views are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,7 @@ Clocks
 
 ``core_clk`` (0.909 ns) and ``mem_clk`` (1.818 ns) must come from the same source, with every rising edge of ``mem_clk`` on a rising edge of ``core_clk``. The crossing between them inside the block is timed, not synchronized. The chip must deliver the two clock pins of each copy within 25 ps of each other. The block's constraints allow for exactly this skew as inter-clock uncertainty, and the block's timing model cannot show a larger one. Each clock pin is timed with a BUFx4 (RVT) as its driver. In scan shift both clocks run at 10 ns.
 
-The mean clock arrival at the block's registers, from the clock pin, is given below for balancing at the chip level (run signoff-10, extracted parasitics). The port budgets count from these means.
+The mean clock arrival at the block's registers, from the clock pin, is given below for balancing at the chip level (run signoff-12, extracted parasitics). The port budgets count from these means.
 
 .. list-table::
    :header-rows: 1
@@ -88,15 +88,15 @@ The mean clock arrival at the block's registers, from the clock pin, is given be
      - TT
      - FF
    * - ``core_clk``
-     - 335 ps
-     - 246 ps
-     - 196 ps
+     - 332 ps
+     - 244 ps
+     - 194 ps
    * - ``mem_clk``
-     - 354 ps
-     - 260 ps
-     - 207 ps
+     - 381 ps
+     - 280 ps
+     - 223 ps
 
-In that run every port register of ``core_clk`` lies within 32.6 ps of the mean at each corner, and those of ``mem_clk`` within 12.5 ps. From release 1.1 the ``mem_clk`` tree is later than the ``core_clk`` tree by design, by 18.5 ps at SS: the chip still delivers the two clock pins within 25 ps of each other, and the block's constraints and timing model carry the difference inside the block.
+In that run every port register of ``core_clk`` lies within 27.9 ps of the mean at each corner, and those of ``mem_clk`` within 12.0 ps. From release 1.1 the ``mem_clk`` tree is later than the ``core_clk`` tree by design, by 48.4 ps at SS in release 1.1.1 (18.5 ps in release 1.1): the chip still delivers the two clock pins within 25 ps of each other, and the block's constraints and timing model carry the difference inside the block.
 
 Resets
 ------
@@ -174,7 +174,7 @@ The chip must apply its own conditions to the model, exactly as the block's cons
 
 The model is characterised under the port budgets' own conditions. Every arc is timed on the final database with a BUFx2 (RVT) on each data input, a BUFx4 (RVT) on each clock pin and 5 fF on each output, and the delay that the chip's timer gives the same drivers into the model's lumped pin capacitance is then taken out. With other drivers the check arcs keep the transition of a BUFx2 at the pin, and with other loads the clock-to-output tables keep the shape that the driving cell gives, with a linear term for the block's own port wire. Neither departure was measured.
 
-``make handoff-compare`` times every port arc at each corner twice under the functional constraints, on the database and on the model pair inside an empty chip whose ports join the model's pins, and fails on a missing arc or on one more than 1 ps apart. It also traces the named arcs of the table below from the model's context (no derate, no uncertainty, ideal drivers, no load) to the sign-off context one part at a time, on both sides. For release 1.1 (run signoff-10), with the same largest differences as release 1.0.1 (run handoff-3):
+``make handoff-compare`` times every port arc at each corner twice under the functional constraints, on the database and on the model pair inside an empty chip whose ports join the model's pins, and fails on a missing arc or on one more than 1 ps apart. It also traces the named arcs of the table below from the model's context (no derate, no uncertainty, ideal drivers, no load) to the sign-off context one part at a time, on both sides. For release 1.1.1 (run signoff-12), with the same largest differences as release 1.1 (run signoff-10) and release 1.0.1 (run handoff-3):
 
 .. list-table::
    :header-rows: 1
@@ -200,9 +200,9 @@ Each difference was under 0.05 ps. The tolerance of 1 ps allows for the rounding
 Power
 -----
 
-The block's supply pins are its VDD and VSS straps on M9, and the chip connects to them there. The block keeps its own static IR drop within 2% of the supply on each rail, measured from those pins. Drops in a hierarchy add, so this 2% is part of the chip's budget, and the chip's grid must keep its own drop to the block's pins within the rest. Each rail has 14 pin shapes, 1.6 um wide straps at a pitch of 10.8 um. On the testbench's sustained workload the block draws 74.8 mW at the typical corner, of which 63.2 mW are in the macros, 5.4 mW in the clock tree and 1.06 mW leakage (run signoff-10). The macro figures rest on the typical-only SRAM views and the macro allowances of the specification, so they are estimates. The static drop, fed at the pin shapes, is 0.97% on VDD and 1.09% on VSS (run signoff-10).
+The block's supply pins are its VDD and VSS straps on M9, and the chip connects to them there. The block keeps its own static IR drop within 2% of the supply on each rail, measured from those pins. Drops in a hierarchy add, so this 2% is part of the chip's budget, and the chip's grid must keep its own drop to the block's pins within the rest. Each rail has 14 pin shapes, 1.6 um wide straps at a pitch of 10.8 um. On the testbench's sustained workload the block draws 74.8 mW at the typical corner, of which 63.2 mW are in the macros, 5.4 mW in the clock tree and 1.06 mW leakage (run signoff-12). The macro figures rest on the typical-only SRAM views and the macro allowances of the specification, so they are estimates. The static drop, fed at the pin shapes, is 0.96% on VDD and 1.09% on VSS (run signoff-12).
 
 Scan
 ----
 
-The block has 16 scan chains, with ``scan_in[k]`` and ``scan_out[k]`` at the ends of chain k. Chains 0 to 13 are clocked by ``core_clk`` and chains 14 and 15 by ``mem_clk``. No chain mixes clocks. Shift runs at 10 ns (100 MHz) on both clock pins. ``scan_en`` selects shift and is also the test enable of every clock gate in the block, so all gated clocks run while it is high. The chip must hold ``scan_en`` at 0 in functional mode. Chains 3, 6, 10 and 13 hold 532 flops, the other chains on ``core_clk`` 531 each, chain 14 holds 279 and chain 15 holds 280, 7,997 in all. From release 1.1 the chains are stitched again after the clock tree in tree order, so the flops in a chain follow the clock tree rather than their position. A shift through every chain of the final netlist was simulated and passes (run signoff-10).
+The block has 16 scan chains, with ``scan_in[k]`` and ``scan_out[k]`` at the ends of chain k. Chains 0 to 13 are clocked by ``core_clk`` and chains 14 and 15 by ``mem_clk``. No chain mixes clocks. Shift runs at 10 ns (100 MHz) on both clock pins. ``scan_en`` selects shift and is also the test enable of every clock gate in the block, so all gated clocks run while it is high. The chip must hold ``scan_en`` at 0 in functional mode. Chains 3, 6, 10 and 13 hold 532 flops, the other chains on ``core_clk`` 531 each, chain 14 holds 279 and chain 15 holds 280, 7,997 in all. From release 1.1 the chains are stitched again after the clock tree in tree order, so the flops in a chain follow the clock tree rather than their position. A shift through every chain of the final netlist was simulated and passes (runs signoff-10 and signoff-12).

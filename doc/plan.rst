@@ -458,7 +458,7 @@ The M9 straps are the feed points for IR analysis. Static drop is at most 2% of 
 Clock trees and clock gates
 ---------------------------
 
-The ``core_clk`` tree is built in LVT cells from the pin at the centre of the west edge. Clock gates are instantiated by hand through ``coral_clock_gate`` (one ICG, instance names starting with ``u_cg_``) on the collector lanes and the lane input registers. A collector lane's gate is enabled by its match bit or by the warp's first pass. A gate sits ahead of its own subtree and so is clocked earlier than the registers, by about 175 ps at the far lane group (run signoff-2), so no gate enable comes from an input port: the request buffer's write entry is free whenever the buffer is ready, and its lane registers load on every ready cycle, with enables from ``ready_q``, ``port_enable`` and the write pointer. An unaccepted load stays outside the count. The macros' clock pins hang on the ungated register tree, one tree stage above the registers around them. The ``mem_clk`` tree serves the memory port in the south. Buffers ahead of its root delay it by the difference of the two clocks' mean register arrivals plus 30 ps at SS, which put its mean 25.2 ps after that of ``core_clk`` after the tree and 18.5 ps after it at sign-off (run signoff-10), and the banks take their clock one stage early. The crossing is one-sided for hold: the memory port's beat registers write the fill data through an inverter or two into the banks' write-data pins, whose check carries the macro's 55 ps derated hold time and the 33 ps of inter-clock hold uncertainty, and with matched trees each bit took six hold buffers (3,434 in release 1.0, run hold-2), while the same paths kept over 300 ps of setup slack at SS. The other direction holds 45 ``core_clk`` to ``mem_clk`` endpoints, and the tightest setup from ``mem_clk`` is on the descriptor unit's paths from the beat registers (34 ps at SS in release 1.0). Port registers are balanced on their tree, because port budgets count from the mean clock arrival at the registers. After the tree is built, leaf nets that arrive early get one more buffer, and a clock gate whose registers arrive more than 20 ps after the clock's mean takes its clock from one tree stage higher, since the tree builder put the collector's lane 15 gate one stage deeper than the other lanes and its registers set the port-register skew of run signoff-3.
+The ``core_clk`` tree is built in LVT cells from the pin at the centre of the west edge. Clock gates are instantiated by hand through ``coral_clock_gate`` (one ICG, instance names starting with ``u_cg_``) on the collector lanes and the lane input registers. A collector lane's gate is enabled by its match bit or by the warp's first pass. A gate sits ahead of its own subtree and so is clocked earlier than the registers, by about 175 ps at the far lane group (run signoff-2), so no gate enable comes from an input port: the request buffer's write entry is free whenever the buffer is ready, and its lane registers load on every ready cycle, with enables from ``ready_q``, ``port_enable`` and the write pointer. An unaccepted load stays outside the count. The macros' clock pins hang on the ungated register tree, one tree stage above the registers around them. The ``mem_clk`` tree serves the memory port in the south. Buffers ahead of its root delay it by the difference of the two clocks' mean register arrivals plus 60 ps at SS, which put its mean 49.3 ps after that of ``core_clk`` after the tree and 48.4 ps after it at sign-off (run signoff-12, release 1.1.1; 30 ps in release 1.1 gave 18.5 ps at sign-off), and the banks take their clock one stage early. The crossing is one-sided for hold: the memory port's beat registers write the fill data through an inverter or two into the banks' write-data pins, whose check carries the macro's 55 ps derated hold time and the 33 ps of inter-clock hold uncertainty, and with matched trees each bit took six hold buffers (3,434 in release 1.0, run hold-2), while the same paths kept over 300 ps of setup slack at SS. The other direction holds 45 ``core_clk`` to ``mem_clk`` endpoints, and the tightest setup from ``mem_clk`` is on the descriptor unit's paths from the beat registers (34 ps at SS in release 1.0, 31.1 ps in release 1.1 and 7.1 ps in release 1.1.1, where they hold the block's worst setup). Port registers are balanced on their tree, because port budgets count from the mean clock arrival at the registers. After the tree is built, leaf nets that arrive early get one more buffer, and a clock gate whose registers arrive more than 20 ps after the clock's mean takes its clock from one tree stage higher, since the tree builder put the collector's lane 15 gate one stage deeper than the other lanes and its registers set the port-register skew of run signoff-3.
 
 Each clock gate takes ``scan_en`` on its test enable, and all gated clocks run in shift. In functional mode ``scan_en`` is held at 0.
 
@@ -482,7 +482,7 @@ Clock specification
      - about 560 registers, the 64x256 macro
    * - insertion delay at SS, register mean
      - about 355 ps
-     - about 20 ps after ``core_clk`` (18.5 ps at sign-off, run signoff-10)
+     - about 50 ps after ``core_clk`` (48.4 ps at sign-off, run signoff-12)
    * - register spread at SS, 2nd to 98th percentile
      - at most 60 ps
      - at most 35 ps

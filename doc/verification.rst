@@ -151,7 +151,7 @@ The bench is built from the project root with the RTL, the SRAM models and model
 Results
 -------
 
-The figures below come from the sign-off run of the function group at commit 8cf89dc (run function, ``signoff run signoff/coral_cc.toml --only lock,design,bench,coverage,mutants``). The whole sign-off run of release 1.0 (run signoff-8, commit f8ab620) gave the same figures for throughput, hit latency, coverage and mutants (28 of 30 and 18 of 20), with the gate-level bench passing on the final netlist, and so did that of release 1.1 (run signoff-10, release commit 2c9d202), with the same four survivors. All twelve runs pass. The bench check took 73 s on four cores, Verilator build included, and the runs' simulation time was about 21 s together. The figures are 1.0 cycle a pass and a hit latency of 8 cycles. Coverage is 100% of lines (348) and branches (184). The mutant check caught 28 of 30 mutants over all modules and 18 of 20 in control logic. The same run at commit 36ce995, after the DC changes, gave the same figures and the same four survivors (bench check 132 s, mutants 413 s on four cores).
+The figures below come from the sign-off run of the function group at commit 8cf89dc (run function, ``signoff run signoff/coral_cc.toml --only lock,design,bench,coverage,mutants``). The whole sign-off run of release 1.0 (run signoff-8, commit f8ab620) gave the same figures for throughput, hit latency, coverage and mutants (28 of 30 and 18 of 20), with the gate-level bench passing on the final netlist, and so did those of release 1.1 (run signoff-10, release commit 2c9d202) and release 1.1.1 (run signoff-12, release commit cea2645), with the same four survivors. All twelve runs pass. The bench check took 73 s on four cores, Verilator build included, and the runs' simulation time was about 21 s together. The figures are 1.0 cycle a pass and a hit latency of 8 cycles. Coverage is 100% of lines (348) and branches (184). The mutant check caught 28 of 30 mutants over all modules and 18 of 20 in control logic. The same run at commit 36ce995, after the DC changes, gave the same figures and the same four survivors (bench check 132 s, mutants 413 s on four cores).
 
 .. list-table::
    :header-rows: 1
