@@ -253,9 +253,10 @@ flow-report: flow-place
 FLOW_REPORT_FINAL = $(call FLOW_RUN,report_timing_final_$(2)$(1),flow/coral_cc/report_timing.tcl, \
 	REPORT_ODB=$(CURDIR)/$(FLOW_FINAL) REPORT_SPEF=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_final.spef CORNERS=$(1) \
 	CORAL_SDC=$(CURDIR)/constraints/coral_cc_$(3).sdc) > $(FLOW_ECO_RESULTS)/coral_timing_$(2)$(1).rpt
+FLOW_REPORT_MODES = $(call FLOW_REPORT_FINAL,$(1),,func) && $(call FLOW_REPORT_FINAL,$(1),shift_,shift)
 
 flow-report-final: flow-final
-	$(foreach corner,slow fast,$(call FLOW_REPORT_FINAL,$(corner),,func) && $(call FLOW_REPORT_FINAL,$(corner),shift_,shift) &&) true
+	$(foreach corner,slow fast,$(call FLOW_REPORT_MODES,$(corner)) &&) true
 	grep -H "^corner" $(foreach report,slow fast shift_slow shift_fast,$(FLOW_ECO_RESULTS)/coral_timing_$(report).rpt)
 
 flow-picture: flow-place
@@ -451,7 +452,7 @@ CHIP_SESSION = env CHIP_LIBS="$(call MODEL_LIBS,$(1))" CHIP_NETLIST=$(CURDIR)/$(
 	CHIP_SPEF=$(CURDIR)/$(HANDOFF_DIR)/coral_cc_$(1).spef CHIP_SDC=$(CURDIR)/$(HANDOFF_DIR)/coral_cc_$(2)_$(1).sdc \
 	CHIP_CORNER=$(1) CHIP_MODE=$(2) sta -no_init -exit scripts/chip_timing.tcl > $(CHIP_DIR)/$(1)_$(2).log 2>&1
 CHIP_REPORTS = slow fast shift_slow shift_fast
-CHIP_FLOW = --flow $(if $(filter shift_%,$(1)),shift,func) $(2)
+CHIP_FLOW = --flow $(if $(filter shift_%,$(1)),shift,func) $(FLOW_ECO_RESULTS)/coral_timing_$(1).rpt
 CHIP_LOGS = $(foreach corner,slow fast,$(foreach mode,func shift,$(CHIP_DIR)/$(corner)_$(mode).log))
 
 .PHONY: handoff-chip handoff-chip-cases
@@ -462,8 +463,7 @@ handoff-chip: flow-report-final
 	$(foreach corner,slow fast,$(foreach mode,func shift,$(call CHIP_SESSION,$(corner),$(mode)) \
 	  || { tail -5 $(CHIP_DIR)/$(corner)_$(mode).log; exit 1; };))
 	grep -h "^views of\|^worst slack" $(CHIP_DIR)/*.log
-	python3 scripts/judge_chip.py \
-	  $(foreach report,$(CHIP_REPORTS),$(call CHIP_FLOW,$(report),$(FLOW_ECO_RESULTS)/coral_timing_$(report).rpt)) $(CHIP_LOGS)
+	python3 scripts/judge_chip.py $(foreach report,$(CHIP_REPORTS),$(call CHIP_FLOW,$(report))) $(CHIP_LOGS)
 
 # Each case moves one figure in a copy of one of the flow's reports (its first lines name the report and the figure,
 # # report: REPORT and # fails: CORNER MODE CHECK), and the judge must fail on that figure. It reads the sessions of
