@@ -14,7 +14,7 @@ What changed against release 1.1
 --------------------------------
 
 - The ``mem_clk`` setting (``CORAL_MEM_CLK_OFFSET`` in ``late.mk``) is 60 ps instead of 30. The hook's loop adds BUFx4 delay buffers ahead of the ``mem_clk`` root until the root has moved by the difference of the two clocks' mean register arrivals plus the setting; each buffer adds about 25 ps, so 30 gave six buffers and 60 gives seven. The means at SS stood 49.3 ps apart after the tree (25.2 ps in release 1.1) and 48.4 ps apart at sign-off's SS (18.5 ps).
-- Nothing else that the flow reads changed. The comment and log-line corrections that followed release 1.1 (commit 46d805d) are in both 6bb8681 and the release commit.
+- Besides the setting, the flow's files differ from release 1.1's only in the comment and log-line corrections of commit 46d805d, which 6bb8681 and the release commit both hold. That log line now reads ``the incremental global route wrote no congestion report; its GRT-0115 warning above, if any, says it ended congested``, and this run's log holds no GRT-0115 warning.
 
 Stages
 ------
