@@ -506,4 +506,4 @@ After release 1.1.1 (commit cea2645), later commits add records and documents, a
 
 scan-1 (files of commit 35be4fe) simulated a scan shift through all 16 chains of the repaired placement and passed.
 
-``make ci`` on a clean clone of commit 204926d, with an empty HOME on 4 cores, passed in 26 minutes 39 seconds, on a clean clone of db6f9ac in 16 minutes 33 seconds, on a clean clone of 7fcf426 in 18 minutes 10 seconds, on a clean clone of d1392db in 17 minutes 12 seconds, on a clean clone of dd648f0 in 16 minutes 36 seconds, on a clean clone of e06fe9a in 14 minutes 53 seconds, on a clean clone of fb7a86d in 14 minutes 14 seconds on a clean clone of 4ba2cec in 14 minutes 52 seconds on a clean clone of a96102c in 12 minutes 20 seconds, on a clean clone of a311253 on 8 cores in 12 minutes 44 seconds, on a clean clone of 7f2837b on 6 cores in 10 minutes 44 seconds, on a clean clone of 4344f12 on 6 cores in 12 minutes 10 seconds, on a clean clone of 6067f94 on 6 cores in 10 minutes 55 seconds, on a clean clone of 46d805d (release 1.1 and the corrections after it) on 6 cores in 11 minutes 38 seconds, and through ``.ci/run`` on a clean clone of 3cc054c (release 1.1.1 and the shift-mode judge) in 14 minutes, beside the release run and hand-off of signoff-12 on the same machine; that run's global placement read an SLVT share of 15.20% and no cell outside the approved list, and its log holds no "No such file" line; and through ``.ci/run`` on a clean clone of 62e96c0, alone on the machine, in 9 minutes 50 seconds, again with no such line. Its global placement read an SLVT share of 13.08% and no cell outside the approved list, and 13.19% at 4ba2cec.
+``make ci`` on a clean clone of commit 204926d, with an empty HOME on 4 cores, passed in 26 minutes 39 seconds, on a clean clone of db6f9ac in 16 minutes 33 seconds, on a clean clone of 7fcf426 in 18 minutes 10 seconds, on a clean clone of d1392db in 17 minutes 12 seconds, on a clean clone of dd648f0 in 16 minutes 36 seconds, on a clean clone of e06fe9a in 14 minutes 53 seconds, on a clean clone of fb7a86d in 14 minutes 14 seconds on a clean clone of 4ba2cec in 14 minutes 52 seconds on a clean clone of a96102c in 12 minutes 20 seconds, on a clean clone of a311253 on 8 cores in 12 minutes 44 seconds, on a clean clone of 7f2837b on 6 cores in 10 minutes 44 seconds, on a clean clone of 4344f12 on 6 cores in 12 minutes 10 seconds, on a clean clone of 6067f94 on 6 cores in 10 minutes 55 seconds, on a clean clone of 46d805d (release 1.1 and the corrections after it) on 6 cores in 11 minutes 38 seconds, and through ``.ci/run`` on a clean clone of 3cc054c (release 1.1.1 and the shift-mode judge) in 14 minutes, beside the release run and hand-off of signoff-12 on the same machine; that run's global placement read an SLVT share of 15.20% and no cell outside the approved list, and its log holds no "No such file" line; and through ``.ci/run`` on a clean clone of 62e96c0 (the tree of 9afabba, whose message was reworded after the run), alone on the machine, in 9 minutes 50 seconds, again with no such line. Its global placement read an SLVT share of 13.08% and no cell outside the approved list, and 13.19% at 4ba2cec.

@@ -219,7 +219,7 @@ In the same clone at cea2645, beside the release run: ``make handoff``, ``handof
 - LEF and GDS read-back: all 15 items pass (1,945 signal pins on the die edge, 1,608 west pins in lane order, 14 supply shapes a rail on M9, the block and the 7 macros obstructed, the keep-out open on M1 to M4, 1,973 pin shapes drawn in the GDS). The six damaged copies each fail in their named items (keep-out closed, no block obstruction, swapped pins, tag macro open, renamed top, shape past the die).
 - Timing model: ``PASS model slow: 3764 arcs, 0 missing or outside 1 ps`` and the same at fast; the largest difference of each arc kind printed as 0.0 ps. The case with ``req_valid`` setup 10 ps later fails on that arc alone (``model 118.5 database 108.5 difference +10.0``).
 - Chip-level session with the views, functional mode: setup and hold at SS (7.06 and 26.54 ps) and FF (162.71 and 7.19 ps) equal the flow report's, which are also sign-off's: ``PASS chip session against the flow report within 1 ps``. Its case, with the flow report's SS setup moved to 999 ps, fails on that figure.
-- Shift mode, after the release run: the clone was put on a branch with commit 3cc054c (the chip-level judge in both modes) on top of cea2645, and ``make handoff-chip`` and ``handoff-chip-cases`` ran again on the same build, which make did not rebuild. The flow's report in shift mode and the chip session agree at both corners (SS 893.62 / 29.08 ps, FF 899.73 / 7.19 ps), and the case that moves the fast shift-mode hold to 999 ps fails on that figure alone, as does the functional case. Against sign-off's shift-mode figures, setup at both corners and hold at FF are equal, but hold at SS is 29.08 ps in both own sessions and 26.54 ps in sign-off, whose worst shift-mode path at SS (``scan_in[11]`` to a tag register's scan input) and figure equal its functional ones. That 2.5 ps was not traced; the constraints' treatment of the scan inputs in shift mode is the first place to look. After 912cb21 wrapped two of that commit's make lines, the two targets ran again the same way with the same figures, and a case that names the wrong figure (fast shift-mode setup, moving the hold) failed the case harness with ``the judge failed, but not on fast shift setup``. The clone was then put back on the release commit.
+- Shift mode, after the release run: the clone was put on a branch with commit 3cc054c (the chip-level judge in both modes) on top of cea2645, and ``make handoff-chip`` and ``handoff-chip-cases`` ran again on the same build, which make did not rebuild. The flow's report in shift mode and the chip session agree at both corners (SS 893.62 / 29.08 ps, FF 899.73 / 7.19 ps), and the case that moves the fast shift-mode hold to 999 ps fails on that figure alone, as does the functional case. Against sign-off's shift-mode figures, setup at both corners and hold at FF are equal, but hold at SS is 29.08 ps in both own sessions and 26.54 ps in sign-off, whose worst shift-mode path at SS (``scan_in[11]`` to a tag register's scan input) and figure equal its functional ones. That 2.5 ps was not traced; the constraints' treatment of the scan inputs in shift mode is the first place to look. After a150a7c wrapped two of that commit's make lines, the two targets ran again the same way with the same figures, and a case that names the wrong figure (fast shift-mode setup, moving the hold) failed the case harness with ``the judge failed, but not on fast shift setup``. The clone was then put back on the release commit.
 
 Own checks
 ----------
