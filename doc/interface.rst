@@ -203,8 +203,11 @@ A load is answered with ``rsp_err`` at 1 and all of ``rsp_data`` at 0 when any o
 1. The block is disabled. No memory request is made.
 2. ``req_handle`` is at or past the table size. No memory request is made.
 3. The table entry's valid bit is 0. The entry is fetched like any other, so the first such access can make one memory request, and later accesses answer from the cache.
+4. The table entry is valid and its size is under 4 bytes (a null descriptor), so that no lane can be in bounds. The entry is fetched and cached as under check 3, and a load through it makes no memory request for buffer data.
 
-Otherwise ``rsp_err`` is 0, also when no lane is served.
+Otherwise ``rsp_err`` is 0, also when no lane is served because every active lane is out of bounds or the mask is 0.
+
+Check 4 holds from release 1.2. Up to release 1.1.1 a load through a null descriptor is answered with ``rsp_err`` at 0 and ``rsp_data`` at 0. Everything else seen at the ports is the same in both releases: the memory requests and their order, the replacement state of both caches, the passes and the response timing. A load through a null descriptor serves no lane in either release, so its passes and its accesses to both caches do not change.
 
 Timing of loads
 ~~~~~~~~~~~~~~~
