@@ -4,13 +4,15 @@ export PDK_ROOT ?= /opt/pdk
 export TMPDIR := /tmp
 
 SIGNOFF = signoff run signoff/coral_cc.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
+SIGNOFF_ECO1 = signoff run signoff/coral_cc_eco1.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 CELLS_DIR = build/cells
 
-.PHONY: all cells cell-report function ci early signoff signoff-own clean
+.PHONY: all cells cell-report function eco1-function ci early signoff signoff-own clean
 
 all: ci
 
 include flow/flow.mk
+include flow/eco1.mk
 
 # approved cell list
 cells: $(CELLS_DIR)/approved.txt
@@ -19,14 +21,18 @@ $(CELLS_DIR)/approved.txt $(CELLS_DIR)/dont_use.txt: scripts/approved_cells.tcl
 	tclsh scripts/approved_cells.tcl -out $(CELLS_DIR)
 
 CELL_REPORT_DB ?= $(FLOW_PLACED)
+CELL_REPORT_OUT ?= $(CELLS_DIR)/cell_report.txt
 
 cell-report: $(CELLS_DIR)/approved.txt
-	CELL_REPORT_ARGS="-odb $(CELL_REPORT_DB) -approved $(CELLS_DIR)/approved.txt -out $(CELLS_DIR)/cell_report.txt" \
+	CELL_REPORT_ARGS="-odb $(CELL_REPORT_DB) -approved $(CELLS_DIR)/approved.txt -out $(CELL_REPORT_OUT)" \
 	    openroad -no_init -exit -threads 1 scripts/cell_report.tcl
 
-# sign-off tool on the sources
+# sign-off tool on the sources, of the release and of ECO 1
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+eco1-function: eco1-sources
+	$(SIGNOFF_ECO1) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_function
 
 clean:
 	rm -rf build/flow build/signoff build/cells
@@ -97,7 +103,7 @@ EARLY_DB ?= $(FLOW_GLOBAL)
 early:
 	$(SIGNOFF) --early $(EARLY_DB) --out build/signoff/early
 
-ci: cells function
+ci: cells function eco1-function
 	$(MAKE) --no-print-directory fourstate fourstate-bad
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory cell-report CELL_REPORT_DB=$(FLOW_GLOBAL)
@@ -111,10 +117,13 @@ SIGNOFF_OWN = flow-check-final flow-check-final-cases cell-report scan-shift sca
 
 signoff: cells
 	$(MAKE) --no-print-directory flow-final
-	$(MAKE) --no-print-directory signoff-own; own=$$?; \
+	$(MAKE) --no-print-directory eco1-sources eco1-synth eco1; eco=$$?; \
+	  $(MAKE) --no-print-directory signoff-own; own=$$?; \
+	  $(MAKE) --no-print-directory eco1-own; eco_own=$$?; \
 	  $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/coral_cc; tool=$$?; \
-	  echo "own checks exit $$own, signoff exit $$tool"; \
-	  test $$own -eq 0 -a $$tool -eq 0
+	  $(SIGNOFF_ECO1) $(SIGNOFF_FLAGS) --out build/signoff/coral_cc_eco1; eco_tool=$$?; \
+	  echo "ECO stage exit $$eco, own checks exit $$own and $$eco_own, signoff exit $$tool and $$eco_tool"; \
+	  test $$eco -eq 0 -a $$own -eq 0 -a $$eco_own -eq 0 -a $$tool -eq 0 -a $$eco_tool -eq 0
 
 signoff-own:
 	@failed=""; \

@@ -537,3 +537,14 @@ Closure after routing
 Setup and hold are repaired once more on the routed database, with its extracted parasitics, by the repair stage (``flow/coral_cc/eco.tcl``): slew and capacitance first, then setup with a 35 ps margin and hold with a 10 ps margin. New and resized cells are placed with every other cell held, and every signal net and the changed clock nets are routed again from their guides, while the other clock nets keep their wires so that the clock arrivals the repair timed against stay as they were. A route of only the changed nets is not used: it stopped with DRT-1231 on untouched pins in earlier runs and reported no progress past 20% of the router's first pass in 30 minutes in trial eco-3.
 
 The second route moves every signal wire, and in runs signoff-4 to signoff-6 it cost 27 to 49 ps against the repair's own view. The last picoseconds are taken by a threshold swap (``flow/coral_cc/vt_swap.tcl``): the RVT and LVT logic cells on setup paths below 5 ps take their SLVT twins, which have the same size, pins and metal, so no wire changes and the extraction stays valid. Registers, clock gates, latches and clock-net cells keep their cells. A round that would put hold below 2 ps at any corner, or the SLVT share above 20%, is undone. On the final database of run signoff-6 it swapped 22 cells and took setup from -10.4 to +17.1 ps with hold unchanged (trial vt-1).
+
+ECO 1: null descriptors
+-----------------------
+
+Release 1.2 refuses a load through a valid table entry whose size is under 4 bytes, as check 4 of the interface manual's error rules. The change is made as an ECO on release 1.1.1's final database, whose RTL, scripts and layout stay as they are.
+
+In the RTL, the descriptor unit forms ``fill_usable`` from the selected fill entry: its valid bit, and bits 80:66 of its size not all zero. That one signal takes the place of the entry's valid bit in two places, the valid bit of the word written into the descriptor cache and the fill input of ``dc_entry_valid``. A later hit on a null entry therefore reads a word that is not valid and fails as check 3 does, and a load whose entry is filled in its own miss fails through ``dc_entry_valid``. No register, pass or memory request is added, and the unit's replacement state, which follows the tag valid bit, does not change. The patches are ``eco/rtl.patch`` and ``eco/bench.patch``, which make applies to a copy under ``build/eco1``.
+
+In the netlist, the selected valid bit and size bits are the outputs of the fill entry's select gates. The size bits reach the descriptor write data through gates that mask them during a sweep. The ECO takes each size bit at its select gate, ahead of the buffers and the mask, so the new OR sees the fill entry itself. Six of the mask gates form their bit as the OR of two terms, and both terms are taken, so the OR has 21 inputs. From the approved cells it is seven NOR3 cells, two AND3 cells and one NAND3. One AND2 then gates write-data bit 1 behind its sweep mask, and a second gates the valid bit where it enters the next state of ``dc_entry_valid``. The valid bit's other load, the lane groups' served-lane term, keeps the raw bit, as in the RTL. The size bits are taken at their select gates because bit 62 reaches its mask gate about 900 ps after the core clock edge at the slow corner, and four more levels there would miss the macro's setup on write-data bit 1 (246 ps of slack in release 1.1.1). The estimate is 12 cells added, none removed or moved, and 35 nets routed again: 12 new nets, the 21 size-bit nets that gain a load, the write-data net whose driver changes and the valid-bit net whose load changes.
+
+The ECO stage (``flow/coral_cc/eco1.tcl``, flow variant ``eco1``) finds every object by its register or net name, places the new cells in free sites beside the gates that they read, with every start cell locked and only the fill cells under them taken out, routes the changed nets by an incremental global route and a detailed route, repairs timing only on the new cells, and refills, extracts and streams the GDS through the stock final report. Its sign-off configuration, ``signoff/coral_cc_eco1.toml``, holds the same limits as ``coral_cc`` and a frozen table that keeps the ports, pins, pin order, outline, placement and clock tree of release 1.1.1's final database.

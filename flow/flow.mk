@@ -323,7 +323,7 @@ handoff: flow-final
 # LEF read-back: outline, pin edges and west-edge order, supply pins, obstructions
 HANDOFF_DIE = $(shell sed -n 's/^export DIE_AREA = //p' flow/coral_cc/config.mk)
 HANDOFF_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
-HANDOFF_CHECK = python3 scripts/check_lef.py $(1) --die "$(HANDOFF_DIE)" --def $(FLOW_ECO_RESULTS)/6_final.def \
+HANDOFF_CHECK = python3 scripts/check_lef.py $(1) --die "$(HANDOFF_DIE)" --def $(FLOW_ECO_RESULTS)/6_final.def $(HANDOFF_REFERENCE) \
 	--macro-lef $(HANDOFF_MACRO_LEFS)
 
 # GDS read-back: top cell, outline, layers against the kit's map, the LEF pins drawn, the keep-out
