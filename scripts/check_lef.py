@@ -221,6 +221,7 @@ def main():
     parser.add_argument("--def", dest="def_file", help="placed design for the macro positions")
     parser.add_argument("--macro-lef", nargs="*", default=[])
     parser.add_argument("--macro", default="coral_cc")
+    parser.add_argument("--reference", help="abstract of an earlier release whose pins must stay as they are")
     args = parser.parse_args()
 
     failures = 0
@@ -368,6 +369,48 @@ def main():
             closed.append(layer)
     result(not closed, "keepout_open",
            f"north-east 15 x 15 um open on M1 to M4, obstructed on: {' '.join(closed) or 'none'}")
+
+    # pins against an earlier release: every pin with the same shapes, and the same order on every edge
+    if args.reference:
+        try:
+            reference = read_lef(args.reference).get(args.macro)
+        except (LefError, OSError) as error:
+            reference = None
+            detail = str(error)
+        else:
+            detail = f"no MACRO {args.macro} in {args.reference}"
+        if reference is None:
+            result(False, "same_pins", f"reference not read: {detail}")
+            result(False, "same_order", f"reference not read: {detail}")
+        else:
+            def rounded(pin):
+                return sorted((shape[0], *(round(value / snap) for value in shape[1:])) for shape in pin["shapes"])
+
+            names = set(block["pins"]) | set(reference["pins"])
+            differ = sorted(name for name in names if name not in block["pins"] or name not in reference["pins"]
+                            or rounded(block["pins"][name]) != rounded(reference["pins"][name])
+                            or block["pins"][name]["use"] != reference["pins"][name]["use"])
+            result(not differ, "same_pins",
+                   f"{len(block['pins'])} pins against {len(reference['pins'])} in the reference, "
+                   f"{len(differ)} differ" + "".join(" " + name for name in differ[:5]))
+
+            def order(macro):
+                sides = {}
+                for name, pin in macro["pins"].items():
+                    for layer, x0, y0, x1, y1 in pin["shapes"]:
+                        for side, on_edge, centre in (("west", abs(x0) < snap, y0 + y1),
+                                                      ("south", abs(y0) < snap, x0 + x1),
+                                                      ("east", abs(x1 - width) < snap, y0 + y1),
+                                                      ("north", abs(y1 - height) < snap, x0 + x1)):
+                            if on_edge:
+                                sides.setdefault(side, []).append((round(centre / snap), name))
+                return {side: [name for _, name in sorted(set(pins))] for side, pins in sides.items()}
+
+            found, wanted = order(block), order(reference)
+            moved = [side for side in sorted(set(found) | set(wanted)) if found.get(side) != wanted.get(side)]
+            result(not moved, "same_order",
+                   ", ".join(f"{side} {len(wanted.get(side, []))}" for side in sorted(wanted))
+                   + f" pins in the reference order, differing on: {' '.join(moved) or 'none'}")
 
     return 1 if failures else 0
 

@@ -73,10 +73,15 @@ module coral_cc_fourstate_tb;
     forever #0.909 mem_clk = ~mem_clk;
   end
 
+  // In a netlist (+netlist) each scan output is the last flop of a chain, a data register without reset, so only
+  // the RTL run checks it.
+  reg netlist;
+  initial netlist = $test$plusargs("netlist");
+
   // control outputs, from the moment the reset pins are low
   always @(posedge core_clk) begin
     cycle = cycle + 1;
-    if (^{req_ready, rsp_valid, scan_out} === 1'bx) begin
+    if (^{req_ready, rsp_valid, netlist ? 16'd0 : scan_out} === 1'bx) begin
       $display("FOURSTATE unknown core-side control output at cycle %0d: req_ready %b rsp_valid %b", cycle, req_ready, rsp_valid);
       errors = errors + 1;
     end
