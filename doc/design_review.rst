@@ -1,7 +1,7 @@
 Coral-CC design review
 ======================
 
-The plan was reviewed by reading it against the requirements, in separate passes on ordinary operation, on limits, errors and mode changes, and on the timing, area, pin and power budgets. A finding was reported only with a case that fails, worked through the plan step by step. Rows R1 to R12 are the findings of that review. Rows R13 to R16 are further failing cases against the revised plan and specification, R16 found by a probe of the testbench. Rows R17 to R20 were found in the sign-off results of runs signoff-4 and signoff-5, and R21 and R22 in those of signoff-6, and they were reviewed against the plan's clocking, power grid, DC and closure sections. Rows R23 to R25 come from the hold-buffer counts of release 1.0 (runs hold-1 and hold-2) and from trial scan-2, and were reviewed against the plan's clocking, scan and routing-layer sections for release 1.1, whose clock structure and scan order they change. Row R26 comes from the hold-buffer counts of release 1.1 (run signoff-10) and trial hold-4, and was reviewed against the plan's clocking section, the clock specification and the integration notes' clock and timing-model sections for release 1.1.1, whose ``mem_clk`` root it moves one delay buffer later. The fixes are in Coral-CC design plan and Coral-CC interface. The last column gives each covering test or run with its result, or says that it has not been run.
+The plan was reviewed by reading it against the requirements, in separate passes on ordinary operation, on limits, errors and mode changes, and on the timing, area, pin and power budgets. A finding was reported only with a case that fails, worked through the plan step by step. Rows R1 to R12 are the findings of that review. Rows R13 to R16 are further failing cases against the revised plan and specification, R16 found by a probe of the testbench. Rows R17 to R20 were found in the sign-off results of runs signoff-4 and signoff-5, and R21 and R22 in those of signoff-6, and they were reviewed against the plan's clocking, power grid, DC and closure sections. Rows R23 to R25 come from the hold-buffer counts of release 1.0 (runs hold-1 and hold-2) and from trial scan-2, and were reviewed against the plan's clocking, scan and routing-layer sections for release 1.1, whose clock structure and scan order they change. Row R26 comes from the hold-buffer counts of release 1.1 (run signoff-10) and trial hold-4, and was reviewed against the plan's clocking section, the clock specification and the integration notes' clock and timing-model sections for release 1.1.1, whose ``mem_clk`` root it moves one delay buffer later. Rows R27 to R31 come from a fresh review of ECO 1 (Coral-CC interface, Errors, check 4, and Coral-CC design plan, ECO 1: null descriptors), which was given only the requirements, the interface manual and the plan, and worked the null-descriptor cases through them step by step. The fixes are in Coral-CC design plan and Coral-CC interface. The last column gives each covering test or run with its result, or says that it has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,28 @@ The plan was reviewed by reading it against the requirements, in separate passes
      - low
      - The setting is 60 ps: the loop adds a seventh delay buffer, and the means stand about 49 ps apart (Coral-CC design plan, Clock trees and clock gates, and Clock specification). The insertion table and the timing model of the integration notes are those of release 1.1.1.
      - Trial hold-4 on the release placement: write-data hold buffers 1,331 to 605 at global route, all 3,689 to 3,002, setup -1.13 to -0.15 ps at global route. Run signoff-12: 3,166 hold buffers in the final netlist, write data 733, ``core_clk`` to ``mem_clk`` 163 (120 in signoff-10); the descriptor paths keep 7.1 ps of setup at SS; SIGNOFF PASS, and the release run passed with 29 checks.
+   * - R27
+     - The ECO routes the changed nets on a routed block. The plan's closure section records that a route of only the changed nets stopped with DRT-1231 on untouched pins and made no progress past 20% of the first pass in 30 minutes (trial eco-3), and a full second route cost 27 to 49 ps in runs signoff-4 to signoff-6, more than the release's 7.1 ps of setup.
+     - high
+     - The ECO changes 35 nets, not the 2,065 of trial eco-3, and every other wire is kept. On DRT-1231 the nets of the named pins lose their wires and are routed once more, and the stage stops if that fails.
+     - Run eco1-1: the detailed route completed in 30 minutes with no DRT-1231, and sign-off's routing and DRC checks passed on its database.
+   * - R28
+     - A size term tapped at its write-data mask gate arrives about 900 ps after the core clock edge at SS, and four more gate levels from there reach write-data bit 1 of the descriptor macros after their setup time. The 21 tapped nets also gain a load on the fill-data crossing, which holds the block's worst setup.
+     - high
+     - The terms are taken at the fill entry's select gates, ahead of their buffers. The NAND3 and AND3 cells are x2, and the write-data AND2 is an x4 at the macros' pins, behind the existing buffer. The stage extracts its routed wires, times every path through the changed nets, repairs a miss by threshold swaps of the new cells alone, and stops on a miss that remains.
+     - Run eco1-1, with x1 cells and the write-data AND2 ahead of the buffer: setup -61.7 ps at SS at sign-off on write-data bit 1, while the stage's estimate on the global route read +27.9 ps. Run eco1-2 with the fix: see the run record.
+   * - R29
+     - The ECO's configuration held only the locked limits and a frozen table, so a repair that added buffers or a route that touched hundreds of nets would still pass sign-off.
+     - medium
+     - The configuration has goals on cells added (12), removed (0), moved (0) and resized (12), and on nets routed again (400, since the router also takes up neighbouring wires).
+     - Run eco1-1: 12 cells added, none removed, moved or resized, 274 nets routed again.
+   * - R30
+     - The ECO takes out fill cells and fills again. If the frozen placement counted fill cells, every run would fail it.
+     - low
+     - Sign-off's frozen check does not count fill cells, and an except entry that names them fails as matching no change (run eco1-1), so the frozen table has none. The stage prints the fill cells taken out and put back.
+     - Run eco1-1: frozen keeps ports, pins, pin order, outline, placement and clock tree; 20 fill cells taken out, 17 put back.
+   * - R31
+     - The plan did not show that the valid bit's net feeds only the two loads that the RTL change moves. A third load would take the new term where the RTL keeps the raw bit, and the term's inputs must be the size bits in true polarity.
+     - low
+     - The stage lists every load of the valid bit through its buffers. In release 1.1.1 a third load exists, an inverter into the lane groups' served-lane term, and it keeps the raw bit as the RTL does. Equivalence with the patched RTL decides the function and the polarity.
+     - Run eco1-1: the stage found loads _63313_, _81490_ and _69638_ and cut only the first two; sign-off's equiv check passed against the patched RTL's synthesis.

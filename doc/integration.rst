@@ -39,6 +39,15 @@ Hand-off views
 
 ``make handoff-check`` reads the LEF abstract back and checks its size against the die, every signal pin on the die edge, the west-edge pins in lane order, the supply pins on M9 only, the obstruction over the whole block and over each macro, and the keep-out left open. It reads the GDS back and checks its one top cell, its outline against the die and the LEF, its metal layers against the kit's layer map, every LEF pin shape drawn on its layer or that layer's pin purpose, and no metal in the keep-out on M1 to M4. ``make handoff-check-cases`` damages copies of both views (a swapped pin pair, the keep-out obstructed, the tag macro uncovered, no block obstruction, a renamed top cell, a shape past the die) and each must fail in the item it names. ``make handoff-compare`` judges the timing model (Timing model below), and ``make handoff-chip`` reads the netlist, parasitics and constraints into a timing session of their own at each corner and mode, with stock commands only, as a chip team would, and holds the worst slack of each mode to the flow's report on the final database in that mode within 1 ps (``make handoff-chip-cases`` moves one figure of a functional and of a shift-mode report, and each must fail on that figure).
 
+For release 1.1.1 (run signoff-12) the views' own session gives the flow's worst slack in the functional mode at both corners, setup and hold of 7.06 and 26.54 ps at SS and of 162.71 and 7.19 ps at FF, which are also sign-off's. In shift mode the session equals the flow's shift-mode report at both corners, but sign-off's shift-mode hold at SS is 2.5 ps lower than both (26.54 against 29.08 ps). That difference was not traced.
+
+Release 1.2: null descriptors
+-----------------------------
+
+Release 1.2 changes one rule at the ports. A load through a valid table entry whose size is under 4 bytes is answered with ``rsp_err`` at 1 and ``rsp_data`` at 0 (Coral-CC interface, Errors, check 4), where release 1.1.1 answers it with ``rsp_err`` at 0. The chip's driver writes such a descriptor into every unbound table slot, so a shader that reads an unbound slot now sees the error. The memory requests, their order, the response timing and the configuration packets are those of release 1.1.1.
+
+The change is made as ECO 1 on release 1.1.1's final database (Coral-CC design plan, ECO 1: null descriptors). Its outline, pins, pin order, placement and clock tree are those of release 1.1.1, and sign-off's frozen check holds them to that database. ``make eco1-handoff`` writes the ECO's views to ``build/handoff_eco1/`` with the same targets as ``make handoff``, and its LEF read-back also compares every pin's shapes and the pin order on each edge with release 1.1.1's abstract (``make eco1-lef-cases`` holds it to fail on a copy with two memory pins swapped; so far this was run only by hand, on release 1.1.1's own abstract, where both new items failed on the case and passed on the undamaged copy). Release 1.2 has not signed off yet: the trials of the ECO (runs eco1-1 and eco1-2) missed setup on the paths that the new term loads, so no view of release 1.2 has been written, and the chip keeps release 1.1.1's views until then.
+
 Outline and pins
 ----------------
 

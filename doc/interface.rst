@@ -183,7 +183,7 @@ The descriptor of handle h is the 16-byte entry at byte address ``table_base + 1
      - ignored
    * - 96
      - valid
-     - 1 for a usable entry
+     - 1 for a valid entry (a valid entry under 4 bytes is refused, see `Errors`_)
    * - 127:97
      - reserved
      - ignored

@@ -493,6 +493,24 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0 at global route; no GRT-0115 in the repair stage
      - clean
      - 8,255.9 um2 of standard cells, 59,997 cells, 3,166 hold buffers
+   * - eco1-1
+     - a18a93c before its timing fix, on a copy of signoff-12's build
+     - ECO 1 stage to GDS, then a full sign-off run of coral_cc_eco1: SIGNOFF FAIL (slack, frozen except, record); equiv, bench, faults, routing, DRC and LVS passed
+     - -61.7 at SS (write-data bit 1 of the descriptor macros)
+     - -291.1
+     - +7.3 ps at FF
+     - not reported by the incremental route
+     - 0 router violations; DRC passed
+     - 12 cells added, 274 nets routed again, 689,724 um of wire
+   * - eco1-2
+     - a18a93c with the write-data gate at the macros' pins and x2 and x4 cells, on the same copy
+     - ECO 1 stage, stopped by its own check on the routed wires; the threshold-swap repair crashed (RSZ, buffer removal)
+     - -37.5 through the changed nets (served-lane register dc_active_q[7])
+     - not reported
+     - +65.5 ps through the changed nets
+     - not reported
+     - 0 router violations
+     - 12 cells added
 
 The figures of cts-1 are at placement parasitics and those of route-1 at global-route parasitics, both the flow's own with propagated clocks. From route-2 on, timing reads extracted parasitics. The flow's report of route-2 and eco-1 reads the flow's own extraction once for both corners, and the sign-off runs extract afresh.
 
@@ -501,6 +519,10 @@ The placement-2 timing figures come from a timing run outside the flow's own rep
 After release 1.1 (commit 2c9d202), commit 46d805d corrects the comments of the ``mem_clk`` setting in ``late.mk`` and ``cts_post.tcl``, which called it the distance of the means, and the repair stage's line on its incremental global route, which counted no congested region where the router had written no report. A ``make signoff`` at a later commit therefore runs the clock-tree stage and what follows it again, with comments and a log line as the only changes; no such run was made.
 
 signoff-11 repeated release 1.1 from a clean clone of its commit 2c9d202, to build it in one piece. Its stages through detailed routing gave the figures of signoff-10 (hold buffers after the tree and at global route, global-route setup and hold, routed wire). Its repair stage ran from 05:44, and from 06:24 the detailed route of signoff-12 ran beside it: a watcher outside the repository was to hold that route (SIGSTOP) while the repair stage ran, but its process pattern named the clone before the router's script, and the router's command line names them the other way round, so it never matched. At 06:35 the kernel ended the repair stage's router at 28.6 GB for want of memory, in the second pass of its detailed route. signoff-12's route went on. signoff-11 was not run again, so release 1.1 has still not been built in one piece.
+
+eco1-1 and eco1-2 are trials of the ECO 1 stage on a copy of signoff-12's build folder, not clean-checkout runs; their records give the paths, the loads on the fill entry's select gates that they found, and the next fix. The ECO stage took 38 minutes in eco1-1, 30 of them in the detailed route at 8 threads (27 GB at its peak).
+
+``make ci`` through ``.ci/run`` on a clean clone of af1d50d (ECO 1's sources, stage and own checks), with an empty HOME beside the sign-off run of eco1-1, passed in 12 minutes 51 seconds, with the ECO configuration's lock, design, bench, coverage and mutants.
 
 After release 1.1.1 (commit cea2645), later commits add records and documents, and make the chip-level session's judge (``make handoff-chip``) compare the shift mode too, with a shift-mode report from ``make flow-report-final`` and a case of its own. They change no script or recipe of the stages that build the final database.
 

@@ -14,8 +14,7 @@ gds = "build/flow/orfs/results/asap7/coral_cc/eco1/6_final.gds"
 [frozen]
 start = "build/flow/orfs/results/asap7/coral_cc/vt/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "fill cells are taken out only where the new cells are placed, and the gaps left are filled again"
+reason = "ECO 1 adds the null-descriptor term to the descriptor unit of release 1.1.1 and changes nothing else"
 
 [[mode]]
 name = "func"
@@ -122,6 +121,29 @@ names = ["req_offset[48]", "req_offset[49]", "req_offset[64]", "req_offset[65]",
   "req_offset[417]", "req_offset[432]", "req_offset[433]", "req_offset[448]", "req_offset[449]", "req_offset[464]",
   "req_offset[465]", "req_offset[480]", "req_offset[481]", "req_offset[496]", "req_offset[497]"]
 reason = "bits 1:0 of each lane offset are ignored, since loads are dword aligned, and only lanes 0 to 2 carry them in a configuration packet"
+
+# the ECO's size, from its estimate of 12 cells added and 35 nets changed
+# The router also takes up the wires of neighbouring nets: 274 nets were routed again in run eco1-1, where the
+# estimate counted only the changed ones.
+[[goal]]
+figure = "cells_added"
+max = 12
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 12
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
 
 # the new error term of the descriptor unit, taken out of the patched RTL
 [[fault]]

@@ -101,15 +101,44 @@ proc entry_terms {bit} {
   fail "write-data bit $bit comes from [$gate getName] ($master) with the mask on {$masked}"
 }
 
-# Size bits 80:66 of the fill entry are bits 76:62 of the cache word. Each term is taken at the output of its logic
-# cell, ahead of the buffers that carry it to the write-data gate: at the gate itself bit 62 arrives 900 ps after the
-# core clock edge at the slow corner, and four more levels there would miss the macro's setup on write-data bit 1.
+# logic cells that a net reaches through buffers
+proc logic_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend loads {*}[logic_loads [[$inst findITerm Y] getNet]]
+    } else {
+      lappend loads $inst
+    }
+  }
+  return [lsort -unique $loads]
+}
+
+# Size bits 80:66 of the fill entry are bits 76:62 of the cache word. The select gates of those bits also feed the
+# lane groups' bound compares, which hold the block's tightest setup: taps at the select gates cost the served-lane
+# registers up to 38 ps in runs eco1-1 and eco1-2. Each term is therefore taken at the first net of its buffer chain
+# that reaches only its write-data gate, and at the select gate only where no such net exists.
 set size_terms {}
 for {set bit 62} {$bit <= 76} {incr bit} {
+  set gate [[output_iterm [logic_net [input_net $ram "wd_in\[$bit\]"]]] getInst]
   foreach term [entry_terms $bit] {
-    set root [logic_net $term]
-    if {[lsearch -exact $size_terms $root] < 0} {
-      lappend size_terms $root
+    set chain [list $term]
+    while {[is_buffer [[output_iterm [lindex $chain 0]] getInst]]} {
+      set chain [linsert $chain 0 [[[[output_iterm [lindex $chain 0]] getInst] findITerm A] getNet]]
+    }
+    set tap [lindex $chain 0]
+    foreach net $chain {
+      if {[logic_loads $net] eq [list $gate]} {
+        set tap $net
+        break
+      }
+    }
+    if {[lsearch -exact $size_terms $tap] < 0} {
+      lappend size_terms $tap
     }
   }
 }
@@ -492,8 +521,9 @@ if {$setup < $::env(ECO1_SETUP_MARGIN)} {
   set_dont_touch [get_cells *]
   set_dont_touch [get_nets *]
   unset_dont_touch [get_cells eco1_*]
+  # Buffer removal is skipped too: with every other cell held it crashed the resizer (run eco1-2).
   repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN) -match_cell_footprint -skip_buffering \
-    -skip_gate_cloning -skip_pin_swap -verbose
+    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
   unset_dont_touch [get_cells *]
   unset_dont_touch [get_nets *]
   set setup [cone_slack max]
