@@ -55,15 +55,29 @@ fourstate: $(FOURSTATE_DIR)/cells.v
 	vvp -n $(FOURSTATE_DIR)/sim | tee $(FOURSTATE_DIR)/run.log
 	grep -q '^FOURSTATE PASS' $(FOURSTATE_DIR)/run.log
 
-# the same run on a copy whose ready register has lost its reset must fail
+# The same run on a copy whose ready register has lost its reset must fail in the simulation itself. A negated make
+# also passes when the run never started (a redirection into a missing folder, a missing simulator), so the case
+# counts only when this run's own log ends in the testbench's verdict after an unknown output.
+FOURSTATE_BAD = $(FOURSTATE_DIR)/bad
+
 fourstate-bad: $(FOURSTATE_DIR)/cells.v
-	rm -rf $(FOURSTATE_DIR)/bad
-	mkdir -p $(FOURSTATE_DIR)/bad/rtl
-	cp rtl/*.v $(FOURSTATE_DIR)/bad/rtl/
-	sed -i -f tests/cases/fourstate/ready_without_reset.sed $(FOURSTATE_DIR)/bad/rtl/coral_request.v
-	! $(MAKE) --no-print-directory fourstate FOURSTATE_DIR=$(FOURSTATE_DIR)/bad FOURSTATE_RTL_DIR=$(FOURSTATE_DIR)/bad/rtl \
-	    >$(FOURSTATE_DIR)/bad.log 2>&1
-	grep -q 'FOURSTATE unknown' $(FOURSTATE_DIR)/bad/run.log
+	rm -rf $(FOURSTATE_BAD) $(FOURSTATE_DIR)/bad.log
+	mkdir -p $(FOURSTATE_BAD)/rtl
+	cp rtl/*.v $(FOURSTATE_BAD)/rtl/
+	sed -i -f tests/cases/fourstate/ready_without_reset.sed $(FOURSTATE_BAD)/rtl/coral_request.v
+	@if cmp -s rtl/coral_request.v $(FOURSTATE_BAD)/rtl/coral_request.v; then \
+	  echo "fourstate-bad: the case left coral_request.v unchanged"; exit 1; \
+	fi
+	if $(MAKE) --no-print-directory fourstate FOURSTATE_DIR=$(FOURSTATE_BAD) FOURSTATE_RTL_DIR=$(FOURSTATE_BAD)/rtl \
+	    > $(FOURSTATE_DIR)/bad.log 2>&1; then \
+	  echo "fourstate-bad: the copy without the reset passed"; exit 1; \
+	fi
+	@test $(FOURSTATE_BAD)/run.log -nt $(FOURSTATE_BAD)/rtl/coral_request.v \
+	  || { echo "fourstate-bad: the simulation did not run, see $(FOURSTATE_DIR)/bad.log"; exit 1; }
+	@grep -q '^FOURSTATE unknown' $(FOURSTATE_BAD)/run.log \
+	  || { echo "fourstate-bad: the simulation reported no unknown output"; exit 1; }
+	@tail -n 2 $(FOURSTATE_BAD)/run.log | grep '^FOURSTATE FAIL' \
+	  || { echo "fourstate-bad: the simulation ended without its verdict"; exit 1; }
 
 # scan shift simulation through every chain of a netlist
 SCAN_DIR = build/scansim

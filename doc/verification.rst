@@ -148,6 +148,38 @@ The bench is built from the project root with the RTL, the SRAM models and model
        model/coral_cc_model.sv tb/coral_cc_memory_agent.sv tb/coral_cc_stimulus.sv tb/coral_cc_tb.sv <kit cell models>
    obj_dir/Vcoral_cc_tb +test=workload +seed=1 +period_ns=0.909
 
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - what it runs
+   * - ``flow-place``, ``flow-report``
+     - the flow through the repair after detailed placement, and its timing
+   * - ``flow-final``, ``flow-report-final``
+     - clock trees, routing, fill, the repair stage on the routed database and the threshold swap (variant ``vt``), from the placement without its repair step; the final database's timing with its extracted parasitics in both modes, one corner a session
+   * - ``scan-shift``, ``scan-shift-bad``
+     - the shift simulation through every chain of a netlist, and the same on a copy with the first scan input tied low, which must fail
+   * - ``fourstate``, ``fourstate-bad``
+     - the Icarus run in which no control output may be unknown after reset, and the same on a copy whose ready register has lost its reset
+   * - ``cell-report``
+     - any database against the approved cell list, with the SLVT share
+   * - ``flow-clock-cts``, ``flow-clock-grt``, ``flow-clock-final``
+     - each clock's insertion delay and the deviation of its port registers from the mean at SS, TT and FF, after the tree, at global route and on the final database
+   * - ``flow-hold``, ``flow-hold-stages``
+     - hold buffers by endpoint class, and what each stage after the tree takes from hold by class
+   * - ``flow-pictures``
+     - the placement, clock-tree and IR pictures of the last run
+   * - ``handoff`` and its ``-check``, ``-compare`` and ``-chip`` targets with their ``-cases``
+     - the hand-off views and their read-back, model and chip-session checks (Coral-CC integration notes, Hand-off views)
+   * - ``eco1-sources``, ``eco1-synth``, ``eco1``
+     - the patched copies of the RTL, testbench and model under ``build/eco1``, the patched RTL through the release's synthesis script, and the ECO stage on the final database (variant ``eco1``)
+   * - ``eco1-function``, ``eco1-own``, ``eco1-handoff``
+     - sign-off's source checks on the patched copy; the floorplan check, cell report, scan shift simulation and four-state runs (patched RTL and ECO netlist) on the ECO; the ECO's hand-off views with their checks
+
 Results
 -------
 

@@ -164,6 +164,39 @@ flow-clock-final: flow-final
 	$(call FLOW_CLOCK,final,$(FLOW_FINAL),$(FLOW_ECO_RESULTS)/6_final.spef,)
 	cat $(FLOW_CLOCK_DIR)/final_*.txt
 
+# crossing between the two clocks on the final database, one corner a session: worst path to each endpoint by
+# launching clock, check and endpoint kind (name of the log, corner, database, report)
+FLOW_CROSSING_DIR = build/flow/crossing
+FLOW_CROSSING = $(call FLOW_RUN,crossing_$(1),scripts/crossing_report.tcl,CROSSING_ODB=$(3) \
+	CROSSING_SPEF=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_final.spef CROSSING_SDC=$(CURDIR)/constraints/coral_cc_func.sdc \
+	CORNERS=$(2) CROSSING_OUT=$(4))
+
+.PHONY: flow-crossings flow-crossings-cases
+
+flow-crossings: flow-final
+	mkdir -p $(FLOW_CROSSING_DIR)
+	$(foreach corner,slow fast, \
+	  $(call FLOW_CROSSING,$(corner),$(corner),$(CURDIR)/$(FLOW_FINAL),$(CURDIR)/$(FLOW_CROSSING_DIR)/$(corner).txt) \
+	  &&) true
+	cat $(FLOW_CROSSING_DIR)/slow.txt $(FLOW_CROSSING_DIR)/fast.txt
+
+# Each case damages a copy of the final database, and the crossing report must stop on it with its own error.
+flow-crossings-cases: flow-final
+	@mkdir -p build/flow/cases
+	set -e; for case in tests/cases/crossing/*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  out=$(CURDIR)/build/flow/cases/$$name.odb; \
+	  rm -f $$out; \
+	  $(call FLOW_RUN,case_$$name,$$case,CASE_IN=$(abspath $(FLOW_FINAL)) CASE_OUT=$$out) > /dev/null; \
+	  if $(call FLOW_CROSSING,$$name,slow,$$out,$(CURDIR)/build/flow/cases/crossing_$$name.txt) \
+	       > build/flow/cases/crossing_$$name.log 2>&1; then \
+	    echo "case $$name: crossing_report passed a bad input"; exit 1; \
+	  fi; \
+	  grep -E "crossing_report: no path to a register or macro for" build/flow/cases/crossing_$$name.log \
+	    | sed "s/^/case $$name: /" | grep . \
+	    || { echo "case $$name: crossing_report stopped for another reason"; exit 1; }; \
+	done
+
 # hold buffers by the class of the endpoint they serve, at the fast corner: after the tree, after global route and on
 # the final database, each with the parasitics its repair saw
 FLOW_HOLD_DIR = build/flow/hold

@@ -493,6 +493,15 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0 at global route; no GRT-0115 in the repair stage
      - clean
      - 8,255.9 um2 of standard cells, 59,997 cells, 3,166 hold buffers
+   * - trace-12
+     - 4f010f0 and this record's changes
+     - crossing report, four-state case, shift-mode hold, port-register skew and SLVT share traced on the builds of signoff-12 and signoff-11; global placements of 4ba2cec and 936b675 built again
+     - not timed
+     - not timed
+     - shift mode at SS: 29.08 ps in the flow's session, 26.54 ps with the clock gates passing their edge, as sign-off
+     - not run
+     - not run
+     - SLVT 13.19% (4ba2cec) and 15.20% (936b675) at global placement
    * - eco1-1
      - a18a93c before its timing fix, on a copy of signoff-12's build
      - ECO 1 stage to GDS, then a full sign-off run of coral_cc_eco1: SIGNOFF FAIL (slack, frozen except, record); equiv, bench, faults, routing, DRC and LVS passed
@@ -511,6 +520,15 @@ Each run that decided something has a record beside this table. Timing is at the
      - not reported
      - 0 router violations
      - 12 cells added
+   * - eco1-3
+     - f0fcd5e, on the same copy
+     - ECO 1 stage, taps moved off the shared nets where a chain has a net of its own; stopped by its own check after the threshold-swap repair
+     - -58.5 through the changed nets before the repair, -15.1 after it (write-data bit 1 of the descriptor macros)
+     - -24.5 at endpoints after the repair
+     - +64.4 ps through the changed nets
+     - not reported
+     - 0 router violations
+     - 12 cells added, 5 of them swapped or sized by the repair
 
 The figures of cts-1 are at placement parasitics and those of route-1 at global-route parasitics, both the flow's own with propagated clocks. From route-2 on, timing reads extracted parasitics. The flow's report of route-2 and eco-1 reads the flow's own extraction once for both corners, and the sign-off runs extract afresh.
 
@@ -528,4 +546,4 @@ After release 1.1.1 (commit cea2645), later commits add records and documents, a
 
 scan-1 (files of commit 35be4fe) simulated a scan shift through all 16 chains of the repaired placement and passed.
 
-``make ci`` on a clean clone of commit 204926d, with an empty HOME on 4 cores, passed in 26 minutes 39 seconds, on a clean clone of db6f9ac in 16 minutes 33 seconds, on a clean clone of 7fcf426 in 18 minutes 10 seconds, on a clean clone of d1392db in 17 minutes 12 seconds, on a clean clone of dd648f0 in 16 minutes 36 seconds, on a clean clone of e06fe9a in 14 minutes 53 seconds, on a clean clone of fb7a86d in 14 minutes 14 seconds on a clean clone of 4ba2cec in 14 minutes 52 seconds on a clean clone of a96102c in 12 minutes 20 seconds, on a clean clone of a311253 on 8 cores in 12 minutes 44 seconds, on a clean clone of 7f2837b on 6 cores in 10 minutes 44 seconds, on a clean clone of 4344f12 on 6 cores in 12 minutes 10 seconds, on a clean clone of 6067f94 on 6 cores in 10 minutes 55 seconds, on a clean clone of 46d805d (release 1.1 and the corrections after it) on 6 cores in 11 minutes 38 seconds, and through ``.ci/run`` on a clean clone of 3cc054c (release 1.1.1 and the shift-mode judge) in 14 minutes, beside the release run and hand-off of signoff-12 on the same machine; that run's global placement read an SLVT share of 15.20% and no cell outside the approved list, and its log holds no "No such file" line; and through ``.ci/run`` on a clean clone of 62e96c0 (the tree of 9afabba, whose message was reworded after the run), alone on the machine, in 9 minutes 50 seconds, again with no such line. Its global placement read an SLVT share of 13.08% and no cell outside the approved list, and 13.19% at 4ba2cec.
+``make ci`` on a clean clone of commit 204926d, with an empty HOME on 4 cores, passed in 26 minutes 39 seconds, on a clean clone of db6f9ac in 16 minutes 33 seconds, on a clean clone of 7fcf426 in 18 minutes 10 seconds, on a clean clone of d1392db in 17 minutes 12 seconds, on a clean clone of dd648f0 in 16 minutes 36 seconds, on a clean clone of e06fe9a in 14 minutes 53 seconds, on a clean clone of fb7a86d in 14 minutes 14 seconds on a clean clone of 4ba2cec in 14 minutes 52 seconds on a clean clone of a96102c in 12 minutes 20 seconds, on a clean clone of a311253 on 8 cores in 12 minutes 44 seconds, on a clean clone of 7f2837b on 6 cores in 10 minutes 44 seconds, on a clean clone of 4344f12 on 6 cores in 12 minutes 10 seconds, on a clean clone of 6067f94 on 6 cores in 10 minutes 55 seconds, on a clean clone of 46d805d (release 1.1 and the corrections after it) on 6 cores in 11 minutes 38 seconds, and through ``.ci/run`` on a clean clone of 3cc054c (release 1.1.1 and the shift-mode judge) in 14 minutes, beside the release run and hand-off of signoff-12 on the same machine; that run's global placement read an SLVT share of 15.20% and no cell outside the approved list, and its log holds no "No such file" line; and through ``.ci/run`` on a clean clone of 62e96c0 (the tree of 9afabba, whose message was reworded after the run), alone on the machine, in 9 minutes 50 seconds, again with no such line and with the same SLVT share of 15.20%. The global placement of the first of these runs, at 204926d, read an SLVT share of 13.08% and no cell outside the approved list, and that of 4ba2cec 13.19%. The share rose with the descriptor-unit change of 936b675 (run trace-12).

@@ -84,7 +84,7 @@ The aim of 3,300 or fewer is met: 3,166 in the final netlist, 134 under it. The 
 The crossing on the final database
 ----------------------------------
 
-The final database with its extracted parasitics, one corner a session, constraints read after the parasitics and clocks propagated, through a probe outside the repository (``xing.tcl``, rewritten for this run after the machine was replaced; it counts the worst path to each endpoint). "Macro" counts endpoints on macro pins, "flop" the registers. Release 1.1's column is from the probe of run signoff-10.
+The final database with its extracted parasitics, one corner a session, constraints read after the parasitics and clocks propagated, by ``scripts/crossing_report.tcl`` (``make flow-crossings``), which counts the worst path to each endpoint. "Macro" counts endpoints on macro pins, "flop" the registers, and no crossing path ends on a port. The script was run on this build in run trace-12 and gave every figure below. Release 1.1's column is the same count in run signoff-10, made before the script was in the repository.
 
 ::
 
@@ -231,7 +231,7 @@ Not done
 
 - The remaining small classes were not read path by path: 133 buffers between registers of one clock, 163 on ``core_clk`` to ``mem_clk`` paths, 14 on ``core_clk`` write data and 17 behind ``scan_in``.
 - A setting between six and seven delay buffers, or above seven, was not tried.
-- The rise of the ``core_clk`` port-register skew at TT and FF against release 1.1 was not traced.
+- The rise of the ``core_clk`` port-register skew at TT and FF against release 1.1 was not traced here. Run trace-12 traces it to the routes of two clock nets.
 - Release 1.1 (commit 2c9d202) was not built in one piece: run signoff-11 was ended in its repair stage (run table).
-- The 2.5 ps between sign-off's shift-mode hold at SS and the own sessions' was not traced.
-- The SLVT share of CI's global placement (15.20% at 3cc054c, 13.08% in an earlier record) was not compared stage by stage.
+- The 2.5 ps between sign-off's shift-mode hold at SS and the own sessions' was not traced here. Run trace-12 traces it to the clock gates, which pass no rising edge in the own sessions in shift mode.
+- The SLVT share of CI's global placement (15.20% at 3cc054c, 13.08% in an earlier record) was not compared stage by stage here. Run trace-12 finds the rise at commit 936b675.

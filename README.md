@@ -1,6 +1,6 @@
 # Coral-CC
 
-Coral-CC is the bindless constant cache of the GPU shader core. It takes a warp's constant load (a 20-bit buffer handle, a 32-lane active mask and a 16-bit byte offset per lane), finds the buffer's descriptor in a two-way descriptor cache, reads every active lane's dword from a 16 KB four-way line cache and returns one 1,024-bit response. It is one flat block, `coral_cc`, with seven SRAM macros, built for ASAP7 at a 1.1 GHz core clock with the yield-approved cell subset. The chip carries one copy in each of its 144 shader cores.
+Coral-CC is the bindless constant cache of the GPU shader core. It takes a warp's constant load (a 20-bit buffer handle, a 32-lane active mask and a 16-bit byte offset per lane), finds the buffer's descriptor in a two-way descriptor cache, reads every active lane's dword from a 16 KB four-way line cache and returns one 1,024-bit response. It is one flat block, `coral_cc`, with seven SRAM macros, built for ASAP7 at a 1.1 GHz core clock with the yield-approved cell subset. The chip has one in each of its 144 shader cores.
 
 ![coral_cc final layout (run signoff-12, release 1.1.1): standard and fill cells blue, macros dark, replay-loop fence green, keep-out red](runs/final.png)
 
@@ -36,17 +36,18 @@ The figures are from the final database of run signoff-12 (release 1.1.1, commit
 | 1.0.1 | 6067f94 | signoff-9, handoff-3 | hand-off views: timing model pair, keep-out open in the LEF abstract |
 | 1.1 | 2c9d202 | signoff-10 | scan chains stitched again after the clock tree, `mem_clk` tree later, hold buffers down to 3,873 |
 | 1.1.1 | cea2645 | signoff-12 | `mem_clk` one delay buffer later, hold buffers down to 3,166 |
-| 1.2 | none | none | in progress: ECO 1 on the release 1.1.1 database, refusing loads through a null descriptor (Coral-CC interface, Errors, check 4); not yet signed off from a clean checkout |
+| 1.2 | none | eco1-1 to eco1-3 | in progress: ECO 1 on release 1.1.1's database refuses loads through a null descriptor (Coral-CC interface, Errors, check 4) |
 
 The release records and their comparisons are in [Coral-CC releases](runs/releases.rst), and what the chip team needs is in [Coral-CC integration notes](doc/integration.rst).
 
 ## Open
 
-- Release 1.1 has not been built in one piece. Run signoff-10 built it in two pieces, and its repeat, signoff-11, was ended in the repair stage for want of memory.
-- The flops behind input ports keep 1,957 hold buffers (run signoff-12), because the port budgets' reference register and the request registers hang on different clock trees (run hold-3).
-- Sign-off's shift-mode hold at SS is 2.5 ps below the flow's report and the hand-off views' session (run signoff-12). It was not traced.
+- Release 1.1 has not been built in one piece (signoff-10 ran in two; its repeat signoff-11 ran out of memory).
+- The flops behind input ports keep 1,957 hold buffers (signoff-12): the port budgets' reference register and the request registers sit on different clock trees (hold-3).
+- The flow's shift-mode sessions leave registers behind clock gates untimed, since the kit's libraries give a gate held by its test enable no edge, so they read 29.08 ps of SS hold where sign-off reads 26.54 ps (run trace-12).
 - Four mutants survive (9, 10, 97 and 104, run signoff-12).
-- Power and IR drop are estimates, since the SRAM macros have typical views only. LVS traces metal and vias to the cells' pins, since the kit has no LVS deck.
+- Power and IR drop are estimates (typical SRAM views only). LVS traces metal and vias to the cells' pins (the kit has no LVS deck).
+- Release 1.2 (ECO 1) misses setup on the descriptor macros' write-data bit 1 (best -15.1 ps, eco1-3).
 - The pending list is empty.
 
 ## Tools
