@@ -548,3 +548,6 @@ In the RTL, the descriptor unit forms ``fill_usable`` from the selected fill ent
 In the netlist, the selected valid bit and size bits are the outputs of the fill entry's select gates. The size bits reach the descriptor write data through gates that mask them during a sweep. The ECO takes each size bit at its select gate, ahead of the buffers and the mask, so the new OR sees the fill entry itself. Six of the mask gates form their bit as the OR of two terms, and both terms are taken, so the OR has 21 inputs. From the approved cells it is seven NOR3 cells, two AND3 cells and one NAND3. One AND2 then gates write-data bit 1 behind its sweep mask, and a second gates the valid bit where it enters the next state of ``dc_entry_valid``. The valid bit's other load, the lane groups' served-lane term, keeps the raw bit, as in the RTL. The size bits are taken at their select gates because bit 62 reaches its mask gate about 900 ps after the core clock edge at the slow corner, and four more levels there would miss the macro's setup on write-data bit 1 (246 ps of slack in release 1.1.1). The estimate is 12 cells added, none removed or moved, and 35 nets routed again: 12 new nets, the 21 size-bit nets that gain a load, the write-data net whose driver changes and the valid-bit net whose load changes.
 
 The ECO stage (``flow/coral_cc/eco1.tcl``, flow variant ``eco1``) finds every object by its register or net name, places the new cells in free sites beside the gates that they read, with every start cell locked and only the fill cells under them taken out, routes the changed nets by an incremental global route and a detailed route, repairs timing only on the new cells, and refills, extracts and streams the GDS through the stock final report. Its sign-off configuration, ``signoff/coral_cc_eco1.toml``, holds the same limits as ``coral_cc`` and a frozen table that keeps the ports, pins, pin order, outline, placement and clock tree of release 1.1.1's final database.
+
+The three trials of this gate change (runs eco1-1 to eco1-3) missed setup at SS on write-data bit 1 of the descriptor macros by 61.7, 37.5 and 15.1 ps, since the fill entry's size bits reach the write data with 63.7 ps of slack on bit 62 and the OR adds four cell levels and a long wire, and the taps at the select gates slowed the lane groups' bound compares as well. The change is to be revised so that the write data stays as it is: the cache word keeps the entry's valid bit, the hit-side check reads the cached size from the macros' read data, and only the fill-side check of a load that fills its own entry uses the fill entry's size bits.
+
