@@ -540,7 +540,7 @@ signoff-11 repeated release 1.1 from a clean clone of its commit 2c9d202, to bui
 
 eco1-1 and eco1-2 are trials of the ECO 1 stage on a copy of signoff-12's build folder, not clean-checkout runs; their records give the paths, the loads on the fill entry's select gates that they found, and the next fix. The ECO stage took 38 minutes in eco1-1, 30 of them in the detailed route at 8 threads (27 GB at its peak).
 
-``make ci`` through ``.ci/run`` on a clean clone of af1d50d (ECO 1's sources, stage and own checks), with an empty HOME beside the sign-off run of eco1-1, passed in 12 minutes 51 seconds, with the ECO configuration's lock, design, bench, coverage and mutants.
+``make ci`` through ``.ci/run`` on a clean clone of af1d50d (ECO 1's sources, stage and own checks), with an empty HOME beside the sign-off run of eco1-1, passed in 12 minutes 51 seconds, with the ECO configuration's lock, design, bench, coverage and mutants, and on a clean clone of 0fa8240 (the trials' records, the crossing report and the new four-state case) in 12 minutes 22 seconds.
 
 After release 1.1.1 (commit cea2645), later commits add records and documents, and make the chip-level session's judge (``make handoff-chip``) compare the shift mode too, with a shift-mode report from ``make flow-report-final`` and a case of its own. They change no script or recipe of the stages that build the final database.
 
