@@ -543,11 +543,11 @@ ECO 1: null descriptors
 
 Release 1.2 refuses a load through a valid table entry whose size is under 4 bytes, as check 4 of the interface manual's error rules. The change is made as an ECO on release 1.1.1's final database, whose RTL, scripts and layout stay as they are.
 
-In the RTL, the descriptor unit forms ``fill_usable`` from the selected fill entry: its valid bit, and bits 80:66 of its size not all zero. That one signal takes the place of the entry's valid bit in two places, the valid bit of the word written into the descriptor cache and the fill input of ``dc_entry_valid``. A later hit on a null entry therefore reads a word that is not valid and fails as check 3 does, and a load whose entry is filled in its own miss fails through ``dc_entry_valid``. No register, pass or memory request is added, and the unit's replacement state, which follows the tag valid bit, does not change. The patches are ``eco/rtl.patch`` and ``eco/bench.patch``, which make applies to a copy under ``build/eco1``.
+In the RTL, the descriptor unit refuses a null entry where the entry's validity enters the compare stage, in the next state of ``dc_entry_valid``. On a hit, ``hit_usable`` is bit 1 of the cache word with bits 76:62 of the word (the entry's size bits 80:66) not all zero. When a miss is filled, ``fill_usable`` is the fill entry's valid bit with its bits 80:66 not all zero. The cache word holds the entry as it is, so the write data, the tag valid bit and the replacement state do not change, and a null entry is cached like any valid one. A later hit on it fails through ``dc_entry_valid``, as does a load whose entry is filled in its own miss. The lane groups' served lanes keep the raw valid bit: with a size under 4 bytes every lane is out of bounds, so no lane is served and ``rsp_data`` is 0. No register, pass or memory request is added. The patches are ``eco/rtl.patch`` and ``eco/bench.patch``, which make applies to a copy under ``build/eco1``.
 
-In the netlist, the selected valid bit and size bits are the outputs of the fill entry's select gates. The size bits reach the descriptor write data through gates that mask them during a sweep. The ECO takes each size bit at its select gate, ahead of the buffers and the mask, so the new OR sees the fill entry itself. Six of the mask gates form their bit as the OR of two terms, and both terms are taken, so the OR has 21 inputs. From the approved cells it is seven NOR3 cells, two AND3 cells and one NAND3. One AND2 then gates write-data bit 1 behind its sweep mask, and a second gates the valid bit where it enters the next state of ``dc_entry_valid``. The valid bit's other load, the lane groups' served-lane term, keeps the raw bit, as in the RTL. The size bits are taken at their select gates because bit 62 reaches its mask gate about 900 ps after the core clock edge at the slow corner, and four more levels there would miss the macro's setup on write-data bit 1 (246 ps of slack in release 1.1.1). The estimate is 12 cells added, none removed or moved, and 35 nets routed again: 12 new nets, the 21 size-bit nets that gain a load, the write-data net whose driver changes and the valid-bit net whose load changes.
+In the netlist, the next state of ``dc_entry_valid`` is an AO21: the compare stage's advance ANDed with the hit word's bit 1, ORed with the fill and hold term. The hit word's bit 1 comes from one AO21, which selects ram1's read-data bit 1 by the inverted way-0 hit and ORs in an AND2 of ram0's bit 1 with the way-0 hit. The ECO ORs read-data bits 76:62 of each macro, taken at the macros' pins, in three OR5 cells and one OR3, selects the two ORs by the way-0 hit and its inverse in an AO22, and ANDs the result with the hit word's bit 1 where it enters the next-state gate. The way-0 hit and its inverse are taken at the nets of their buffer trees with the most setup slack, since their other nets drive the lane groups' way selects. The fill side takes the fill entry's size bits from the write-data path: each at the first net of its buffer chain that reaches only its sweep mask gate, and both terms where the mask gate forms the bit as the OR of two, 21 terms in all, ORed in four OR5 cells and one OR5 over them. An AND2 gates the fill valid bit where it enters the fill term of ``dc_entry_valid``. The write data, the served-lane term and every other load keep their nets. In release 1.1.1 at SS, read-data bits 76:62 keep 40.9 ps of setup slack or more at the macros' pins, the way-0 hit taps 169.7 and 282.0 ps, and the D pin of ``dc_entry_valid`` 291.4 ps, against about five new cell levels on the hit side. The estimate is 16 cells added, none removed, moved or resized, and 71 nets changed: 16 new nets and 55 existing nets that gain or lose a pin (30 read-data pin nets, 21 fill size terms, the two way-0 hit taps, and the hit word's and fill valid bit's nets into the next-state gates). Run eco1-1 routed 274 nets again for 35 changed nets, so about 560 are expected here.
 
 The ECO stage (``flow/coral_cc/eco1.tcl``, flow variant ``eco1``) finds every object by its register or net name, places the new cells in free sites beside the gates that they read, with every start cell locked and only the fill cells under them taken out, routes the changed nets by an incremental global route and a detailed route, repairs timing only on the new cells, and refills, extracts and streams the GDS through the stock final report. Its sign-off configuration, ``signoff/coral_cc_eco1.toml``, holds the same limits as ``coral_cc`` and a frozen table that keeps the ports, pins, pin order, outline, placement and clock tree of release 1.1.1's final database.
 
-The three trials of this gate change (runs eco1-1 to eco1-3) missed setup at SS on write-data bit 1 of the descriptor macros by 61.7, 37.5 and 15.1 ps, since the fill entry's size bits reach the write data with 63.7 ps of slack on bit 62 and the OR adds four cell levels and a long wire, and the taps at the select gates slowed the lane groups' bound compares as well. The change is to be revised so that the write data stays as it is: the cache word keeps the entry's valid bit, the hit-side check reads the cached size from the macros' read data, and only the fill-side check of a load that fills its own entry uses the fill entry's size bits.
+The first gate change (runs eco1-1 to eco1-3) put ``fill_usable`` into the cache word's valid bit as well, and missed setup at SS on write-data bit 1 of the descriptor macros by 61.7, 37.5 and 15.1 ps: the fill entry's size bits reach the write data with 63.7 ps of slack on bit 62, and the OR adds four cell levels and a long wire. The revision above leaves the write data as it is, and moves the hit-side check to the macros' read data, where the next state of ``dc_entry_valid`` has 291.4 ps of slack.
 

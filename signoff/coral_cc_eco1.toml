@@ -122,12 +122,13 @@ names = ["req_offset[48]", "req_offset[49]", "req_offset[64]", "req_offset[65]",
   "req_offset[465]", "req_offset[480]", "req_offset[481]", "req_offset[496]", "req_offset[497]"]
 reason = "bits 1:0 of each lane offset are ignored, since loads are dword aligned, and only lanes 0 to 2 carry them in a configuration packet"
 
-# the ECO's size, from its estimate of 12 cells added and 35 nets changed
-# The router also takes up the wires of neighbouring nets: 274 nets were routed again in run eco1-1, where the
-# estimate counted only the changed ones.
+# the ECO's size, from its estimate of 16 cells added and 71 nets changed (Coral-CC design plan, ECO 1: null
+# descriptors). The router also takes up the wires of neighbouring nets: run eco1-1 routed 274 nets again for 35
+# changed ones, which gives about 560 here. A threshold swap of a new cell leaves it an added cell, so no cell of the
+# release is resized.
 [[goal]]
 figure = "cells_added"
-max = 12
+max = 16
 
 [[goal]]
 figure = "cells_removed"
@@ -139,14 +140,19 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 12
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 600
 
-# the new error term of the descriptor unit, taken out of the patched RTL
+# the new error terms of the descriptor unit, each taken out of the patched RTL alone
 [[fault]]
-name = "null_term_dropped"
+name = "hit_term_dropped"
+build = "sed -i 's/^  assign hit_usable = .*/  assign hit_usable = hit_word[1];/' build/eco1/rtl/coral_desc.v"
+fails = "bench"
+
+[[fault]]
+name = "fill_term_dropped"
 build = "sed -i 's/^  assign fill_usable = .*/  assign fill_usable = fill_entry[96];/' build/eco1/rtl/coral_desc.v"
 fails = "bench"

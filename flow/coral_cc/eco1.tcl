@@ -147,14 +147,8 @@ if {[llength $valid_terms] != 1} {
   fail "the entry's valid bit is the OR of [llength $valid_terms] terms"
 }
 set valid [logic_net [lindex $valid_terms 0]]
-puts "eco1: [llength $size_terms] size terms, valid bit [$valid getName]"
-
-# write-data bit 1: one net at the pins of both macros, behind the mask gate
-set write_valid [input_net $ram {wd_in[1]}]
-if {[input_net [find_inst u_desc_ram1.u_macro] {wd_in[1]}] ne $write_valid} {
-  fail "write-data bit 1 of the two descriptor macros comes from two nets"
-}
-set write_gate [[output_iterm [logic_net $write_valid]] getInst]
+set write_gate [[output_iterm [logic_net [input_net $ram {wd_in[1]}]]] getInst]
+puts "eco1: [llength $size_terms] fill size terms, fill valid bit [$valid getName]"
 
 # The loads of the valid bit, through its buffers, that reach dc_entry_valid within three cells take the new term,
 # and they must be on one net. Its other loads (the lane groups' served lanes) keep the valid bit as it is.
@@ -208,6 +202,115 @@ set entry_net [[lindex $entry_loads 0] getNet]
 puts "eco1: the valid bit feeds [$write_gate getName] and\
   [join [lmap iterm $entry_loads {concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] {, }]"
 
+# On a hit, dc_entry_valid takes bit 1 of the cache word, which the netlist forms in one gate as
+#   hit_word[1] = ram1.rd_out[1] & ~hit0 | (ram0.rd_out[1] & hit0)
+# from ram1's read-data bit 1, the inverted tag hit of way 0, and an AND2 of ram0's bit 1 with the tag hit. The input
+# of dc_entry_valid's next-state gate that carries this bit takes the new hit-side term; the bit's other loads (the
+# served lanes) keep it as it is. Any other gate shape stops the stage.
+set ram1 [find_inst u_desc_ram1.u_macro]
+proc read_net {macro bit} {
+  set iterm [$macro findITerm "rd_out\[$bit\]"]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    fail "[$macro getName] has no net on rd_out\[$bit\]"
+  }
+  return [$iterm getNet]
+}
+set d_gate [[output_iterm $valid_d] getInst]
+set hit_pins {}
+foreach iterm [$d_gate getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set source [[output_iterm [logic_net [$iterm getNet]]] getInst]
+  foreach input [$source getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL" && [logic_net [$input getNet]] eq [read_net $ram1 1]} {
+      lappend hit_pins $iterm
+      set hit_gate $source
+    }
+  }
+}
+if {[llength $hit_pins] != 1} {
+  fail "[llength $hit_pins] inputs of [$d_gate getName] come from a gate on ram1's read-data bit 1"
+}
+set hit_pin [lindex $hit_pins 0]
+if {![regexp {^AO21x} [[$hit_gate getMaster] getName]]} {
+  fail "the hit word's bit 1 comes from [$hit_gate getName] ([[$hit_gate getMaster] getName])"
+}
+set not_hit0 ""
+foreach pin {A1 A2} {
+  set net [input_net $hit_gate $pin]
+  if {[logic_net $net] ne [read_net $ram1 1]} {
+    set not_hit0 [logic_net $net]
+  }
+}
+set ram0_term [[output_iterm [logic_net [input_net $hit_gate B]]] getInst]
+set hit0 ""
+if {[regexp {^AND2x} [[$ram0_term getMaster] getName]]} {
+  foreach pin {A B} {
+    set net [logic_net [input_net $ram0_term $pin]]
+    if {$net ne [read_net $ram 1]} {
+      set hit0 $net
+    }
+  }
+}
+if {$not_hit0 eq "" || $hit0 eq ""} {
+  fail "the hit word's bit 1 at [$hit_gate getName] does not have the shape of a select by the way-0 hit"
+}
+# hit0 and its inverse must be a NOR and an OR of the same terms
+proc gate_terms {net} {
+  set gate [[output_iterm $net] getInst]
+  return [list [regsub {x.*$} [[$gate getMaster] getName] {}] \
+    [lsort [lmap iterm [$gate getITerms] {if {![$iterm isInputSignal]} continue; [logic_net [$iterm getNet]] getName}]]]
+}
+lassign [gate_terms $hit0] hit0_kind hit0_terms
+lassign [gate_terms $not_hit0] not_kind not_terms
+if {![regexp {^NOR[0-9]$} $hit0_kind] || $not_kind ne [string range $hit0_kind 1 end] || $hit0_terms ne $not_terms} {
+  fail "way-0 hit [$hit0 getName] ($hit0_kind of $hit0_terms) and [$not_hit0 getName] ($not_kind of $not_terms) are\
+    not a NOR and an OR of the same terms"
+}
+puts "eco1: the hit word's bit 1 comes from [$hit_gate getName] into [$d_gate getName]/[[$hit_pin getMTerm] getName];\
+  way-0 hit [$hit0 getName], its inverse [$not_hit0 getName]"
+
+# The way-0 hit and its inverse are taken on the net of their buffer trees with the most setup slack, since the trees'
+# other nets carry the lane groups' way selects. Read-data bits 76:62 of both macros are taken at the macros' pins,
+# where 40 ps of slack or more remain in release 1.1.1 and the new cells can sit beside the pins.
+proc sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    fail "no timing pin $name"
+  }
+  return $pin
+}
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+      lappend nets {*}[tree_nets [[[$iterm getInst] findITerm Y] getNet]]
+    }
+  }
+  return $nets
+}
+proc best_tap {net} {
+  set best ""
+  foreach each [tree_nets $net] {
+    set slack [get_property [sta_pin [output_iterm $each]] slack_max]
+    if {$best eq "" || $slack > [lindex $best 0]} {
+      set best [list $slack $each]
+    }
+  }
+  puts "eco1: [$net getName] taken at [[lindex $best 1] getName], [format %.1f [lindex $best 0]] ps of slack"
+  return [lindex $best 1]
+}
+set hit0_tap [best_tap $hit0]
+set not_hit0_tap [best_tap $not_hit0]
+set size0_terms {}
+set size1_terms {}
+for {set bit 62} {$bit <= 76} {incr bit} {
+  lappend size0_terms [read_net $ram $bit]
+  lappend size1_terms [read_net $ram1 $bit]
+}
+
 # cells and nets before the change
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -222,11 +325,11 @@ source [file join [file dirname [info script]] global_route_pre.tcl]
 global_route -start_incremental
 
 # new logic
-# fill_usable = valid & (size[80:66] != 0), from the approved cells: NOR3 over the size terms, AND3 over their
-# outputs and a NAND3 at the root. One AND2 gates write-data bit 1 at the macros' pins, behind its sweep mask and its
-# buffer, and one gates the valid bit where it enters dc_entry_valid's next state. The NAND3 drives the wire from the
-# fill entry's select gates to the descriptor unit, so it and the cells after it take the stronger sizes: with x1
-# cells and the write-data gate ahead of the buffer, the first trial (run eco1-1) missed setup at the macros by 61.7 ps.
+# fill_usable = valid & (fill size[80:66] != 0): an OR of the fill entry's size terms, ANDed with the valid bit where
+# it enters dc_entry_valid's fill input.
+# hit_usable = hit_word[1] & (hit_word[76:62] != 0): an OR of each macro's read-data bits 76:62, selected by the way-0
+# hit in an AO22, ANDed with the hit word's bit 1 where it enters dc_entry_valid's next state.
+# Each OR is OR5 cells over its terms and one OR cell over theirs, from the approved cells.
 set added {}
 proc new_cell {master name inputs {output ""}} {
   set lib_master [$::db findMaster ${master}_ASAP7_75t_$::flavour]
@@ -252,51 +355,42 @@ proc new_cell {master name inputs {output ""}} {
   return $output
 }
 
-proc gate_by_width {kind nets name} {
-  set width [llength $nets]
-  if {$width == 1 && $kind eq "NAND"} {
-    return [new_cell INVx1 $name $nets]
+proc or_tree {nets name} {
+  set level 0
+  while {[llength $nets] > 1} {
+    set next {}
+    set index 0
+    for {set first 0} {$first < [llength $nets]} {incr first 5} {
+      set group [lrange $nets $first [expr {$first + 4}]]
+      if {[llength $group] == 1} {
+        lappend next [lindex $group 0]
+      } else {
+        set drive [expr {$level == 0 ? "x1" : "x2"}]
+        lappend next [new_cell OR[llength $group]$drive ${name}_or${level}_$index $group]
+      }
+      incr index
+    }
+    set nets $next
+    incr level
   }
-  if {$width == 1} {
-    return [lindex $nets 0]
-  }
-  set drive [expr {$kind eq "NOR" ? "x1" : "x2"}]
-  return [new_cell ${kind}${width}$drive $name $nets]
+  return [lindex $nets 0]
 }
 
-proc without_blanks {list} {
-  return [lmap item $list {if {$item eq ""} continue; set item}]
-}
-
-set level {}
-set index 0
-foreach {a b c} $size_terms {
-  lappend level [gate_by_width NOR [without_blanks [list $a $b $c]] nor$index]
-  incr index
-}
-set index 0
-while {[llength $level] > 3} {
-  set next {}
-  foreach {a b c} $level {
-    lappend next [gate_by_width AND [without_blanks [list $a $b $c]] and$index]
-    incr index
-  }
-  set level $next
-}
-set sized [gate_by_width NAND $level sized]
-
-# write-data bit 1: the buffer ahead of the macros drives a net of its own, and the AND2 drives the macros' pins
-set write_raw [odb::dbNet_create $block eco1_write_valid_raw]
-set write_output [output_iterm $write_valid]
-$write_output disconnect
-$write_output connect $write_raw
-new_cell AND2x4 write_valid [list $write_raw $sized] $write_valid
-
-# dc_entry_valid's fill input
-set entry_and [new_cell AND2x2 entry_valid [list $entry_net $sized]]
+# the terms that cut existing nets go first, so that placement below finds their cells placed
+set fill_and_net [odb::dbNet_create $block eco1_fill_valid_y]
+set hit_and_net [odb::dbNet_create $block eco1_hit_valid_y]
+set hit_size_net [odb::dbNet_create $block eco1_hit_size_y]
+set fill_size [or_tree $size_terms fill]
+set size0 [or_tree $size0_terms way0]
+set size1 [or_tree $size1_terms way1]
+new_cell AO22x1 hit_size [list $hit0_tap $size0 $not_hit0_tap $size1] $hit_size_net
+new_cell AND2x2 hit_valid [list [$hit_pin getNet] $hit_size_net] $hit_and_net
+new_cell AND2x2 fill_valid [list $entry_net $fill_size] $fill_and_net
+$hit_pin disconnect
+$hit_pin connect $hit_and_net
 foreach iterm $entry_loads {
   $iterm disconnect
-  $iterm connect $entry_and
+  $iterm connect $fill_and_net
 }
 puts "eco1: [llength $added] cells added: [join [lmap inst $added {[$inst getMaster] getName}] {, }]"
 
@@ -344,10 +438,10 @@ foreach row [$block getRows] {
   dict set rows [$box yMin] [list [$row getOrient] [$box xMin] [[$row getSite] getWidth]]
 }
 
-# The two AND2 cells go first, beside the cells whose nets they cut, then the OR from its inputs on, so that each
-# cell finds placed cells on its inputs and, for the NAND3, on its outputs too.
+# The two AND2 cells go first, beside the cells whose nets they cut, then the AO22, then each OR from its inputs on,
+# so that each cell finds placed cells on its inputs and, at the top of each OR, on its output too.
 set removed_fill {}
-foreach inst [concat [lrange $added end-1 end] [lrange $added 0 end-2]] {
+foreach inst [concat [lreverse [lrange $added end-2 end]] [lrange $added 0 end-3]] {
   set centre [connected_centre $inst]
   if {![llength $centre]} {
     fail "[$inst getName] connects to no placed cell"
@@ -474,6 +568,10 @@ proc cone_slack {kind} {
 set setup [cone_slack max]
 set hold [cone_slack min]
 puts "eco1: through the [llength $changed] changed nets, on the global route's estimate, setup $setup ps, hold $hold ps"
+# A trial may end the stage here, which fails it, so that no database is written from a stage that did not route.
+if {[info exists ::env(ECO1_STOP_AT)] && $::env(ECO1_STOP_AT) eq "estimate"} {
+  fail "stopped after the estimate, as ECO1_STOP_AT asks"
+}
 
 # routing
 set_propagated_clock [all_clocks]
@@ -517,19 +615,26 @@ foreach corner $::env(CORNERS) {
 set setup [cone_slack max]
 set hold [cone_slack min]
 puts "eco1: through the changed nets, on the routed wires, setup $setup ps, hold $hold ps"
+# The repair swaps each new cell whose output has less setup slack than the margin to its SLVT twin, of the same size
+# and footprint. repair_timing was dropped for this: with every other cell held it sized an AND2x4 up to x6 despite
+# -match_cell_footprint (run eco1-3), and it crashed in buffer removal (run eco1-2).
 if {$setup < $::env(ECO1_SETUP_MARGIN)} {
-  set_dont_touch [get_cells *]
-  set_dont_touch [get_nets *]
-  unset_dont_touch [get_cells eco1_*]
-  # Buffer removal is skipped too: with every other cell held it crashed the resizer (run eco1-2).
-  repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN) -match_cell_footprint -skip_buffering \
-    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
-  unset_dont_touch [get_cells *]
-  unset_dont_touch [get_nets *]
+  set swapped {}
+  foreach inst $added {
+    set slack [get_property [sta_pin [$inst findITerm Y]] slack_max]
+    set name [[$inst getMaster] getName]
+    if {$slack < $::env(ECO1_SETUP_MARGIN) && [regsub {_ASAP7_75t_[A-Z]+$} $name {_ASAP7_75t_SL} twin]} {
+      set master [$db findMaster $twin]
+      if {$master eq "NULL"} {
+        fail "no SLVT twin $twin for [$inst getName]"
+      }
+      $inst swapMaster $master
+      lappend swapped "[$inst getName] $twin"
+    }
+  }
   set setup [cone_slack max]
   set hold [cone_slack min]
-  set masters [lmap inst $added {[$inst getMaster] getName}]
-  puts "eco1: after the repair, setup $setup ps, hold $hold ps: [join $masters {, }]"
+  puts "eco1: after [llength $swapped] threshold swaps, setup $setup ps, hold $hold ps: [join $swapped {, }]"
 }
 if {$setup < 0 || $hold < $::env(ECO1_HOLD_MARGIN)} {
   fail "the changed nets miss timing: setup $setup ps, hold $hold ps"
