@@ -57,7 +57,7 @@ MODEL_COMPARE_DIR := build/handoff_compare_eco1
 CHIP_DIR := build/handoff_chip_eco1
 HANDOFF_REFERENCE := --reference build/handoff/coral_cc.lef
 else
-$(ECO1_GDS): $(FLOW_GDS) flow/coral_cc/eco1.tcl
+$(ECO1_FINAL): $(FLOW_GDS) flow/coral_cc/eco1.tcl
 	rm -rf $(ECO1_RESULTS)
 	mkdir -p $(ECO1_RESULTS)
 	$(call FLOW_RUN,eco1,flow/coral_cc/eco1.tcl,FLOW_VARIANT=eco1 ECO1_IN=$(CURDIR)/$(FLOW_FINAL) \
@@ -66,7 +66,21 @@ $(ECO1_GDS): $(FLOW_GDS) flow/coral_cc/eco1.tcl
 	  NUM_CORES=$(ECO1_CORES))
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO1_RESULTS)/6_final.sdc
-	$(FLOW_ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
+	$(FLOW_ORFS) FLOW_VARIANT=eco1 do-6_report
+
+# The GDS is streamed from the final DEF. The router ended some wires of the ECO's route with a segment shorter than
+# the wire's width and an explicit extension, which KLayout's DEF reader joins into the path before it, so that the
+# GDS lacked the corner's extension that the database draws (run signoff-13: sign-off's lvs found 4 such shapes on M2
+# missing from the GDS, and the merge log named them). Each such segment is written as a path of its own first, and a
+# merge log that still reports a joined path stops the target.
+ECO1_MERGE_LOG = $(FLOW_WORK)/logs/asap7/coral_cc/eco1/6_1_merge.log
+
+$(ECO1_GDS): $(ECO1_FINAL) scripts/def_short_ends.py
+	python3 scripts/def_short_ends.py $(ECO1_RESULTS)/6_final.def
+	$(FLOW_ORFS) FLOW_VARIANT=eco1 do-gds
+	@if grep "Joining path" $(ECO1_MERGE_LOG); then \
+	  echo "eco1: the GDS stream joined the paths above, so the GDS differs from the database"; rm -f $@; exit 1; \
+	fi
 endif
 
 eco1: $(ECO1_GDS)
