@@ -57,13 +57,17 @@ MODEL_COMPARE_DIR := build/handoff_compare_eco1
 CHIP_DIR := build/handoff_chip_eco1
 HANDOFF_REFERENCE := --reference build/handoff/coral_cc.lef
 else
-$(ECO1_FINAL): $(FLOW_GDS) flow/coral_cc/eco1.tcl
+$(ECO1_FINAL): $(FLOW_GDS) flow/coral_cc/eco1.tcl flow/coral_cc/eco1_finish.tcl
 	rm -rf $(ECO1_RESULTS)
 	mkdir -p $(ECO1_RESULTS)
 	$(call FLOW_RUN,eco1,flow/coral_cc/eco1.tcl,FLOW_VARIANT=eco1 ECO1_IN=$(CURDIR)/$(FLOW_FINAL) \
 	  ECO1_SPEF=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_final.spef ECO1_OUT=$(CURDIR)/$(ECO1_RESULTS)/6_1_fill.odb \
 	  ECO1_FLAVOUR=$(ECO1_FLAVOUR) ECO1_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) \
+	  ECO1_ROUTED=$(CURDIR)/$(ECO1_RESULTS)/6_0_routed.odb ECO1_SWAPS=$(CURDIR)/$(ECO1_RESULTS)/eco1_masters.txt \
 	  NUM_CORES=$(ECO1_CORES))
+	$(call FLOW_RUN,eco1_finish,flow/coral_cc/eco1_finish.tcl,FLOW_VARIANT=eco1 \
+	  ECO1_ROUTED=$(CURDIR)/$(ECO1_RESULTS)/6_0_routed.odb ECO1_SWAPS=$(CURDIR)/$(ECO1_RESULTS)/eco1_masters.txt \
+	  ECO1_OUT=$(CURDIR)/$(ECO1_RESULTS)/6_1_fill.odb)
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO1_RESULTS)/6_final.sdc
 	$(FLOW_ORFS) FLOW_VARIANT=eco1 do-6_report

@@ -605,6 +605,11 @@ if {$failed} {
 # The estimate above misses what the detailed route gives: in run eco1-1 it read +27.9 ps where the final report
 # read -61.7 ps. The routed database is extracted here, and a setup miss through the changed nets is repaired by
 # threshold swaps of the new cells alone, which keep their size and place, while every other cell and net is held.
+# extract_parasitics drops the router's patches from every wire (run signoff-13: sign-off's routing check found the
+# minimum-area and corner-spacing rules broken on every layer, and every net counted as routed again), so the routed
+# database is written first. The extraction, the timing and the choice of threshold swaps run on this session's copy,
+# and the second session (eco1_finish.tcl) applies the swaps and the fill to the written database.
+orfs_write_db $::env(ECO1_ROUTED)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set routed_spef $::env(RESULTS_DIR)/eco1_routed.spef
@@ -640,15 +645,11 @@ if {$setup < 0 || $hold < $::env(ECO1_HOLD_MARGIN)} {
   fail "the changed nets miss timing: setup $setup ps, hold $hold ps"
 }
 
-# fill, supplies and the database
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-set refilled 0
-foreach inst [$block getInsts] {
-  if {[string match FILLER_* [$inst getName]] && ![dict exists $before [$inst getName]]} {
-    incr refilled
-  }
+# the swaps for the second session, one cell and its master a line
+set swap_file [open $::env(ECO1_SWAPS) w]
+foreach inst $added {
+  puts $swap_file "[$inst getName] [[$inst getMaster] getName]"
 }
-puts "eco1: [llength $added] cells added, [llength $removed_fill] fill cells taken out, $refilled fill cells put back"
-orfs_write_db $::env(ECO1_OUT)
+close $swap_file
+puts "eco1: [llength $added] cells added, [llength $removed_fill] fill cells taken out; masters written to\
+  $::env(ECO1_SWAPS)"
