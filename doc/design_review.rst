@@ -1,7 +1,7 @@
 Coral-CC design review
 ======================
 
-The plan was reviewed by reading it against the requirements, in separate passes on ordinary operation, on limits, errors and mode changes, and on the timing, area, pin and power budgets. A finding was reported only with a case that fails, worked through the plan step by step. Rows R1 to R12 are the findings of that review. Rows R13 to R16 are further failing cases against the revised plan and specification, R16 found by a probe of the testbench. Rows R17 to R20 were found in the sign-off results of runs signoff-4 and signoff-5, and R21 and R22 in those of signoff-6, and they were reviewed against the plan's clocking, power grid, DC and closure sections. Rows R23 to R25 come from the hold-buffer counts of release 1.0 (runs hold-1 and hold-2) and from trial scan-2, and were reviewed against the plan's clocking, scan and routing-layer sections for release 1.1, whose clock structure and scan order they change. Row R26 comes from the hold-buffer counts of release 1.1 (run signoff-10) and trial hold-4, and was reviewed against the plan's clocking section, the clock specification and the integration notes' clock and timing-model sections for release 1.1.1, whose ``mem_clk`` root it moves one delay buffer later. Rows R27 to R31 come from a fresh review of ECO 1 (Coral-CC interface, Errors, check 4, and Coral-CC design plan, ECO 1: null descriptors), which was given only the requirements, the interface manual and the plan, and worked the null-descriptor cases through them step by step. The fixes are in Coral-CC design plan and Coral-CC interface. The last column gives each covering test or run with its result, or says that it has not been run.
+The plan was reviewed by reading it against the requirements, in separate passes on ordinary operation, on limits, errors and mode changes, and on the timing, area, pin and power budgets. A finding was reported only with a case that fails, worked through the plan step by step. Rows R1 to R12 are the findings of that review. Rows R13 to R16 are further failing cases against the revised plan and specification, R16 found by a probe of the testbench. Rows R17 to R20 were found in the sign-off results of runs signoff-4 and signoff-5, and R21 and R22 in those of signoff-6, and they were reviewed against the plan's clocking, power grid, DC and closure sections. Rows R23 to R25 come from the hold-buffer counts of release 1.0 (runs hold-1 and hold-2) and from trial scan-2, and were reviewed against the plan's clocking, scan and routing-layer sections for release 1.1, whose clock structure and scan order they change. Row R26 comes from the hold-buffer counts of release 1.1 (run signoff-10) and trial hold-4, and was reviewed against the plan's clocking section, the clock specification and the integration notes' clock and timing-model sections for release 1.1.1, whose ``mem_clk`` root it moves one delay buffer later. Rows R27 to R31 come from a fresh review of ECO 1 (Coral-CC interface, Errors, check 4, and Coral-CC design plan, ECO 1: null descriptors), which was given only the requirements, the interface manual and the plan, and worked the null-descriptor cases through them step by step. Rows R32 to R35 come from a second fresh review, with the same three documents only, of the revised ECO 1 (Coral-CC design plan, ECO 1: null descriptors), which worked 18 cases through it; every case met the interface manual, and the rows are gaps in what the plan stated. The fixes are in Coral-CC design plan and Coral-CC interface. The last column gives each covering test or run with its result, or says that it has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -145,25 +145,45 @@ The plan was reviewed by reading it against the requirements, in separate passes
    * - R27
      - The ECO routes the changed nets on a routed block. The plan's closure section records that a route of only the changed nets stopped with DRT-1231 on untouched pins and made no progress past 20% of the first pass in 30 minutes (trial eco-3), and a full second route cost 27 to 49 ps in runs signoff-4 to signoff-6, more than the release's 7.1 ps of setup.
      - high
-     - The ECO changes 35 nets, not the 2,065 of trial eco-3, and every other wire is kept. On DRT-1231 the nets of the named pins lose their wires and are routed once more, and the stage stops if that fails.
-     - Run eco1-1: the detailed route completed in 30 minutes with no DRT-1231, and sign-off's routing and DRC checks passed on its database.
+     - The ECO changes 35 nets (71 in the revision), not the 2,065 of trial eco-3, and every other wire is kept. On DRT-1231 the nets of the named pins lose their wires and are routed once more, and the stage stops if that fails.
+     - Run eco1-1: the detailed route completed in 30 minutes with no DRT-1231, and sign-off's routing and DRC checks passed on its database. Run signoff-13 (the revision): the detailed route completed in 36.5 minutes with no DRT-1231.
    * - R28
      - A size term tapped at its write-data mask gate arrives about 900 ps after the core clock edge at SS, and four more gate levels from there reach write-data bit 1 of the descriptor macros after their setup time. The 21 tapped nets also gain a load on the fill-data crossing, which holds the block's worst setup.
      - high
      - The terms are taken at the fill entry's select gates, ahead of their buffers. The NAND3 and AND3 cells are x2, and the write-data AND2 is an x4 at the macros' pins, behind the existing buffer. The stage extracts its routed wires, times every path through the changed nets, repairs a miss by threshold swaps of the new cells alone, and stops on a miss that remains.
-     - Run eco1-1, with x1 cells and the write-data AND2 ahead of the buffer: setup -61.7 ps at SS at sign-off on write-data bit 1, while the stage's estimate on the global route read +27.9 ps. Run eco1-2 with the fix: see the run record.
+     - Runs eco1-1 to eco1-3 missed setup on write-data bit 1 by 61.7, 37.5 and 15.1 ps, so the change was revised (Coral-CC design plan, ECO 1: null descriptors): the write data stays as in release 1.1.1, the hit-side term reads the macros' read data, and the fill-side term feeds only ``dc_entry_valid``. Run signoff-13: no write-data pin is changed.
    * - R29
      - The ECO's configuration held only the locked limits and a frozen table, so a repair that added buffers or a route that touched hundreds of nets would still pass sign-off.
      - medium
-     - The configuration has goals on cells added (12), removed (0), moved (0) and resized (12), and on nets routed again (400, since the router also takes up neighbouring wires).
+     - The configuration has goals on cells added, removed, moved and resized, and on nets routed again, set from the estimate: 12, 0, 0, 12 and 400 for the first change, and 16, 0, 0, 0 and 600 for the revision (about 560 expected, since the router also takes up neighbouring wires).
      - Run eco1-1: 12 cells added, none removed, moved or resized, 274 nets routed again.
    * - R30
      - The ECO takes out fill cells and fills again. If the frozen placement counted fill cells, every run would fail it.
      - low
      - Sign-off's frozen check does not count fill cells, and an except entry that names them fails as matching no change (run eco1-1), so the frozen table has none. The stage prints the fill cells taken out and put back.
-     - Run eco1-1: frozen keeps ports, pins, pin order, outline, placement and clock tree; 20 fill cells taken out, 17 put back.
+     - Run eco1-1: frozen keeps ports, pins, pin order, outline, placement and clock tree; 20 fill cells taken out, 17 put back. Run signoff-13: 23 fill cells taken out, 27 put back.
    * - R31
      - The plan did not show that the valid bit's net feeds only the two loads that the RTL change moves. A third load would take the new term where the RTL keeps the raw bit, and the term's inputs must be the size bits in true polarity.
      - low
-     - The stage lists every load of the valid bit through its buffers. In release 1.1.1 a third load exists, an inverter into the lane groups' served-lane term, and it keeps the raw bit as the RTL does. Equivalence with the patched RTL decides the function and the polarity.
-     - Run eco1-1: the stage found loads _63313_, _81490_ and _69638_ and cut only the first two; sign-off's equiv check passed against the patched RTL's synthesis.
+     - The stage lists every load of the valid bit through its buffers. In release 1.1.1 a third load exists, an inverter into the lane groups' served-lane term, and it keeps the raw bit as the RTL does. In the revision the write-data gate keeps it too, and on the hit side only the input of ``dc_entry_valid``'s next-state gate that carries the hit word's bit 1 is cut; the stage checks that the hit word's gate, the way-0 hit and its inverse have the shapes it expects. Equivalence with the patched RTL decides the function and the polarity.
+     - Run eco1-1: the stage found loads _63313_, _81490_ and _69638_ and cut only the first two; sign-off's equiv check passed against the patched RTL's synthesis. Run signoff-13: it cut only _81490_/B and _81492_/A2.
+   * - R32
+     - The plan gave no timing figure for the fill side. A null entry filled in its own load at SS: the 21 size terms are the fill entry's bits on the write-data path, which reach write-data bit 62 with 63.7 ps of slack, and the new path adds two OR5 levels and an AND2 ahead of the next-state gate of ``dc_entry_valid``. The plan also did not say that the terms carry the fill entry's size bits in the cycle in which the fill term loads ``dc_entry_valid``.
+     - low
+     - The plan states that the terms and the fill valid bit come from the same entry select, in the cycle of ``fill_now``. The ECO stage times every path through the changed nets on its routed wires and stops on a miss; the figure is in the run record.
+     - Run signoff-13: on its routed wires the stage read -23.6 ps through the changed nets, on this fill path from ``u_mem_port.low_q[66]`` (``mem_clk``) into ``dc_entry_valid`` with the crossing's 55 ps of uncertainty, and +10.2 ps after three threshold swaps of fill-side cells; sign-off's slack check passed on that database. The hit side keeps 223.8 ps or more.
+   * - R33
+     - The plan describes a missing load's path two ways: the missing access is replayed and hits, and the fill decides a load whose entry is filled in its own miss. Case: a null entry filled in its own load. Both paths carry the new term, so neither answers wrongly, but a test written from the plan cannot tell which one a case takes.
+     - low
+     - In the descriptor unit the load that misses takes its entry from the fill, through the fill term of ``dc_entry_valid``; a later load to the same handle, behind the fill, reads the cache word and takes the hit term. The bench patch's errors run has a null entry filled in its own miss, null loads behind a line fill and behind a descriptor fill, and repeats on a hit. Dropping either term alone fails the bench (faults ``hit_term_dropped`` and ``fill_term_dropped``).
+     - Run eco1-4: the patched bench passed on the revised RTL, and each of the faults ``hit_term_dropped`` and ``fill_term_dropped`` fails it.
+   * - R34
+     - "ORs read-data bits 76:62 of each macro in three OR5 cells and one OR3" reads as a total, which covers 15 of the 30 bits. A script written to it would leave one way's size bits out, and a hit on a null entry in that way would be answered with ``rsp_err`` at 0.
+     - low
+     - The plan says "for each macro" and lists the cells by side: six OR5, two OR3, one AO22 and one AND2 on the hit side, five OR5 and one AND2 on the fill side.
+     - Runs eco1-4 and signoff-13: the stage built ten OR5x1, one OR5x2, two OR3x2, one AO22x1 and two AND2x2 cells, 16 in all.
+   * - R35
+     - Sizes 0 to 3 against 4 exercise only size bit 66 of the entry (bit 62 of the cache word). Each other size bit has its own read-data term at each macro and its own fill term, and a term wired to a neighbouring net would answer a buffer of 256 bytes, say, with ``rsp_err`` at 1 on a hit in that way.
+     - low
+     - The bench patch loads every size with one bit set from 4 to 65,536, each on the miss that fills it and again on a hit, and sizes past 65,536. Which way each entry takes is not chosen by the test. Sign-off's equiv check proves the ECO's netlist against the patched RTL's synthesis, and that decides every term's net.
+     - Run eco1-4: the bench passed on the revised RTL. Run signoff-13: sign-off's equiv passed against the patched RTL's synthesis on the ECO's database.

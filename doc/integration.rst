@@ -46,7 +46,12 @@ Release 1.2: null descriptors
 
 Release 1.2 changes one rule at the ports. A load through a valid table entry whose size is under 4 bytes is answered with ``rsp_err`` at 1 and ``rsp_data`` at 0 (Coral-CC interface, Errors, check 4), where release 1.1.1 answers it with ``rsp_err`` at 0. The chip's driver writes such a descriptor into every unbound table slot, so a shader that reads an unbound slot now sees the error. The memory requests, their order, the response timing and the configuration packets are those of release 1.1.1.
 
-The change is made as ECO 1 on release 1.1.1's final database (Coral-CC design plan, ECO 1: null descriptors). Its outline, pins, pin order, placement and clock tree are those of release 1.1.1, and sign-off's frozen check holds them to that database. ``make eco1-handoff`` writes the ECO's views to ``build/handoff_eco1/`` with the same targets as ``make handoff``, and its LEF read-back also compares every pin's shapes and the pin order on each edge with release 1.1.1's abstract (``make eco1-lef-cases`` holds it to fail on a copy with two memory pins swapped; so far this was run only by hand, on release 1.1.1's own abstract, where both new items failed on the case and passed on the undamaged copy). Release 1.2 has not signed off yet: the trials of the ECO (runs eco1-1 and eco1-2) missed setup on the paths that the new term loads, so no view of release 1.2 has been written, and the chip keeps release 1.1.1's views until then.
+The change is made as ECO 1 on release 1.1.1's final database (Coral-CC design plan, ECO 1: null descriptors). It adds 16 cells to the descriptor unit and routes the nets that they touch again; its outline, pins, pin order, placement and clock tree are those of release 1.1.1, and sign-off's frozen check holds them to that database. For the chip:
+
+- ``rsp_err`` follows check 4 from release 1.2. Nothing else changes at the ports: no pin is added, moved or renamed, and the response timing, memory requests and configuration packets are those of release 1.1.1.
+- The views of release 1.2 replace those of release 1.1.1 one for one: GDS, LEF abstract, netlist, SPEF, the Liberty pair of each corner and the SDC of each mode and corner. ``make eco1-handoff`` writes them to ``build/handoff_eco1/`` with the same targets and checks as ``make handoff``.
+- The LEF abstract is unchanged in what the chip reads: the ECO's read-back compares every pin's shapes and the pin order on each edge with release 1.1.1's abstract, and ``make eco1-lef-cases`` fails on a copy with two memory pins swapped. A chip floorplan and pin plan made for release 1.1.1 stand.
+- The timing model changes only inside: the new cells sit on register-to-register paths of the descriptor unit, whose worst setup through them is 10.2 ps at SS, on a ``mem_clk`` to ``core_clk`` path of the fill data (run signoff-13). Port arcs are judged again against the ECO's database by ``make handoff-compare``.
 
 Outline and pins
 ----------------

@@ -529,6 +529,24 @@ Each run that decided something has a record beside this table. Timing is at the
      - not reported
      - 0 router violations
      - 12 cells added, 5 of them swapped or sized by the repair
+   * - eco1-4
+     - 4833fdb, on the same copy
+     - revised ECO 1 stage to its estimate (stopped there by ``ECO1_STOP_AT``); equiv and frozen on an unrouted copy passed; patched bench, coverage, mutants and faults passed
+     - +40.9 through the changed nets, on the global route's estimate (release 1.1.1's own path)
+     - not reported
+     - +53.9 ps through the changed nets
+     - not reported
+     - not routed
+     - 16 cells added, 71 nets changed
+   * - signoff-13
+     - clean clone of ad644ea for release 1.1.1, then 7136f9a for ECO 1
+     - release 1.1.1 rebuilt (SIGNOFF PASS, 27 checks, lock not applicable in the clone's folder); ECO 1 stage and SIGNOFF FAIL for coral_cc_eco1 (routing, drc, lvs, goals)
+     - +7.1 at SS (release 1.1.1); +10.2 through the ECO's changed nets at SS after 3 threshold swaps
+     - not reported
+     - +7.2 ps at FF (release 1.1.1)
+     - not reported by the incremental route
+     - release 1.1.1 clean; the ECO's database had lost the router's patches (minimum area, corner spacing) and its GDS four wire ends
+     - 59,997 cells (release 1.1.1), 16 added by the ECO
 
 The figures of cts-1 are at placement parasitics and those of route-1 at global-route parasitics, both the flow's own with propagated clocks. From route-2 on, timing reads extracted parasitics. The flow's report of route-2 and eco-1 reads the flow's own extraction once for both corners, and the sign-off runs extract afresh.
 
