@@ -15,6 +15,7 @@ import re
 import sys
 
 POINT = re.compile(r'\(\s*(\S+)\s+(\S+)(?:\s+(\S+))?\s*\)')
+RECT = re.compile(r'\(\s*-?\d+\s+-?\d+\s+-?\d+\s+-?\d+\s*\)')
 TOKEN = re.compile(r'\([^)]*\)|[^\s()]+')
 VIA_LAYERS = re.compile(r'^VIA(\d)(\d)')
 
@@ -39,8 +40,18 @@ def split_statement(body, limit):
     items = []
     x = y = None
     current = layer
+    rect_next = False
     for token in rest:
-        if token.startswith('('):
+        if rect_next:
+            # a patch: RECT ( dx1 dy1 dx2 dy2 ) around the point before it, kept as written
+            if not RECT.fullmatch(token):
+                fail(f'unread patch {token}')
+            items.append(('word', token))
+            rect_next = False
+        elif token == 'RECT':
+            items.append(('word', token))
+            rect_next = True
+        elif token.startswith('('):
             match = POINT.fullmatch(token)
             if not match:
                 fail(f'unread point {token}')
@@ -58,6 +69,8 @@ def split_statement(body, limit):
             if found:
                 low, high = f'M{found.group(1)}', f'M{found.group(2)}'
                 current = high if current == low else low if current == high else current
+    if rect_next:
+        fail(f'patch without its rectangle: {body.strip()[:80]}')
     # a short last segment: the last two items are points on one layer, the last with an explicit extension
     if (len(items) >= 3 and items[-1][0] == 'point' and items[-2][0] == 'point' and items[-1][3] is not None
             and items[-1][4] == items[-2][4]):
