@@ -50,7 +50,8 @@ The change is made as ECO 1 on release 1.1.1's final database (Coral-CC design p
 
 - ``rsp_err`` follows check 4 from release 1.2. Nothing else changes at the ports: no pin is added, moved or renamed, and the response timing, memory requests and configuration packets are those of release 1.1.1.
 - The views of release 1.2 replace those of release 1.1.1 one for one: GDS, LEF abstract, netlist, SPEF, the Liberty pair of each corner and the SDC of each mode and corner. ``make eco1-handoff`` writes them to ``build/handoff_eco1/`` with the same targets and checks as ``make handoff``.
-- The LEF abstract is unchanged in what the chip reads: the ECO's read-back compares every pin's shapes and the pin order on each edge with release 1.1.1's abstract, and ``make eco1-lef-cases`` fails on a copy with two memory pins swapped. A chip floorplan and pin plan made for release 1.1.1 stand.
+- The LEF abstract is unchanged in what the chip reads: the ECO's read-back compares every pin's shapes and the pin order on each edge with release 1.1.1's abstract, and ``make eco1-lef-cases`` fails on a copy with two memory pins swapped. A chip floorplan and pin plan made for release 1.1.1 stand. In run signoff-13 this check passed on the views of the ECO's first database, which did not sign off; it was not yet run on the passing one.
+- Release 1.2 has not been released yet: its ECO reached SIGNOFF PASS in run signoff-13, but its views have not been handed off, and the chip keeps release 1.1.1's views until then.
 - The timing model changes only inside: the new cells sit on register-to-register paths of the descriptor unit, whose worst setup through them is 10.2 ps at SS, on a ``mem_clk`` to ``core_clk`` path of the fill data (run signoff-13). Port arcs are judged again against the ECO's database by ``make handoff-compare``.
 
 Outline and pins

@@ -23,7 +23,7 @@ A release of ``coral_cc`` is a commit whose flow built a final database that sig
      - run signoff-12, in one piece from commit 6bb8681
    * - 1.2
      - none yet
-     - not built
+     - run signoff-13 reached SIGNOFF PASS for the ECO on a rerun of its stage; not released
 
 Release 1.0
 -----------
@@ -148,4 +148,4 @@ Release 1.0's figures are from run signoff-9 (identical record to signoff-8), re
 Release 1.2
 -----------
 
-Release 1.2 is in progress. ECO 1 changes the final database of release 1.1.1 so that a load through a null descriptor, a valid table entry whose size is under 4 bytes, is refused (Coral-CC interface, Errors, check 4). Coral-CC design plan, ECO 1: null descriptors, describes the change. It has not been signed off from a clean checkout, and no run of it is recorded yet.
+Release 1.2 is in progress. ECO 1 changes the final database of release 1.1.1 so that a load through a null descriptor, a valid table entry whose size is under 4 bytes, is refused (Coral-CC interface, Errors, check 4). Coral-CC design plan, ECO 1: null descriptors, describes the change. Run signoff-13 built release 1.1.1 again from a clean clone (the same netlist and record, and its release run passed), and the revised ECO on that build reached SIGNOFF PASS for ``coral_cc_eco1`` with frozen passing, 16 cells added and 299 nets routed again. Its stage had to be run a second time on that build after two faults of the first run (the in-stage extraction dropped the router's patches, and the GDS stream joined four short wire ends), so release 1.2 still needs one run from a clean checkout, the release runs of both configurations and the hand-off of its views. The figures against release 1.1.1 are in run signoff-13.

@@ -540,13 +540,13 @@ Each run that decided something has a record beside this table. Timing is at the
      - 16 cells added, 71 nets changed
    * - signoff-13
      - clean clone of ad644ea for release 1.1.1, then 7136f9a for ECO 1
-     - release 1.1.1 rebuilt (SIGNOFF PASS, 27 checks, lock not applicable in the clone's folder); ECO 1 stage and SIGNOFF FAIL for coral_cc_eco1 (routing, drc, lvs, goals)
+     - release 1.1.1 rebuilt (SIGNOFF PASS, 27 checks, lock not applicable in the clone's folder; release run PASS, 29 checks); ECO 1 stage and SIGNOFF FAIL for coral_cc_eco1 (routing, drc, lvs, goals); after 7ec82ee and 0540263 the stage again on the same build and SIGNOFF PASS for coral_cc_eco1 (30 checks, with --record)
      - +7.1 at SS (release 1.1.1); +10.2 through the ECO's changed nets at SS after 3 threshold swaps
      - not reported
      - +7.2 ps at FF (release 1.1.1)
      - not reported by the incremental route
-     - release 1.1.1 clean; the ECO's database had lost the router's patches (minimum area, corner spacing) and its GDS four wire ends
-     - 59,997 cells (release 1.1.1), 16 added by the ECO
+     - release 1.1.1 clean; the first ECO database had lost the router's patches and its GDS four wire ends; the second clean
+     - 59,997 cells (release 1.1.1), 60,013 after the ECO (16 added, 299 nets routed again)
 
 The figures of cts-1 are at placement parasitics and those of route-1 at global-route parasitics, both the flow's own with propagated clocks. From route-2 on, timing reads extracted parasitics. The flow's report of route-2 and eco-1 reads the flow's own extraction once for both corners, and the sign-off runs extract afresh.
 

@@ -6,7 +6,7 @@ Coral-CC is the bindless constant cache of the GPU shader core. It takes a warp'
 
 ## Targets
 
-The figures are from the final database of run signoff-12 (release 1.1.1, commit 6bb8681 and the release commit cea2645) and its sign-off run, unless the row says otherwise.
+The figures are from the final database of run signoff-12 (release 1.1.1, commit 6bb8681 and the release commit cea2645) and its sign-off run, unless the row says otherwise. Run signoff-13 built release 1.1.1 again from a clean clone: the same netlist and sign-off record, and the release run passed.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -26,7 +26,7 @@ The figures are from the final database of run signoff-12 (release 1.1.1, commit
 | placed size | about 50,000 planned | 59,997 standard cells after the clock trees and repairs, 3,166 of them hold buffers; 52,754 cells after synthesis | signoff-12 |
 | scan chains | 16, 14 on core_clk and 2 on mem_clk | 7,997 flops, stitched again after the clock tree; the shift simulation passes through all 16 chains of the final netlist | signoff-12 |
 | DRC, LVS, antennas, routing | clean | clean: no DRC marker outside the rules that stock blocks break, LVS traced to every pin, 0 router markers; the kit has no antenna rules | signoff-12 |
-| hand-off timing model against the database | every port arc within 1 ps, setup and hold, SS and FF | 3,764 arcs a corner, all within 0.05 ps, and the case with one arc 10 ps late fails on that arc; the views' own session against the flow's worst slack in the functional mode: equal at both corners (SS 7.06 / 26.54 ps, FF 162.71 / 7.19 ps), which are also sign-off's; in shift mode the views' session equals the flow's shift-mode report at both corners, and sign-off's shift hold at SS is 2.5 ps lower than both (26.54 against 29.08 ps, not traced) | signoff-12 |
+| hand-off timing model against the database | every port arc within 1 ps, setup and hold, SS and FF | 3,764 arcs a corner, all within 0.05 ps; its case fails on the shifted arc; the views' own session equals the flow's worst slack in both modes at both corners (functional: SS 7.06 / 26.54 ps, FF 162.71 / 7.19 ps) | signoff-12 |
 
 ## Releases
 
@@ -36,7 +36,7 @@ The figures are from the final database of run signoff-12 (release 1.1.1, commit
 | 1.0.1 | 6067f94 | signoff-9, handoff-3 | hand-off views: timing model pair, keep-out open in the LEF abstract |
 | 1.1 | 2c9d202 | signoff-10 | scan chains stitched again after the clock tree, `mem_clk` tree later, hold buffers down to 3,873 |
 | 1.1.1 | cea2645 | signoff-12 | `mem_clk` one delay buffer later, hold buffers down to 3,166 |
-| 1.2 | none | eco1-1 to eco1-3 | in progress: ECO 1 on release 1.1.1's database refuses loads through a null descriptor (Coral-CC interface, Errors, check 4) |
+| 1.2 | not yet | signoff-13 | in progress: ECO 1 on release 1.1.1's database refuses loads through a null descriptor (Coral-CC interface, Errors, check 4) |
 
 The release records and their comparisons are in [Coral-CC releases](runs/releases.rst), and what the chip team needs is in [Coral-CC integration notes](doc/integration.rst).
 
@@ -44,10 +44,10 @@ The release records and their comparisons are in [Coral-CC releases](runs/releas
 
 - Release 1.1 has not been built in one piece (signoff-10 ran in two; its repeat signoff-11 ran out of memory).
 - The flops behind input ports keep 1,957 hold buffers (signoff-12): the port budgets' reference register and the request registers sit on different clock trees (hold-3).
-- The flow's shift-mode sessions leave registers behind clock gates untimed, since the kit's libraries give a gate held by its test enable no edge, so they read 29.08 ps of SS hold where sign-off reads 26.54 ps (run trace-12).
+- The flow's shift-mode sessions leave registers behind clock gates untimed (the kit's gates held by their test enable pass no edge): 29.08 ps of SS hold where sign-off reads 26.54 ps (trace-12).
 - Four mutants survive (9, 10, 97 and 104, run signoff-12).
 - Power and IR drop are estimates (typical SRAM views only). LVS traces metal and vias to the cells' pins (the kit has no LVS deck).
-- Release 1.2 (ECO 1) misses setup on the descriptor macros' write-data bit 1 (best -15.1 ps, eco1-3).
+- Release 1.2 (ECO 1): SIGNOFF PASS for coral_cc_eco1 in run signoff-13 (16 cells, 299 nets routed again, setup +7.45 ps, hold +6.94 ps), but its stage ran twice on that build; a clean-checkout run, the release runs and the hand-off are still to do.
 - The pending list is empty.
 
 ## Tools
