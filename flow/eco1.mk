@@ -89,6 +89,13 @@ endif
 
 eco1: $(ECO1_GDS)
 
+# picture of the ECO's final database, the ECO's cells (named eco1_) in orange
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_GDS)
+	@mkdir -p build/flow/picture
+	$(call FLOW_RUN,write_def,flow/coral_cc/write_def.tcl,DEF_IN=$(CURDIR)/$(ECO1_FINAL) DEF_OUT=$(CURDIR)/build/flow/picture/eco1.def)
+	$(PYTHON_EXE) flow/coral_cc/picture.py build/flow/picture/eco1.def build/flow/picture/eco1.png 480 eco1_
+
 ECO1_HANDOFF = handoff handoff-check handoff-check-cases eco1-lef-cases handoff-compare handoff-compare-cases \
 	handoff-chip handoff-chip-cases
 

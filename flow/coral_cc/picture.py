@@ -5,7 +5,10 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+# picture.py DEF PNG [WIDTH] [PREFIX]: cells whose instance names start with PREFIX are drawn in orange, each with a
+# 2 um frame, so that a few cells stand out at the picture's scale
 definition, picture = sys.argv[1], sys.argv[2]
+mark = sys.argv[4] if len(sys.argv) > 4 else None
 platform = os.environ.get('PLATFORM_DIR', '/opt/orfs/flow/platforms/asap7')
 
 lefs = [platform + '/lef/asap7_tech_1x_201209.lef'] \
@@ -13,6 +16,7 @@ lefs = [platform + '/lef/asap7_tech_1x_201209.lef'] \
     + [platform + '/lef/fakeram_256x128.lef', platform + '/lef/fakeram7_64x256.lef']
 options = db.LoadLayoutOptions()
 options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.instance_property_name = 'name'
 options.warn_level = 0
 
 # The reader leaves DEF components empty unless their LEF macros are already in the layout.
@@ -25,12 +29,22 @@ layout.read(definition, options)
 top = [cell for cell in layout.top_cells() if cell.name.startswith('coral_cc')][0]
 cells = layout.layer(db.LayerInfo('CELLS'))
 macros = layout.layer(db.LayerInfo('MACROS'))
+marked = layout.layer(db.LayerInfo('MARKED'))
+frame = int(2.0 / layout.dbu)
+count = 0
 for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith('fakeram'):
         top.shapes(macros).insert(instance.bbox())
     elif '_ASAP7_75t_' in name:
         top.shapes(cells).insert(instance.bbox())
+        if mark and str(instance.property('name')).startswith(mark):
+            top.shapes(marked).insert(instance.bbox().enlarged(frame, frame))
+            count += 1
+if mark:
+    if count == 0:
+        sys.exit('picture.py: no cell is named %s*' % mark)
+    print('picture.py: %d cells named %s* drawn in orange' % (count, mark))
 
 view = lay.LayoutView()
 view.show_layout(layout, True)
@@ -49,6 +63,7 @@ styles = [
     ('PLACEMENT_BLK', 0xf0c080, 0xc08020, 5),
     ('REGIONS', 0x60c060, 0x208020, 3),
     ('M1.BLK', 0xe04040, 0xe04040, 2),
+    ('MARKED', 0xff8000, 0xc05000, 0),
 ]
 indexes = {layout.get_info(index).name: index for index in layout.layer_indexes()}
 for name, fill, frame, dither in styles:
