@@ -1,7 +1,7 @@
 Coral-CC design review
 ======================
 
-The plan was reviewed by reading it against the requirements, in separate passes on ordinary operation, on limits, errors and mode changes, and on the timing, area, pin and power budgets. A finding was reported only with a case that fails, worked through the plan step by step. Rows R1 to R12 are the findings of that review. Rows R13 to R16 are further failing cases against the revised plan and specification, R16 found by a probe of the testbench. Rows R17 to R20 were found in the sign-off results of runs signoff-4 and signoff-5, and R21 and R22 in those of signoff-6, and they were reviewed against the plan's clocking, power grid, DC and closure sections. Rows R23 to R25 come from the hold-buffer counts of release 1.0 (runs hold-1 and hold-2) and from trial scan-2, and were reviewed against the plan's clocking, scan and routing-layer sections for release 1.1, whose clock structure and scan order they change. Row R26 comes from the hold-buffer counts of release 1.1 (run signoff-10) and trial hold-4, and was reviewed against the plan's clocking section, the clock specification and the integration notes' clock and timing-model sections for release 1.1.1, whose ``mem_clk`` root it moves one delay buffer later. Rows R27 to R31 come from a fresh review of ECO 1 (Coral-CC interface, Errors, check 4, and Coral-CC design plan, ECO 1: null descriptors), which was given only the requirements, the interface manual and the plan, and worked the null-descriptor cases through them step by step. Rows R32 to R35 come from a second fresh review, with the same three documents only, of the revised ECO 1 (Coral-CC design plan, ECO 1: null descriptors), which worked 18 cases through it; every case met the interface manual, and the rows are gaps in what the plan stated. The fixes are in Coral-CC design plan and Coral-CC interface. The last column gives each covering test or run with its result, or says that it has not been run.
+The plan was reviewed by reading it against the requirements, in separate passes on ordinary operation, on limits, errors and mode changes, and on the timing, area, pin and power budgets. A finding was reported only with a case that fails, worked through the plan step by step. Rows R1 to R12 are the findings of that review. Rows R13 to R16 are further failing cases against the revised plan and specification, R16 found by a probe of the testbench. Rows R17 to R20 were found in the sign-off results of runs signoff-4 and signoff-5, and R21 and R22 in those of signoff-6, and they were reviewed against the plan's clocking, power grid, DC and closure sections. Rows R23 to R25 come from the hold-buffer counts of release 1.0 (runs hold-1 and hold-2) and from trial scan-2, and were reviewed against the plan's clocking, scan and routing-layer sections for release 1.1, whose clock structure and scan order they change. Row R26 comes from the hold-buffer counts of release 1.1 (run signoff-10) and trial hold-4, and was reviewed against the plan's clocking section, the clock specification and the integration notes' clock and timing-model sections for release 1.1.1, whose ``mem_clk`` root it moves one delay buffer later. Rows R27 to R31 come from a fresh review of ECO 1 (Coral-CC interface, Errors, check 4, and Coral-CC design plan, ECO 1: null descriptors), which was given only the requirements, the interface manual and the plan, and worked the null-descriptor cases through them step by step. Rows R32 to R35 come from a second fresh review, with the same three documents only, of the revised ECO 1 (Coral-CC design plan, ECO 1: null descriptors), which worked 18 cases through it; every case met the interface manual, and the rows are gaps in what the plan stated. Row R36 was found in the results of run signoff-14, by comparing the routed wires of release 1.1.1's and the ECO's final databases net by net, and was reviewed against the plan's ECO 1 section. The fixes are in Coral-CC design plan and Coral-CC interface. The last column gives each covering test or run with its result, or says that it has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +187,8 @@ The plan was reviewed by reading it against the requirements, in separate passes
      - low
      - The bench patch loads every size with one bit set from 4 to 65,536, each on the miss that fills it and again on a hit, and sizes past 65,536. Which way each entry takes is not chosen by the test. Sign-off's equiv check proves the ECO's netlist against the patched RTL's synthesis, and that decides every term's net.
      - Run eco1-4: the bench passed on the revised RTL. Run signoff-13: sign-off's equiv passed against the patched RTL's synthesis on the ECO's database.
+   * - R36
+     - The plan says that the ECO stage routes the changed nets, and the frozen table holds the clock tree, but the detailed route redrew 235 nets that the ECO did not change, 77 of them clock nets spread over the die (pin-access ends at tree buffers and gates), and cleared the TAPER mark (default-rule segments in a net with a non-default rule) on 114 clock nets; the shapes of those marks are unchanged, as the clock rules' widths equal the default ones. Sign-off's frozen check passes, since it holds the tree's cells and connections, and its goal on nets routed again (299 of at most 600) counts them.
+     - medium
+     - Not fixed in release 1.2. The plan states what the route changes. Holding every other net as special wires in a scratch session and splicing back only the changed nets' wiring, as sign-off's notes on tool traps describe, was not tried, nor was the cause of the router's choice traced.
+     - Run signoff-14: 235 other nets with other wires, 77 of them clock nets; the worst setup path at FF, launched from a register whose clock net is one of them, lost 1.7 ps, and hold fell 0.25 ps at FF and 1.1 ps at SS, and 874 of 3,764 port arcs of the timing model moved by over 1 ps at SS (up to 24.9 ps), none traced to these nets; SIGNOFF PASS with frozen passing.

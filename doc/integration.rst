@@ -50,9 +50,10 @@ The change is made as ECO 1 on release 1.1.1's final database (Coral-CC design p
 
 - ``rsp_err`` follows check 4 from release 1.2. Nothing else changes at the ports: no pin is added, moved or renamed, and the response timing, memory requests and configuration packets are those of release 1.1.1.
 - The views of release 1.2 replace those of release 1.1.1 one for one: GDS, LEF abstract, netlist, SPEF, the Liberty pair of each corner and the SDC of each mode and corner. ``make eco1-handoff`` writes them to ``build/handoff_eco1/`` with the same targets and checks as ``make handoff``.
-- The LEF abstract is unchanged in what the chip reads: the ECO's read-back compares every pin's shapes and the pin order on each edge with release 1.1.1's abstract, and ``make eco1-lef-cases`` fails on a copy with two memory pins swapped. A chip floorplan and pin plan made for release 1.1.1 stand. In run signoff-13 this check passed on the views of the ECO's first database, which did not sign off; it was not yet run on the passing one.
-- Release 1.2 has not been released yet: its ECO reached SIGNOFF PASS in run signoff-13, but its views have not been handed off, and the chip keeps release 1.1.1's views until then.
-- The timing model changes only inside: the new cells sit on register-to-register paths of the descriptor unit, whose worst setup through them is 10.2 ps at SS, on a ``mem_clk`` to ``core_clk`` path of the fill data (run signoff-13). Port arcs are judged again against the ECO's database by ``make handoff-compare``.
+- The LEF abstract is unchanged in what the chip reads: the ECO's read-back compares every pin's shapes and the pin order on each edge with release 1.1.1's abstract, and ``make eco1-lef-cases`` fails on a copy with two memory pins swapped. A chip floorplan and pin plan made for release 1.1.1 stand. In run signoff-14 this check passed on release 1.2's views (1,947 pins, 0 differ, the same order on the south and west edges), and the case failed on the swapped pins.
+- Release 1.2 is commit e429ff1, built in one piece from a clean clone in run signoff-14, with SIGNOFF PASS for both configurations and their release runs. Its views were written by ``make eco1-handoff`` on that build, and every check and case of that target passed there.
+- The ECO's detailed route redrew 235 nets besides the changed ones, 77 of them clock nets across the die, while the clock tree's cells and connections stayed as they were (run signoff-14, Coral-CC design review, row R36). The views are written from the ECO's own database and extraction, so they carry these wires; the port-register skew of ``core_clk`` is 24.8 ps at SS against release 1.1.1's 27.9 ps.
+- The timing model changes at the ports, not only inside. Release 1.2's model agrees with the ECO's database on all 3,764 port arcs a corner within 0.05 ps (run signoff-14), and the new cells' worst setup is 10.2 ps at SS, on a ``mem_clk`` to ``core_clk`` path of the fill data. Against release 1.1.1's model, read on the same build, 874 arcs at SS and 675 at FF moved by more than 1 ps: input setup by -24.9 to +8.2 ps and input hold by -7.4 to +17.0 ps at SS (both extremes on ``req_handle`` bits), and output delays by -11.0 to +9.8 ps (``rsp_data`` bits). The new cells lie on no port path; the request and collector clock nets are among those the ECO's route redrew, but the moves were not traced path by path. A chip timed with release 1.1.1's views must be timed again with release 1.2's. The views' own session gives the flow's worst slack: functional setup and hold 7.45 and 25.43 ps at SS and 160.95 and 6.94 ps at FF, which are also sign-off's, against release 1.1.1's 7.06, 26.54, 162.71 and 7.19 ps.
 
 Outline and pins
 ----------------

@@ -547,7 +547,7 @@ In the RTL, the descriptor unit refuses a null entry where the entry's validity 
 
 In the netlist, the next state of ``dc_entry_valid`` is an AO21: the compare stage's advance ANDed with the hit word's bit 1, ORed with the fill and hold term. The hit word's bit 1 comes from one AO21, which selects ram1's read-data bit 1 by the inverted way-0 hit and ORs in an AND2 of ram0's bit 1 with the way-0 hit. For each macro, the ECO ORs read-data bits 76:62, taken at the macro's pins, in three OR5 cells and one OR3; it selects the two ORs by the way-0 hit and its inverse in an AO22, and ANDs the result with the hit word's bit 1 where it enters the next-state gate. The way-0 hit and its inverse are taken at the nets of their buffer trees with the most setup slack, since their other nets drive the lane groups' way selects. The fill side takes the fill entry's size bits from the write-data path: each at the first net of its buffer chain that reaches only its sweep mask gate, and both terms where the mask gate forms the bit as the OR of two, 21 terms in all, ORed in four OR5 cells and one OR5 over them. An AND2 gates the fill valid bit where it enters the fill term of ``dc_entry_valid``. The write data, the served-lane term and every other load keep their nets. In release 1.1.1 at SS, read-data bits 76:62 keep 40.9 ps of setup slack or more at the macros' pins, the way-0 hit taps 169.7 and 282.0 ps, and the D pin of ``dc_entry_valid`` 291.4 ps, against about five new cell levels on the hit side. The hit side is six OR5 cells, two OR3, one AO22 and one AND2, and the fill side five OR5 cells and one AND2. The fill entry's select and the fill valid bit come from the same entry select, in the cycle of ``fill_now`` in which the fill term loads ``dc_entry_valid``. The estimate is 16 cells added, none removed, moved or resized, and 71 nets changed: 16 new nets and 55 existing nets that gain or lose a pin (30 read-data pin nets, 21 fill size terms, the two way-0 hit taps, and the hit word's and fill valid bit's nets into the next-state gates). Run eco1-1 routed 274 nets again for 35 changed nets, so about 560 are expected here.
 
-The ECO stage (``flow/coral_cc/eco1.tcl``, flow variant ``eco1``) finds every object by its register or net name, places the new cells in free sites beside the gates that they read, with every start cell locked and only the fill cells under them taken out, routes the changed nets by an incremental global route and a detailed route, writes the routed database, extracts a copy of it in the same session to time every path through the changed nets and choose threshold twins of the new cells where setup falls short, applies those masters and the fill to the written database in a second session (the extraction drops the router's patches, run signoff-13), and streams the GDS through the stock final report from a DEF whose short wire ends are written as paths of their own. Its sign-off configuration, ``signoff/coral_cc_eco1.toml``, holds the same limits as ``coral_cc`` and a frozen table that keeps the ports, pins, pin order, outline, placement and clock tree of release 1.1.1's final database.
+The ECO stage (``flow/coral_cc/eco1.tcl``, flow variant ``eco1``) finds every object by its register or net name, places the new cells in free sites beside the gates that they read, with every start cell locked and only the fill cells under them taken out, routes the changed nets by an incremental global route and a detailed route, writes the routed database, extracts a copy of it in the same session to time every path through the changed nets and choose threshold twins of the new cells where setup falls short, applies those masters and the fill to the written database in a second session (the extraction drops the router's patches, run signoff-13), and streams the GDS through the stock final report from a DEF whose short wire ends are written as paths of their own. Its sign-off configuration, ``signoff/coral_cc_eco1.toml``, holds the same limits as ``coral_cc`` and a frozen table that keeps the ports, pins, pin order, outline, placement and clock tree of release 1.1.1's final database. The detailed route does not keep to the changed nets: in run signoff-14 it redrew 235 other nets, 77 of them clock nets across the die, and cleared the default-rule mark on segments of 114 clock nets, while the clock tree's cells and connections stayed as they were (Coral-CC design review, row R36).
 
 The first gate change (runs eco1-1 to eco1-3) put ``fill_usable`` into the cache word's valid bit as well, and missed setup at SS on write-data bit 1 of the descriptor macros by 61.7, 37.5 and 15.1 ps: the fill entry's size bits reach the write data with 63.7 ps of slack on bit 62, and the OR adds four cell levels and a long wire. The revision above leaves the write data as it is, and moves the hit-side check to the macros' read data, where the next state of ``dc_entry_valid`` has 291.4 ps of slack.
 

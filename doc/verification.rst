@@ -177,13 +177,13 @@ Make targets
      - the hand-off views and their read-back, model and chip-session checks (Coral-CC integration notes, Hand-off views)
    * - ``eco1-sources``, ``eco1-synth``, ``eco1``
      - the patched copies of the RTL, testbench and model under ``build/eco1``, the patched RTL through the release's synthesis script, and the ECO stage on the final database (variant ``eco1``)
-   * - ``eco1-function``, ``eco1-own``, ``eco1-handoff``
-     - sign-off's source checks on the patched copy; the floorplan check, cell report, scan shift simulation and four-state runs (patched RTL and ECO netlist) on the ECO; the ECO's hand-off views with their checks
+   * - ``eco1-function``, ``eco1-own``, ``eco1-handoff``, ``eco1-picture``
+     - sign-off's source checks on the patched copy; the floorplan check, cell report, scan shift simulation and four-state runs (patched RTL and ECO netlist) on the ECO; the ECO's hand-off views with their checks; a picture of the ECO's final database with its new cells in orange
 
 Results
 -------
 
-The figures below come from the sign-off run of the function group at commit 8cf89dc (run function, ``signoff run signoff/coral_cc.toml --only lock,design,bench,coverage,mutants``). The whole sign-off run of release 1.0 (run signoff-8, commit f8ab620) gave the same figures for throughput, hit latency, coverage and mutants (28 of 30 and 18 of 20), with the gate-level bench passing on the final netlist, and so did those of release 1.1 (run signoff-10, release commit 2c9d202) and release 1.1.1 (run signoff-12, release commit cea2645), with the same four survivors. All twelve runs pass. The bench check took 73 s on four cores, Verilator build included, and the runs' simulation time was about 21 s together. The figures are 1.0 cycle a pass and a hit latency of 8 cycles. Coverage is 100% of lines (348) and branches (184). The mutant check caught 28 of 30 mutants over all modules and 18 of 20 in control logic. The same run at commit 36ce995, after the DC changes, gave the same figures and the same four survivors (bench check 132 s, mutants 413 s on four cores).
+The figures below come from the sign-off run of the function group at commit 8cf89dc (run function, ``signoff run signoff/coral_cc.toml --only lock,design,bench,coverage,mutants``). The whole sign-off run of release 1.0 (run signoff-8, commit f8ab620) gave the same figures for throughput, hit latency, coverage and mutants (28 of 30 and 18 of 20), with the gate-level bench passing on the final netlist, and so did those of release 1.1 (run signoff-10, release commit 2c9d202) and release 1.1.1 (run signoff-12, release commit cea2645), with the same four survivors. Release 1.2's sign-off of ``coral_cc_eco1`` on the patched bench and model (run signoff-14, commit e429ff1) gave 1.0 cycle a pass, a hit latency of 8, 100% of 349 lines and 200 branches, 28 of 30 and 18 of 20 mutants with the same four survivors, and both of its faults caught. All twelve runs pass. The bench check took 73 s on four cores, Verilator build included, and the runs' simulation time was about 21 s together. The figures are 1.0 cycle a pass and a hit latency of 8 cycles. Coverage is 100% of lines (348) and branches (184). The mutant check caught 28 of 30 mutants over all modules and 18 of 20 in control logic. The same run at commit 36ce995, after the DC changes, gave the same figures and the same four survivors (bench check 132 s, mutants 413 s on four cores).
 
 .. list-table::
    :header-rows: 1

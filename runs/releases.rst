@@ -22,8 +22,8 @@ A release of ``coral_cc`` is a commit whose flow built a final database that sig
      - cea2645
      - run signoff-12, in one piece from commit 6bb8681
    * - 1.2
-     - none yet
-     - run signoff-13 reached SIGNOFF PASS for the ECO on a rerun of its stage; not released
+     - e429ff1
+     - run signoff-14, in one piece from that commit, ECO 1 on release 1.1.1's database
 
 Release 1.0
 -----------
@@ -148,4 +148,6 @@ Release 1.0's figures are from run signoff-9 (identical record to signoff-8), re
 Release 1.2
 -----------
 
-Release 1.2 is in progress. ECO 1 changes the final database of release 1.1.1 so that a load through a null descriptor, a valid table entry whose size is under 4 bytes, is refused (Coral-CC interface, Errors, check 4). Coral-CC design plan, ECO 1: null descriptors, describes the change. Run signoff-13 built release 1.1.1 again from a clean clone (the same netlist and record, and its release run passed), and the revised ECO on that build reached SIGNOFF PASS for ``coral_cc_eco1`` with frozen passing, 16 cells added and 299 nets routed again. Its stage had to be run a second time on that build after two faults of the first run (the in-stage extraction dropped the router's patches, and the GDS stream joined four short wire ends), so release 1.2 still needs one run from a clean checkout, the release runs of both configurations and the hand-off of its views. The figures against release 1.1.1 are in run signoff-13.
+Release 1.2 is commit e429ff1. ECO 1 changes the final database of release 1.1.1 so that a load through a null descriptor, a valid table entry whose size is under 4 bytes, is refused (Coral-CC interface, Errors, check 4). Coral-CC design plan, ECO 1: null descriptors, describes the change. Run signoff-13 built release 1.1.1 again and brought the revised ECO to SIGNOFF PASS after its stage ran a second time on that build with two fixes.
+
+Run signoff-14 made release 1.2 in one piece: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14`` from a clean clone of e429ff1 beside the locked limits, with an empty build folder and an empty HOME, built release 1.1.1's database, applied ECO 1 and ran the own checks of both databases and both sign-off configurations, each at SIGNOFF PASS with frozen passing for ``coral_cc_eco1``. The release runs of both configurations passed on that build, and ``make handoff`` (release 1.1.1) and ``make eco1-handoff`` (release 1.2) wrote the views and passed every check and case. The ECO adds 16 cells, removes, moves and resizes none, and 299 nets were routed again. Its figures against release 1.1.1, and what its route changed beyond the new nets, are in run signoff-14.

@@ -2,31 +2,31 @@
 
 Coral-CC is the bindless constant cache of the GPU shader core. It takes a warp's constant load (a 20-bit buffer handle, a 32-lane active mask and a 16-bit byte offset per lane), finds the buffer's descriptor in a two-way descriptor cache, reads every active lane's dword from a 16 KB four-way line cache and returns one 1,024-bit response. It is one flat block, `coral_cc`, with seven SRAM macros, built for ASAP7 at a 1.1 GHz core clock with the yield-approved cell subset. The chip has one in each of its 144 shader cores.
 
-![coral_cc final layout (run signoff-12, release 1.1.1): standard and fill cells blue, macros dark, replay-loop fence green, keep-out red](runs/final.png)
+![coral_cc final layout of release 1.2 (run signoff-14, make eco1-picture): cells blue, macros dark, replay-loop fence green, keep-out red, ECO 1's 16 cells orange in 2 um frames](runs/eco1.png)
 
 ## Targets
 
-The figures are from the final database of run signoff-12 (release 1.1.1, commit 6bb8681 and the release commit cea2645) and its sign-off run, unless the row says otherwise. Run signoff-13 built release 1.1.1 again from a clean clone: the same netlist and sign-off record, and the release run passed.
+The figures are from run signoff-14, which built release 1.2 (commit e429ff1) in one piece from a clean clone: ECO 1's final database and the release run of `coral_cc_eco1`, unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps | slack of at least 0 | +7.1 ps at SS, +120.1 ps at TT, +162.7 ps at FF, in both modes | signoff-12 |
-| hold, SS and FF, 8 ps | slack of at least 0 | +7.2 ps at FF, +26.5 ps at SS, met in both modes at every corner | signoff-12 |
-| port budgets (410 in, 500 out, 730 memory) | as locked | sdc, constrained and exceptions pass; port-register skew of core_clk 27.9 ps at SS, 25.9 ps at TT, 24.6 ps at FF, 0 of 2,085 over 45.5 ps; mem_clk 12.0 ps | signoff-12 |
-| die area | at most 36,450 um2 | 36,448 um2, frozen outline 155.88 x 233.82 um | signoff-12 |
-| starting utilization | 48% | 48.02% of the synthesized netlist inside the frozen core | signoff-12 (floorplan check) |
-| outline | 1.5 times taller than wide | 1.50 | signoff-12 |
-| keep-out, 15 x 15 um at the north-east corner | no cells, no M1 to M4 | 0 cells and 0 routed shapes on M1 to M4 inside (floorplan check, final stage) | signoff-12 |
-| hit latency, single-line warp | at most 9 cycles | 8 | signoff-12 |
-| cycles a pass on hits | at most 1.0 | 1.0 | signoff-12 |
-| instances outside the approved list | 0 | 0 in the final netlist (cell report) | signoff-12 |
-| SLVT share | at most 25% | 14.18% (8,510 of 59,997 standard cells) | signoff-12 |
-| static IR drop per rail | at most 2% | VDD 0.96% (6.7 mV), VSS 1.09% (7.6 mV), fed at each rail's 14 M9 pin shapes, at the workload's 74.8 mW (an estimate, as the macros have a typical view only) | signoff-12 |
-| clock-pin slew, TT | at most 60 ps | 53.1 ps, 0 of 8,005 register clock pins over | signoff-12 |
-| placed size | about 50,000 planned | 59,997 standard cells after the clock trees and repairs, 3,166 of them hold buffers; 52,754 cells after synthesis | signoff-12 |
-| scan chains | 16, 14 on core_clk and 2 on mem_clk | 7,997 flops, stitched again after the clock tree; the shift simulation passes through all 16 chains of the final netlist | signoff-12 |
-| DRC, LVS, antennas, routing | clean | clean: no DRC marker outside the rules that stock blocks break, LVS traced to every pin, 0 router markers; the kit has no antenna rules | signoff-12 |
-| hand-off timing model against the database | every port arc within 1 ps, setup and hold, SS and FF | 3,764 arcs a corner, all within 0.05 ps; its case fails on the shifted arc; the views' own session equals the flow's worst slack in both modes at both corners (functional: SS 7.06 / 26.54 ps, FF 162.71 / 7.19 ps) | signoff-12 |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps | slack of at least 0 | +7.5 ps at SS, +119.5 ps at TT, +161.0 ps at FF, in both modes | signoff-14 |
+| hold, SS and FF, 8 ps | slack of at least 0 | +6.9 ps at FF, +25.4 ps at SS, met in both modes at every corner | signoff-14 |
+| port budgets (410 in, 500 out, 730 memory) | as locked | sdc, constrained and exceptions pass; port-register skew of core_clk 24.8 ps at SS, 23.4 ps at TT, 22.5 ps at FF, 0 of 2,085 over 45.5 ps; mem_clk 12.2 ps | signoff-14 |
+| die area | at most 36,450 um2 | 36,448 um2, frozen outline 155.88 x 233.82 um | signoff-14 |
+| starting utilization | 48% | 48.02% of the synthesized netlist inside the frozen core | signoff-14 (floorplan check) |
+| outline | 1.5 times taller than wide | 1.50 | signoff-14 |
+| keep-out, 15 x 15 um at the north-east corner | no cells, no M1 to M4 | 0 cells and 0 routed shapes on M1 to M4 inside (floorplan check) | signoff-14 |
+| hit latency, single-line warp | at most 9 cycles | 8 | signoff-14 |
+| cycles a pass on hits | at most 1.0 | 1.0 | signoff-14 |
+| instances outside the approved list | 0 | 0 in the final netlist (cell report) | signoff-14 |
+| SLVT share | at most 25% | 14.19% (8,513 of 60,013 standard cells) | signoff-14 |
+| static IR drop per rail | at most 2% | VDD 0.96% (6.7 mV), VSS 1.09% (7.6 mV), fed at each rail's 14 M9 pin shapes, at the workload's 74.9 mW (an estimate: the macros have a typical view only) | signoff-14 |
+| clock-pin slew, TT | at most 60 ps | 53.1 ps, 0 of 8,005 register clock pins over | signoff-14 |
+| placed size | about 50,000 planned | 60,013 standard cells, 3,166 of them hold buffers, 16 added by ECO 1; 52,754 cells after synthesis | signoff-14 |
+| scan chains | 16, 14 on core_clk and 2 on mem_clk | 7,997 flops; the shift simulation passes through all 16 chains of the final netlist | signoff-14 |
+| DRC, LVS, antennas, routing | clean | clean: no DRC marker outside the rules that stock blocks break, LVS traced to every pin, 0 router markers; the kit has no antenna rules | signoff-14 |
+| hand-off timing model against the database | every port arc within 1 ps, setup and hold, SS and FF | 3,764 arcs a corner, all within 0.05 ps, and its case fails on the shifted arc; the views' own session equals the flow's worst slack in both modes at both corners | signoff-14 |
 
 ## Releases
 
@@ -36,7 +36,7 @@ The figures are from the final database of run signoff-12 (release 1.1.1, commit
 | 1.0.1 | 6067f94 | signoff-9, handoff-3 | hand-off views: timing model pair, keep-out open in the LEF abstract |
 | 1.1 | 2c9d202 | signoff-10 | scan chains stitched again after the clock tree, `mem_clk` tree later, hold buffers down to 3,873 |
 | 1.1.1 | cea2645 | signoff-12 | `mem_clk` one delay buffer later, hold buffers down to 3,166 |
-| 1.2 | not yet | signoff-13 | in progress: ECO 1 on release 1.1.1's database refuses loads through a null descriptor (Coral-CC interface, Errors, check 4) |
+| 1.2 | e429ff1 | signoff-14 | ECO 1 on 1.1.1's database: loads through a null descriptor are refused (Coral-CC interface, Errors, check 4) |
 
 The release records and their comparisons are in [Coral-CC releases](runs/releases.rst), and what the chip team needs is in [Coral-CC integration notes](doc/integration.rst).
 
@@ -45,9 +45,9 @@ The release records and their comparisons are in [Coral-CC releases](runs/releas
 - Release 1.1 has not been built in one piece (signoff-10 ran in two; its repeat signoff-11 ran out of memory).
 - The flops behind input ports keep 1,957 hold buffers (signoff-12): the port budgets' reference register and the request registers sit on different clock trees (hold-3).
 - The flow's shift-mode sessions leave registers behind clock gates untimed (the kit's gates held by their test enable pass no edge): 29.08 ps of SS hold where sign-off reads 26.54 ps (trace-12).
-- Four mutants survive (9, 10, 97 and 104, run signoff-12).
+- Four mutants survive (9, 10, 97 and 104, runs signoff-12 and signoff-14).
 - Power and IR drop are estimates (typical SRAM views only). LVS traces metal and vias to the cells' pins (the kit has no LVS deck).
-- Release 1.2 (ECO 1): SIGNOFF PASS for coral_cc_eco1 in run signoff-13 (16 cells, 299 nets routed again, setup +7.45 ps, hold +6.94 ps), but its stage ran twice on that build; a clean-checkout run, the release runs and the hand-off are still to do.
+- ECO 1's detailed route redrew 235 nets that it did not change, 77 of them clock nets, and port arcs moved by up to 24.9 ps against release 1.1.1's views; neither is traced (signoff-14, review row R36).
 - The pending list is empty.
 
 ## Tools
