@@ -79,6 +79,40 @@ fourstate-bad: $(FOURSTATE_DIR)/cells.v
 	@tail -n 2 $(FOURSTATE_BAD)/run.log | grep '^FOURSTATE FAIL' \
 	  || { echo "fourstate-bad: the simulation ended without its verdict"; exit 1; }
 
+# reset window of the memory side: mem_rst_n falling 30 ps before and after the edge of a fill's second beat, with
+# the fall reaching the memory port's registers 50 ps after the pins (tests/reset_window)
+RESET_WINDOW_DIR = build/reset_window
+RESET_WINDOW_RTL_DIR ?= rtl
+
+.PHONY: reset-window reset-window-bad
+
+reset-window: $(FOURSTATE_DIR)/cells.v
+	mkdir -p $(RESET_WINDOW_DIR)
+	iverilog -g2012 -o $(RESET_WINDOW_DIR)/sim -s coral_mem_reset_window_tb tests/reset_window/coral_mem_reset_window_tb.v \
+	    $(RESET_WINDOW_RTL_DIR)/coral_reset_sync.v $(RESET_WINDOW_RTL_DIR)/coral_mem_port.v $(FOURSTATE_DIR)/cells.v
+	vvp -n $(RESET_WINDOW_DIR)/sim | tee $(RESET_WINDOW_DIR)/run.log
+	tail -n 2 $(RESET_WINDOW_DIR)/run.log | grep -q '^RESET_WINDOW PASS'
+
+# The same run on release 1.2's memory port must fail in the simulation itself, on the fill handed over for a refused
+# beat.
+RESET_WINDOW_BAD = $(RESET_WINDOW_DIR)/bad
+
+reset-window-bad: $(FOURSTATE_DIR)/cells.v
+	rm -rf $(RESET_WINDOW_BAD) $(RESET_WINDOW_DIR)/bad.log
+	mkdir -p $(RESET_WINDOW_BAD)/rtl
+	cp rtl/coral_reset_sync.v rtl/coral_mem_port.v $(RESET_WINDOW_BAD)/rtl/
+	patch -p1 -d $(RESET_WINDOW_BAD) < tests/cases/reset_window/release_1_2.patch
+	if $(MAKE) --no-print-directory reset-window RESET_WINDOW_DIR=$(RESET_WINDOW_BAD) \
+	    RESET_WINDOW_RTL_DIR=$(RESET_WINDOW_BAD)/rtl > $(RESET_WINDOW_DIR)/bad.log 2>&1; then \
+	  echo "reset-window-bad: release 1.2's memory port passed"; exit 1; \
+	fi
+	@test $(RESET_WINDOW_BAD)/run.log -nt $(RESET_WINDOW_BAD)/rtl/coral_mem_port.v \
+	  || { echo "reset-window-bad: the simulation did not run, see $(RESET_WINDOW_DIR)/bad.log"; exit 1; }
+	@grep -q 'handed a fill whose second beat the pins refused' $(RESET_WINDOW_BAD)/run.log \
+	  || { echo "reset-window-bad: the simulation did not report the fill handed over"; exit 1; }
+	@tail -n 2 $(RESET_WINDOW_BAD)/run.log | grep '^RESET_WINDOW FAIL' \
+	  || { echo "reset-window-bad: the simulation ended without its verdict"; exit 1; }
+
 # scan shift simulation through every chain of a netlist
 SCAN_DIR = build/scansim
 SCAN_DB ?= $(FLOW_PLACED)
@@ -118,7 +152,7 @@ early:
 	$(SIGNOFF) --early $(EARLY_DB) --out build/signoff/early
 
 ci: cells function eco1-function
-	$(MAKE) --no-print-directory fourstate fourstate-bad
+	$(MAKE) --no-print-directory fourstate fourstate-bad reset-window reset-window-bad
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory cell-report CELL_REPORT_DB=$(FLOW_GLOBAL)
 	$(MAKE) --no-print-directory early
@@ -127,6 +161,7 @@ ci: cells function eco1-function
 # Every step runs even when an earlier one fails, so that one run gives every miss. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_OWN = flow-check-final flow-check-final-cases cell-report scan-shift scan-shift-bad fourstate fourstate-bad \
+	reset-window reset-window-bad \
 	flow-clock-cts flow-clock-grt flow-clock-final
 
 signoff: cells

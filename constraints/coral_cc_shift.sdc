@@ -19,8 +19,9 @@ set_clock_uncertainty -hold 33 -from [get_clocks core_clk] -to [get_clocks mem_c
 set_clock_uncertainty -hold 33 -from [get_clocks mem_clk] -to [get_clocks core_clk]
 
 # scan enable
-# Shift holds scan_en high, which selects SI at every scan flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds scan_en high, which selects SI at every scan flop and opens every clock gate. The port has no case
+# analysis here: its paths to every SE pin and clock-gate test enable are timed against its input budget below, and
+# the functional paths that it selects are timed besides, at 10 ns.
 
 # drivers and loads
 set clock_ports [get_ports {core_clk mem_clk}]

@@ -21,6 +21,8 @@ module coral_mem_port (
   reg         second_beat;
   reg         orphan;
   reg         ack_q;
+  reg         ack_wait_q;
+  reg         fill_ack_q;
   reg [41:0]  address_q;
   reg [255:0] low_q;
   reg [255:0] high_q;
@@ -35,10 +37,13 @@ module coral_mem_port (
   assign core_flush = ~core_reset_n | core_sweeping;
   assign busy = requesting | first_beat | second_beat;
   assign start = ~busy & fill_request & ~ack_q & ~core_flush;
+  // port_enable falls with mem_rst_n at once and so gates the port pins alone. The registers take the request and the
+  // beats by reset_n, a plain register, so that all of them see one enable at an edge. Inside a reset window they may
+  // take what the pins refused; the hand-off below drops it.
   assign mem_req_valid = requesting & port_enable;
   assign mem_rsp_ready = port_enable & reset_n;
-  assign taken = mem_req_valid & mem_req_ready;
-  assign beat = mem_rsp_valid & mem_rsp_ready;
+  assign taken = requesting & mem_req_ready;
+  assign beat = mem_rsp_valid & reset_n;
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -47,6 +52,8 @@ module coral_mem_port (
       second_beat <= 1'b0;
       orphan <= 1'b0;
       ack_q <= 1'b0;
+      ack_wait_q <= 1'b0;
+      fill_ack_q <= 1'b0;
     end else begin
       if (start) begin
         requesting <= 1'b1;
@@ -71,6 +78,12 @@ module coral_mem_port (
       end else if (~fill_request) begin
         ack_q <= 1'b0;
       end
+
+      // The fill goes to the core side two edges after its second beat. reset_n at that edge is the pin as the
+      // synchronizer's first plain register sampled it at the beat's edge, so a fill whose last beat came in a reset
+      // window is cleared here by the domain's reset and its fetch is requested again.
+      ack_wait_q <= ack_q & fill_request;
+      fill_ack_q <= ack_wait_q & fill_request;
     end
   end
 
@@ -90,7 +103,7 @@ module coral_mem_port (
   end
 
   assign mem_req_addr = address_q;
-  assign fill_ack = ack_q;
+  assign fill_ack = fill_ack_q;
   assign fill_data = {high_q, low_q};
 
 endmodule

@@ -92,7 +92,7 @@ load_ff = 5.0
 scheme = "reset"
 from = ["core_rst_n", "mem_rst_n"]
 modes = ["func"]
-reason = "each reset pin is asserted at any time and released through the two-stage synchronizer of its own domain"
+reason = "each reset pin is asserted at any time and released through the two-stage synchronizer of its own domain. The assertion clears the synchronizer's first pair at once, which forces the domain's port pins low; on the memory side it reaches no register but the synchronizer's plain pair, and a fill goes to the core side two edges after its last beat, when the domain's synchronous reset clears it if the pin was low at that beat's edge. On the core side it also enables the request buffer's registers, and the synchronous reset holds every core register by the third edge, the first at which those registers could raise a fetch (Coral-CC design plan, Resets)"
 
 [[crossing]]
 scheme = "reset"

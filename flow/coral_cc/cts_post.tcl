@@ -287,7 +287,7 @@ proc driving_buffer {iterm} {
 # the clock's mean arrival, with a minimum input delay of 0 ps. The request buffer's registers hang behind their entry
 # gates and arrived up to 20 ps after the mean, inside the 20 ps allowance above, and took 1,872 hold buffers on the
 # final database of run signoff-9 (run hold-2). Gates with such registers move up while their registers arrive after
-# the mean (CORAL_PORT_GATE_LATE, 0 ps), so that they sit at or before it, unless the buffer stage that a move skips
+# the mean (CORAL_PORT_GATE_LATE, 20 ps), so that they sit at or before it, unless the buffer stage that a move skips
 # would put them more than CORAL_PORT_GATE_EARLY (30 ps) before it, which keeps them inside the port-register skew
 # limit of 45.5 ps with room for the routed clock wire.
 set data_inputs {}
@@ -442,6 +442,10 @@ report_tns
 # The functional SDC holds scan_en at 0, and the resizer leaves a net under case analysis alone, which left its
 # 8,062 loads on the input pin. The flow times it free from here on, so that it gets a buffer tree.
 unset_case_analysis [get_ports scan_en]
+# The shift constraints time scan_en against its budget of 0 to 4 ns at the mean clock arrival. These functional
+# sessions give the port the early end alone, so that hold repair sees its paths to every SE pin and clock-gate test
+# enable as shift mode does; the late end binds nothing at the 10 ns shift clock and stays out of the 909 ps one.
+set_input_delay -min 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design
 detailed_placement

@@ -15,8 +15,10 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(CORAL_SDC)
 
-# The scan shift paths are repaired together with the functional ones, as after the clock tree.
+# The scan shift paths are repaired together with the functional ones, as after the clock tree, scan_en with the
+# early end of its shift budget (cts_post.tcl).
 unset_case_analysis [get_ports scan_en]
+set_input_delay -min 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
