@@ -150,7 +150,7 @@ Ports
 
 All handshakes transfer at a rising edge of their clock with both valid and ready high. ``rsp_cfg``, ``rsp_err``, ``rsp_id`` and ``rsp_data`` carry no defined value in a cycle with ``rsp_valid`` low, and ``mem_req_addr`` none with ``mem_req_valid`` low. The response port has no backpressure: the scheduler must take every response.
 
-``req_ready`` is a register. It is low in reset, during an invalidate sweep and while the input buffer cannot take another request. A request offered while ``req_ready`` is low is not taken, and the scheduler may change or withdraw it.
+``req_ready`` is a register. It is low only in reset, during an invalidate sweep and while the input buffer cannot take another request. A request offered while ``req_ready`` is low is not taken, and the scheduler may change or withdraw it.
 
 Loads
 -----
@@ -221,7 +221,7 @@ A miss stops the pipeline until its fill is done. Later requests wait, and respo
 Memory port
 -----------
 
-Each cache miss fetches one 64-byte line. ``mem_req_addr`` gives the line, and the memory answers with exactly two beats on the response channel, bytes 0 to 31 first. At most one fetch is outstanding: the block raises ``mem_req_valid`` for a new line only after both beats of the previous fetch were taken. Once raised, ``mem_req_valid`` stays high with the same address until the request is taken, unless ``mem_rst_n`` falls. ``mem_rsp_ready`` is high whenever the memory side is out of reset. The memory may hold back the request and the beats for any number of cycles.
+Each cache miss fetches one 64-byte line. ``mem_req_addr`` gives the line, and the memory answers with exactly two beats on the response channel, bytes 0 to 31 first. At most one fetch is outstanding: the block raises ``mem_req_valid`` for a new line only after both beats of the previous fetch were taken. Once raised, ``mem_req_valid`` stays high with the same address until the request is taken, unless ``mem_rst_n`` falls. ``mem_rsp_ready`` is first sampled high at the fifth ``mem_clk`` edge after ``mem_rst_n`` rises and stays high until the pin falls. The memory may hold back the request and the beats for any number of cycles.
 
 The block does not watch memory writes. Table entries and buffer contents must not change while they may be cached. Software changes them and then sends an invalidate, or a table base write for the table alone.
 
@@ -237,7 +237,7 @@ A load that touches a line that an earlier load is still fetching waits for that
 Configuration
 -------------
 
-A configuration packet is a request with ``req_cfg`` at 1. The operation is ``req_handle[1:0]`` and the value is ``req_offset[47:0]``. ``req_mask`` is ignored.
+A configuration packet is a request with ``req_cfg`` at 1. The operation is ``req_handle[1:0]`` and the value is ``req_offset[47:0]``. ``req_mask`` is ignored, as are the bits of ``req_handle`` and ``req_offset`` that the operation does not use.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +259,7 @@ A configuration packet is a request with ``req_cfg`` at 1. The operation is ``re
      - invalidate
      - both caches are invalidated
 
-The packet takes effect after every earlier request has been answered and before any later request is looked up. It is answered with ``rsp_cfg`` at 1, ``rsp_err`` at 0, ``rsp_data`` at 0 and its own ``rsp_id``, in request order like a load. An invalidation runs as a sweep of 256 ``core_clk`` cycles with ``req_ready`` low.
+The packet takes effect after every earlier request has been answered and before any later request is looked up. It is answered with ``rsp_cfg`` at 1, ``rsp_err`` at 0, ``rsp_data`` at 0 and its own ``rsp_id``, in request order like a load. An invalidation runs as a sweep of 256 ``core_clk`` cycles with ``req_ready`` low. The response of op 0 or op 3 can come before its sweep ends.
 
 .. list-table:: Configuration registers
    :header-rows: 1
@@ -292,7 +292,7 @@ Core reset
 
 ``core_rst_n`` must be asserted together with the reset of the request tracking in the warp scheduler and register file. No request accepted before the reset is answered after it, and the scheduler must not wait for one. The configuration registers return to their reset values, and both caches are invalidated by a sweep that starts when the core domain leaves reset. ``req_ready`` rises after the sweep, within 300 ``core_clk`` cycles of ``core_rst_n`` rising, and a request accepted in that first cycle is served normally.
 
-A fetch that the memory has already taken when ``core_rst_n`` falls is completed on the memory side: its two beats are taken and dropped. The same holds for a fetch raised in the first three ``core_clk`` cycles after the pin falls, before the reset has reached the core registers that start fetches. The block makes no new memory request until they have been taken, so a later fetch never receives the beats of an earlier one.
+A fetch that the memory has already taken when ``core_rst_n`` falls is completed on the memory side: its two beats are taken and dropped. The same holds for a fetch raised at one of the first three ``core_clk`` edges after the pin falls, before the reset has reached the core registers that start fetches. The block makes no new memory request until they have been taken, so a later fetch never receives the beats of an earlier one.
 
 Memory reset
 ~~~~~~~~~~~~
@@ -302,4 +302,4 @@ Memory reset
 Both resets
 ~~~~~~~~~~~
 
-With both pins low the block is idle. The two resets may be released in either order.
+With both pins low the block is idle. The two resets may be released in either order. When both resets meet one fetch, whether it is requested again is free. If it is, its two beats are taken and dropped.
