@@ -161,7 +161,7 @@ ci: cells function eco1-function
 # Every step runs even when an earlier one fails, so that one run gives every miss. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_OWN = flow-check-final flow-check-final-cases cell-report scan-shift scan-shift-bad fourstate fourstate-bad \
-	reset-window reset-window-bad \
+	reset-window reset-window-bad flow-scan-enable-final \
 	flow-clock-cts flow-clock-grt flow-clock-final
 
 signoff: cells

@@ -197,14 +197,18 @@ Each reset pin is synchronized in its own domain by one ``coral_reset_sync``. Th
      - output drives
    * - clear pair
      - two ``DFFASRHQNx1_ASAP7_75t_L``
-     - the gates on the port handshakes only
+     - the gates on the port handshakes; on the core side also the request buffer's accept
    * - domain reset
      - two ``DFFHQNx1_ASAP7_75t_L``
-     - the synchronous reset of every other register in the domain
+     - the synchronous reset of every other register in the domain; on the memory side also the enables of the request and beat registers
 
 The clear pair is cleared at once by the pin and releases on the second clock edge after the pin rises. Its output forces ``req_ready`` and ``rsp_valid`` low for ``u_core_reset_sync``, and ``mem_req_valid`` and ``mem_rsp_ready`` low for ``u_mem_reset_sync``. No port accepts a transfer from the moment its reset pin falls. The path from the pin through the clear pins to these outputs is not clocked, and the constraints bound it with a maximum delay.
 
-The two plain flops sample the clear pair and give the domain's synchronous reset, which asserts and releases about two edges after the clear pair does. Ordinary registers see only this synchronous reset. A reset pin that changes near a clock edge therefore reaches no ordinary register inside its setup window. The other domain sees this domain's reset state only through the domain-reset registers, as a timed path on the crossing. All eight flops are kit cells instantiated in the wrapper and stay out of the scan chains.
+The two plain flops sample the clear pair and give the domain's synchronous reset, which asserts and releases about two edges after the clear pair does. The other domain sees this domain's reset state only through the domain-reset registers, as a timed path on the crossing. All eight flops are kit cells instantiated in the wrapper and stay out of the scan chains.
+
+On the memory side the clear pair reaches no register but the plain flops. ``u_mem_port`` takes the request and the beats with the synchronous reset as their enable, so that every register sees one enable at an edge, and may take in a reset window a request or a beat that the pins refused. No such fill reaches the core side. ``fill_ack`` rises two ``mem_clk`` edges after the fill's last beat, and the synchronous reset at that edge is the pin as the first plain flop sampled it at the beat's edge. If the pin was low there, the reset clears the fill and the core side requests the fetch again once the memory side has left reset. If it was high, the pins took the beat and the fill completes with all 512 bits of the line.
+
+On the core side the clear pair also reaches ordinary registers. Through ``req_ready`` it enables the request buffer's count, pointers, ready register and entry registers, and the clock gates of its lane registers, which can take a request in a reset window only in part. None of them passes that state to the memory side. A fetch starts from them no earlier than the third edge after they took it (descriptor read, DC, then the miss unit's request register), and the synchronous reset holds every core register by that edge. The collector's use of the clear pair gates ``rsp_valid`` only.
 
 The effect of each reset at the ports is given in Coral-CC interface, Resets. Inside the block, a core reset alone returns the core side to idle and runs the sweep. A fill that the memory side has already requested stays owned by the memory side, which marks it orphaned while the core side is in reset or sweeping, takes and drops its beats, and takes no new fill request until it has. A memory reset alone drops the memory side's state, and the core side requests its outstanding fill again once the memory side has left reset. ``mem_rst_n`` resets the memory agent on the far side of the port as well, and no beat of a fill requested before it arrives after it.
 
@@ -228,7 +232,7 @@ Clocking
      - south, centre
      - memory port (``u_mem_port``)
 
-Both clocks come from the same source, and every rising edge of ``mem_clk`` coincides with a rising edge of ``core_clk``. The crossing is timed, not synchronized. The core side learns the ``mem_clk`` phase from a toggle register in the memory domain. Each crossing path is timed at its closest pair of edges, one ``core_clk`` period, and no multicycle path is planned. The chip must deliver the two clock pins within 25 ps of each other, and the constraints model this as 25 ps of inter-clock uncertainty on the crossing. Crossing paths are timed with 55 ps of setup and 33 ps of hold uncertainty. In shift mode both clocks run at 10 ns.
+Both clocks come from the same source, and every rising edge of ``mem_clk`` coincides with a rising edge of ``core_clk``. The crossing is timed, not synchronized. Each crossing path is timed at its closest pair of edges, one ``core_clk`` period, and no multicycle path is planned. The chip must deliver the two clock pins within 25 ps of each other, and the constraints model this as 25 ps of inter-clock uncertainty on the crossing. Crossing paths are timed with 55 ps of setup and 33 ps of hold uncertainty. In shift mode both clocks run at 10 ns.
 
 Cells
 -----

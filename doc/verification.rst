@@ -165,6 +165,10 @@ Make targets
      - the shift simulation through every chain of a netlist, and the same on a copy with the first scan input tied low, which must fail
    * - ``fourstate``, ``fourstate-bad``
      - the Icarus run in which no control output may be unknown after reset, and the same on a copy whose ready register has lost its reset
+   * - ``reset-window``, ``reset-window-bad``
+     - the Icarus run of the memory reset synchronizer and memory port (``tests/reset_window``), with ``mem_rst_n`` falling 30 ps before and 30 ps after the edge of a fill's second beat and the fall reaching the port's registers 50 ps after the pins, in which no fill may reach the core side for a beat that the pins refused, the fetch must be requested again and a fill whose beats the pins took must complete; and the same on release 1.2's memory port (``tests/cases/reset_window``), which must fail on the fill handed over
+   * - ``flow-scan-enable-global``, ``flow-scan-enable-final``, ``flow-scan-enable-cases``
+     - the setup and hold paths from ``scan_en`` to the SE pin of every scan flop and clock gate under the shift constraints, on the placed database with ideal clocks and on the final database at SS and FF; and the same with release 1.2's shift constraints, which hold the port by case analysis and must fail
    * - ``cell-report``
      - any database against the approved cell list, with the SLVT share
    * - ``flow-clock-cts``, ``flow-clock-grt``, ``flow-clock-final``
@@ -265,6 +269,7 @@ The bench does not check the following:
 - ``scan_out`` and scan shift, because the chains are stitched after placement.
 - Skew between the two clock pins, since a zero-delay simulation cannot show it, and a reset pin that moves exactly at a clock edge.
 - Four-state values, since Verilator is a two-state simulator. A separate short Icarus run (``make fourstate``) checks that no control output is unknown after reset.
+- A reset pin falling inside a register's setup or hold window. The Icarus run ``make reset-window`` models it on the memory side only, with one delay from the pins to all of the memory port's registers; it does not model a line register split between two fills, nor the core side.
 - The exact cycle at which ``mem_rsp_ready`` rises after a memory reset, before the sixth edge.
 - The length of an invalidate sweep when fills are slow, because a stalled pipe also holds ``req_ready`` low for long stretches.
 - A second fetch of the line that was next in the model's list at a core reset, raised within three cycles of the pin falling. It is accepted once as an orphan.

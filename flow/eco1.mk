@@ -1,4 +1,4 @@
-# ECO 1 on the final database of release 1.1.1
+# ECO 1 on the final database of the base layout
 ECO1_DIR = build/eco1
 ECO1_RTL = $(sort $(wildcard $(ECO1_DIR)/rtl/*.v))
 
@@ -46,7 +46,7 @@ ECO1_CORES = 8
 .PHONY: eco1 eco1-handoff
 
 # Hand-off views of the ECO's database and their checks (ECO1_VIEWS=1): the release's hand-off targets, pointed at
-# the variant eco1 and folders of their own, with the LEF's pins held to release 1.1.1's abstract.
+# the variant eco1 and folders of their own, with the LEF's pins held to the base layout's abstract.
 ifdef ECO1_VIEWS
 FLOW_FINAL := $(ECO1_FINAL)
 FLOW_ECO_RESULTS := $(ECO1_RESULTS)
@@ -132,7 +132,7 @@ eco1-lef-cases:
 # own checks on the ECO's database and its patched RTL
 ECO1_SCAN_DIR = build/scansim/eco1
 ECO1_FOURSTATE_DIR = build/fourstate/eco1
-ECO1_OWN = eco1-check eco1-cell-report eco1-scan eco1-fourstate eco1-fourstate-netlist
+ECO1_OWN = eco1-check eco1-cell-report eco1-scan eco1-fourstate eco1-fourstate-netlist eco1-scan-enable
 ECO1_NETLIST_SIM = iverilog -g2012 -o $(1)/sim -s coral_cc_fourstate_tb tests/fourstate/coral_cc_fourstate_tb.v $(2) \
 	model/sram/*.v $(ECO1_SCAN_DIR)/cells.v && vvp -n $(1)/sim +netlist > $(1)/run.log
 
@@ -146,6 +146,12 @@ eco1-cell-report: $(ECO1_GDS)
 
 eco1-scan: $(ECO1_GDS)
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_DB=$(ECO1_FINAL) SCAN_DIR=$(ECO1_SCAN_DIR)
+
+eco1-scan-enable: $(ECO1_GDS)
+	mkdir -p $(FLOW_SCAN_ENABLE_DIR)
+	$(foreach corner,SS FF,$(call FLOW_SCAN_ENABLE,eco1_$(corner),$(corner),$(ECO1_FINAL), \
+	  $(ECO1_RESULTS)/6_final.spef,constraints/coral_cc_shift.sdc) &&) true
+	cat $(FLOW_SCAN_ENABLE_DIR)/eco1_SS.txt $(FLOW_SCAN_ENABLE_DIR)/eco1_FF.txt
 
 eco1-fourstate: $(ECO1_DIR)/rtl.stamp
 	$(MAKE) --no-print-directory fourstate FOURSTATE_DIR=$(ECO1_FOURSTATE_DIR) FOURSTATE_RTL_DIR=$(ECO1_DIR)/rtl

@@ -230,6 +230,45 @@ flow-hold-cases: flow-cts
 	    || { echo "case $$name: hold_report stopped for another reason"; exit 1; }; \
 	done
 
+# scan_en paths to the SE pin of every scan flop and clock gate under the shift constraints, one corner a session
+# (name, corner, database, parasitics or empty for ideal clocks and placement estimates, constraints)
+FLOW_SCAN_ENABLE_DIR = build/flow/scan_enable
+FLOW_SCAN_ENABLE = $(call FLOW_RUN,scan_enable_$(1),scripts/scan_enable_report.tcl,SCAN_ENABLE_ODB=$(abspath $(3)) \
+	SCAN_ENABLE_SPEF=$(if $(4),$(abspath $(4))) SCAN_ENABLE_SDC=$(abspath $(5)) SCAN_ENABLE_CORNER=$(2) \
+	SCAN_ENABLE_OUT=$(CURDIR)/$(FLOW_SCAN_ENABLE_DIR)/$(1).txt)
+
+.PHONY: flow-scan-enable-global flow-scan-enable-final flow-scan-enable-cases
+
+flow-scan-enable-global: flow-global-place
+	mkdir -p $(FLOW_SCAN_ENABLE_DIR)
+	$(call FLOW_SCAN_ENABLE,global_SS,SS,$(FLOW_GLOBAL),,constraints/coral_cc_shift.sdc)
+	cat $(FLOW_SCAN_ENABLE_DIR)/global_SS.txt
+
+flow-scan-enable-final: flow-final
+	mkdir -p $(FLOW_SCAN_ENABLE_DIR)
+	$(foreach corner,SS FF,$(call FLOW_SCAN_ENABLE,final_$(corner),$(corner),$(FLOW_FINAL), \
+	  $(FLOW_ECO_RESULTS)/6_final.spef,constraints/coral_cc_shift.sdc) &&) true
+	cat $(FLOW_SCAN_ENABLE_DIR)/final_SS.txt $(FLOW_SCAN_ENABLE_DIR)/final_FF.txt
+
+# Each case edits a copy of the shift constraints, and the report on the placed database must fail on it with the
+# message that the case names in its first line.
+flow-scan-enable-cases: flow-global-place
+	@mkdir -p build/flow/cases
+	set -e; for case in tests/cases/scan_enable/*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  sdc=build/flow/cases/scan_enable_$$name.sdc; \
+	  sed -f $$case constraints/coral_cc_shift.sdc > $$sdc; \
+	  if cmp -s constraints/coral_cc_shift.sdc $$sdc; then echo "case $$name: the case left the constraints unchanged"; exit 1; fi; \
+	  if $(call FLOW_SCAN_ENABLE,case_$$name,SS,$(FLOW_GLOBAL),,$$sdc) > build/flow/cases/scan_enable_$$name.log 2>&1; then \
+	    echo "case $$name: scan_enable_report passed a bad input"; exit 1; \
+	  fi; \
+	  wanted=$$(sed -n '1s/^# fails: //p' $$case); \
+	  test -n "$$wanted" || { echo "case $$name: names no message"; exit 1; }; \
+	  grep -F "scan_enable_report: FAIL" build/flow/cases/scan_enable_$$name.log | grep -F "$$wanted" \
+	    | sed "s/^/case $$name: /" | grep . \
+	    || { echo "case $$name: scan_enable_report stopped for another reason"; exit 1; }; \
+	done
+
 flow-check-final: flow-final
 	$(call FLOW_CHECK,check_final,$(FLOW_FINAL),final)
 
@@ -239,7 +278,7 @@ flow-check-global: flow-global-place
 flow-check: flow-place
 	$(call FLOW_CHECK,check_placed,$(FLOW_PLACED),placed)
 
-flow-ci: flow-check-global
+flow-ci: flow-check-global flow-scan-enable-global flow-scan-enable-cases
 
 # Each case damages a copy of the placed database or of the constraints, and check_floorplan must fail on it.
 flow-check-cases: flow-place

@@ -10,11 +10,11 @@ synth = "build/eco1/orfs/results/asap7/coral_cc/base/1_2_yosys.v"
 odb = "build/flow/orfs/results/asap7/coral_cc/eco1/6_final.odb"
 gds = "build/flow/orfs/results/asap7/coral_cc/eco1/6_final.gds"
 
-# release 1.1.1's final database
+# the base layout's final database, from the same RTL and flow
 [frozen]
 start = "build/flow/orfs/results/asap7/coral_cc/vt/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 adds the null-descriptor term to the descriptor unit of release 1.1.1 and changes nothing else"
+reason = "ECO 1 adds the null-descriptor term to the descriptor unit of the base layout and changes nothing else"
 
 [[mode]]
 name = "func"
