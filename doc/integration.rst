@@ -55,6 +55,14 @@ The change is made as ECO 1 on release 1.1.1's final database (Coral-CC design p
 - The ECO's detailed route redrew 235 nets besides the changed ones, 77 of them clock nets across the die, while the clock tree's cells and connections stayed as they were (run signoff-14, Coral-CC design review, row R36). The views are written from the ECO's own database and extraction, so they carry these wires; the port-register skew of ``core_clk`` is 24.8 ps at SS against release 1.1.1's 27.9 ps.
 - The timing model changes at the ports, not only inside. Release 1.2's model agrees with the ECO's database on all 3,764 port arcs a corner within 0.05 ps (run signoff-14), and the new cells' worst setup is 10.2 ps at SS, on a ``mem_clk`` to ``core_clk`` path of the fill data. Against release 1.1.1's model, read on the same build, 874 arcs at SS and 675 at FF moved by more than 1 ps: input setup by -24.9 to +8.2 ps and input hold by -7.4 to +17.0 ps at SS (both extremes on ``req_handle`` bits), and output delays by -11.0 to +9.8 ps (``rsp_data`` bits). The new cells lie on no port path; the request and collector clock nets are among those the ECO's route redrew, but the moves were not traced path by path. A chip timed with release 1.1.1's views must be timed again with release 1.2's. The views' own session gives the flow's worst slack: functional setup and hold 7.45 and 25.43 ps at SS and 160.95 and 6.94 ps at FF, which are also sign-off's, against release 1.1.1's 7.06, 26.54, 162.71 and 7.19 ps.
 
+Changes after release 1.2
+-------------------------
+
+The sources after release 1.2 change two things that the chip will see, and no release carries them yet (run signoff-15 built them from RTL but did not sign off; README, Open):
+
+- The memory side hands a fill to the core side two ``mem_clk`` edges after the fill's second beat, where release 1.2 does so at that beat's edge, so a load that misses is answered four ``core_clk`` cycles later. When ``mem_rst_n`` falls at or just before the edge that offers a fill's last beat, the fill either completes with all 512 bits of the line or is requested again once the memory side has left reset, and never reaches the core side in part (Coral-CC design plan, Resets). Hits, memory requests and their order, and configuration packets are unchanged.
+- The shift-mode constraints no longer hold ``scan_en`` at 1 by case analysis, so ``scan_en`` is timed in scan shift against its 4 ns input budget to every scan flop's SE pin and every clock gate's test enable, and a chip session in shift mode built from those constraints times the port too. On the build of run signoff-15 its slack was +3,142 ps for setup at SS and +10.7 ps for hold at FF.
+
 Outline and pins
 ----------------
 

@@ -238,7 +238,7 @@ Earlier runs of the bench, outside the sign-off tool, also passed with random st
 Mutant survivors
 ----------------
 
-The default draw leaves four survivors (``make function`` at commit cd83157: 28 of 30 and 18 of 20 caught). No test can catch any of them within the specification, and none was proved equivalent by the tool.
+The default draw leaves four survivors (``make function`` at commit cd83157: 28 of 30 and 18 of 20 caught). The memory port's change at commit 72fe01a renumbered the draw, and the same four mutants are 9, 10, 97 and 103 from there on (``make function`` on that RTL and the CI run of commit c911858). No test can catch any of them within the specification, and none was proved equivalent by the tool.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +253,7 @@ The default draw leaves four survivors (``make function`` at commit cd83157: 28 
    * - 10
      - one clock gate of the loop's warp registers takes the inverted clock
      - the registers then load half a cycle early from inputs that are already stable, which a zero-delay simulation cannot tell apart
-   * - 97, 104
+   * - 97, 103
      - the descriptor macros are also read for configuration packets and refused loads
      - the extra reads feed no output
 

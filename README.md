@@ -45,9 +45,10 @@ The release records and their comparisons are in [Coral-CC releases](runs/releas
 - Release 1.1 has not been built in one piece (signoff-10 ran in two; its repeat signoff-11 ran out of memory).
 - The flops behind input ports keep 1,957 hold buffers (signoff-12): the port budgets' reference register and the request registers sit on different clock trees (hold-3).
 - The flow's shift-mode sessions leave registers behind clock gates untimed (the kit's gates held by their test enable pass no edge): 29.08 ps of SS hold where sign-off reads 26.54 ps (trace-12).
-- Four mutants survive (9, 10, 97 and 104, runs signoff-12 and signoff-14).
+- Four mutants survive (9, 10, 97 and 104 in runs signoff-12 and signoff-14; the same four are 9, 10, 97 and 103 from commit 72fe01a on, whose memory-port change renumbered the draw).
 - Power and IR drop are estimates (typical SRAM views only). LVS traces metal and vias to the cells' pins (the kit has no LVS deck).
 - ECO 1's detailed route redrew 235 nets that it did not change, 77 of them clock nets, and port arcs moved by up to 24.9 ps against release 1.1.1's views; neither is traced (signoff-14, review row R36).
+- The memory reset-window mend and the timing of `scan_en` in shift (commits 72fe01a and c911858) are not in a release. Their build from RTL (run signoff-15) missed setup at SS by 3.8 ps in the flow's report after the threshold swap (the repair stage's route took 52 ps against its 35 ps margin, on the `dc_handle[1]` paths), and ECO 1's stage stopped on the new netlist, whose logic at its cut point differs from release 1.1.1's. The reset-window run and the scan-enable report pass on that build (scan_en setup +3,142 ps at SS, hold +10.7 ps at FF against the 4 ns budget). Release 1.2 stays the released design, and the figures above are its own.
 - The pending list is empty.
 
 ## Tools
@@ -58,4 +59,4 @@ The project needs the `signoff` command installed on the build machine, which is
 
     make ci
 
-It builds the approved cell list, runs `signoff run signoff/coral_cc.toml --only lock,design,bench,coverage,mutants` and the same on ECO 1's patched copy (`signoff/coral_cc_eco1.toml`), the four-state reset simulation and its failing case, synthesis and the flow through global placement with the floorplan and scan check in both modes, the approved-list report, and `signoff run --early` on the placed database.
+It builds the approved cell list, runs `signoff run signoff/coral_cc.toml --only lock,design,bench,coverage,mutants` and the same on ECO 1's patched copy (`signoff/coral_cc_eco1.toml`), the four-state reset simulation and its failing case, the memory reset-window simulation and its failing case on release 1.2's memory port, synthesis and the flow through global placement with the floorplan and scan check in both modes, the scan-enable report on the placed database with its failing case on release 1.2's shift constraints, the approved-list report, and `signoff run --early` on the placed database.
