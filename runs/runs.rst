@@ -558,7 +558,7 @@ Each run that decided something has a record beside this table. Timing is at the
      - 60,013 cells (16 added, 299 nets routed again, 235 existing nets with other wires, 77 of them clock nets)
    * - signoff-15
      - clean clone of 72fe01a, fast-forwarded to c911858 during the detailed route
-     - release 1.1.1's flow from the mended RTL to the final database and GDS; ECO 1's stage stopped on the new netlist; own checks of the base database (reset window and scan enable passing); sign-off of the base database started, not recorded here
+     - release 1.1.1's flow from the mended RTL to the final database and GDS; ECO 1's stage stopped on the new netlist; own checks of the base database (reset window and scan enable passing); sign-off of the base database: SIGNOFF FAIL in slack (-3.84 ps at SS) and clocks (core_clk port-register skew 67.0 ps at SS)
      - -3.84 at SS after the threshold swap (flow's report), -27.2 after the repair stage's route
      - -9.75
      - +6.1 ps (threshold swap's figure)

@@ -4,11 +4,12 @@ Sign-off 15: the reset-window mend and scan-enable timing from RTL, not signed o
 Build
 -----
 
-A clone of commit 72fe01a beside the locked limits, with an empty build folder and an empty HOME, ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14`` from 14:50 on a replaced machine. At 17:05, while the clone's detailed route ran, the clone was fast-forwarded to commit c911858, which adds the scan-enable report, its make targets and documents and changes no input of a flow stage, so that the later steps ran the new own checks. At 19:48, once release 1.1.1's flow had written the final database and GDS (variant ``vt``), a watcher outside the repository stopped ``make signoff`` in ECO 1's synthesis and ran the rest as two chains side by side in the same clone: the ECO sources, synthesis and stage, then the ECO own checks; and the own checks of the base database, then ``signoff run signoff/coral_cc.toml -j 6 --record``.
+A clone of commit 72fe01a beside the locked limits, with an empty build folder and an empty HOME, ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14`` from 14:50 on a replaced machine. At 17:05, while the clone's detailed route ran, the clone was fast-forwarded to commit c911858, which adds the scan-enable report, its make targets and documents and changes no input of a flow stage, so that the later steps ran the new own checks. At 19:48, once release 1.1.1's flow had written the final database and GDS (variant ``vt``), a watcher outside the repository stopped ``make signoff`` in ECO 1's synthesis and ran the rest as two chains side by side in the same clone: the ECO sources, synthesis and stage, then the ECO own checks; and the own checks of the base database, then its sign-off run.
 
-The build is not a release. Two things stop it:
+The build is not a release. Three things stop it, the first and last also in sign-off's run of the base database (below):
 
 - The base database misses setup at SS in the flow's own report: -3.84 ps, TNS -9.75 ps, after the threshold swap, which stopped with "4 paths below 5 ps and no cell left to swap on them". The worst path runs from ``u_desc.dc_handle[1]`` to ``u_desc.g_group[2].compare_sum[102]`` with every cell already SLVT; a net of ``place8601`` (BUFx12f, 12 loads, 48.6 fF) carries 74 ps of wire delay and a 222 ps slew to ``_65507_``. The repair stage had brought setup to +25.2 ps before its detailed route, and the route took it to -27.2 ps, a loss of 52 ps against the 35 ps margin that the stage aims past zero (``ECO_SETUP_MARGIN``, set from losses of up to 28 ps in earlier runs).
+- Sign-off reads the port-register skew of ``core_clk`` at 67.0 ps at SS against the limit of 45.5 ps (12 of 2,085 port registers over, the worst a collector lane's response register).
 - ECO 1's stage stopped on the new netlist: ``eco1: 0 inputs of _80914_ come from a gate on ram1's read-data bit 1``. The stage finds its cut points by the structure of release 1.1.1's netlist, and the new synthesis built the hit side of ``dc_entry_valid``'s next-state logic another way. No ECO database exists, so ``coral_cc_eco1``, the configuration of the released design, was not signed off.
 
 Stage times, read from the results' file times:
@@ -85,9 +86,26 @@ The reset-window run
 
 ``make reset-window`` at c911858 passes, and ``make reset-window-bad`` (release 1.2's memory port through ``tests/cases/reset_window/release_1_2.patch``) fails with ``core side handed a fill whose second beat the pins refused`` and ``fetch refused at its second beat was not requested again``. Run by hand with the delay from the pins to the port's registers (``LATE``) at 0, 50 and 200 ps: release 1.2's memory port passes at 0 ps, since a zero-delay run cannot show the window, and fails at 50 and 200 ps; the mended port passes at all three.
 
+Sign-off of the base database
+-----------------------------
+
+``signoff run signoff/coral_cc.toml --record`` on the base database, started at 20:28 with ``-j 6`` and restarted at 20:29 with ``-j 14`` once the other chain had stopped, ended at 20:58:
+
+::
+
+   SIGNOFF FAIL coral_cc (not signed off): 26 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail setup/func/SS: -0.00384 ns (at least 0), u_desc.dc_handle[1]$_DFFE_PP_/QN to u_desc.g_group[2].compare_sum[102]$_DFF_P_/D; 4 of 16954 endpoints miss
+   fail port_skew/func/SS/core_clk: 0.067039 ns (at most 0.04545), u_collector.g_lane[11].data_q[6]$_DFF_P_/CLK at 0.4196, mean 0.3526; 12 of 2085 port registers over
+   fail port_skew/func/TT/core_clk: 0.055045 ns, 2 of 2085 over
+   fail port_skew/func/FF/core_clk: 0.047235 ns, 2 of 2085 over
+
+The other 41 slack items passed, the shift mode's setup and hold at every corner among them, with ``scan_en`` free. Lock, bench, coverage, mutants (survivors 9, 10, 97 and 103), equiv, gatesim, crossings, routing, drc, lvs, power and ir passed. The port-register skew miss is new in this build: a collector lane's response registers behind their clock gate arrive 67.0 ps after the mean at SS. It was not traced.
+
+The record run wrote its figures into the clone's ``runs/signoff.csv``; they are not committed, since that file holds the released design's record. Against release 1.2's base figures there: setup -3.84 against +7.06 ps, hold +6.12 against +7.19 ps, 74.38 against 74.83 mW, 52,513 against 52,754 cells after synthesis, 44,171 against 36,096 timed endpoints and 9 against 10 exceptions (the shift mode's case analysis on ``scan_en`` is gone), and the workload run's 111,943 core cycles against 98,538: with the fill handed over two ``mem_clk`` edges later, that miss-heavy run takes 13.6% longer. Hit latency (8) and cycles a pass on hits (1.0) are unchanged.
+
 Not done
 --------
 
-- The sign-off run of the base database was started (``-j 6``, ``--record``); its verdict is not in this record, and ``runs/signoff.csv`` was not renewed from it.
 - No ECO database, so no sign-off of ``coral_cc_eco1``, no ECO own checks, no hand-off views and no picture of this build.
-- The route's loss of 52 ps and the 541 hold buffers were not traced. The next build needs a repair stage that leaves more than 52 ps on the ``dc_handle[1]`` paths, or a scripted ECO on this routed database for that net, and an ECO 1 stage that finds its cut points on the new netlist.
+- In the new netlist the input of ``dc_entry_valid``'s next-state gate ``_80914_`` (AO21x1) that ECO 1 cuts comes from ``_80913_`` (AND3x1), and ram1's read-data bit 1 feeds an AND3x1 and an AND2x2, not the AO21 that the stage expects. The stage was not changed.
+- The route's loss of 52 ps, the 541 hold buffers and the collector lane's late clock were not traced. The next build needs a repair stage that leaves more than 52 ps on the ``dc_handle[1]`` paths, or a scripted ECO on this routed database for that net, and an ECO 1 stage that finds its cut points on the new netlist.

@@ -48,7 +48,7 @@ The release records and their comparisons are in [Coral-CC releases](runs/releas
 - Four mutants survive (9, 10, 97 and 104 in runs signoff-12 and signoff-14; the same four are 9, 10, 97 and 103 from commit 72fe01a on, whose memory-port change renumbered the draw).
 - Power and IR drop are estimates (typical SRAM views only). LVS traces metal and vias to the cells' pins (the kit has no LVS deck).
 - ECO 1's detailed route redrew 235 nets that it did not change, 77 of them clock nets, and port arcs moved by up to 24.9 ps against release 1.1.1's views; neither is traced (signoff-14, review row R36).
-- The memory reset-window mend and the timing of `scan_en` in shift (commits 72fe01a and c911858) are not in a release. Their build from RTL (run signoff-15) missed setup at SS by 3.8 ps in the flow's report after the threshold swap (the repair stage's route took 52 ps against its 35 ps margin, on the `dc_handle[1]` paths), and ECO 1's stage stopped on the new netlist, whose logic at its cut point differs from release 1.1.1's. The reset-window run and the scan-enable report pass on that build (scan_en setup +3,142 ps at SS, hold +10.7 ps at FF against the 4 ns budget). Release 1.2 stays the released design, and the figures above are its own.
+- The memory reset-window mend and the timing of `scan_en` in shift (commits 72fe01a and c911858) are not in a release. Their build from RTL (run signoff-15) failed sign-off of the base database in setup (-3.84 ps at SS, on the `dc_handle[1]` paths, after the repair stage's route took 52 ps against its 35 ps margin) and in the `core_clk` port-register skew (67.0 ps at SS against 45.5), and ECO 1's stage stopped on the new netlist, whose logic at its cut point differs from release 1.1.1's. Handing the fill over two `mem_clk` edges later made the miss-heavy workload run 13.6% longer (111,943 against 98,538 core cycles). The reset-window run and the scan-enable report pass on that build (scan_en setup +3,142 ps at SS, hold +10.7 ps at FF against the 4 ns budget). Release 1.2 stays the released design, and the figures above are its own.
 - The pending list is empty.
 
 ## Tools
