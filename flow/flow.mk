@@ -11,10 +11,14 @@ FLOW_CELLS = build/cells/dont_use.txt
 FLOW_GLOBAL = $(FLOW_RESULTS)/3_3_place_gp.odb
 FLOW_PLACED = $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 FLOW_ROUTED = $(FLOW_RESULTS)/6_final.odb
-# the repair stage on the routed database (variant eco), then the threshold swap (variant vt), whose database is final
+# the repair stage on the routed database (variant eco), the threshold swap (variant vt), then the closing stage
+# (variant close), whose database is final
 FLOW_REPAIR_RESULTS = $(FLOW_WORK)/results/asap7/coral_cc/eco
 FLOW_REPAIRED = $(FLOW_REPAIR_RESULTS)/6_final.odb
-FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/coral_cc/vt
+FLOW_VT_RESULTS = $(FLOW_WORK)/results/asap7/coral_cc/vt
+FLOW_VT = $(FLOW_VT_RESULTS)/6_final.odb
+FLOW_CLOSE_RESULTS = $(FLOW_WORK)/results/asap7/coral_cc/close
+FLOW_ECO_RESULTS = $(FLOW_CLOSE_RESULTS)
 FLOW_FINAL = $(FLOW_ECO_RESULTS)/6_final.odb
 FLOW_GDS = $(FLOW_ECO_RESULTS)/6_final.gds
 
@@ -121,22 +125,52 @@ $(FLOW_REPAIRED): $(FLOW_ROUTED) flow/coral_cc/eco.tcl
 	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_report
 
 # The threshold swap (vt_swap.tcl) works on the repaired database and its extraction, changes no wire, and gives the
-# final database and GDS as the variant vt, extracted again by the stock final report. On the final database of run
-# signoff-6 it took setup from -10.4 to +17.1 ps with 22 cells, hold unchanged at +3.8 ps (trial vt-1). The target
-# leaves 5 ps for the difference between the flow's extraction and sign-off's; the hold floor keeps 2 ps.
+# variant vt, extracted again by the stock final report. On the final database of run signoff-6 it took setup from
+# -10.4 to +17.1 ps with 22 cells, hold unchanged at +3.8 ps (trial vt-1). The target leaves 5 ps for the difference
+# between the flow's extraction and sign-off's; the hold floor keeps 2 ps.
 VT_SETUP_TARGET = 5
 VT_HOLD_FLOOR = 2
 VT_ROUNDS = 8
 VT_SLVT_SHARE = 20
-$(FLOW_GDS): $(FLOW_REPAIRED) flow/coral_cc/vt_swap.tcl
-	rm -rf $(FLOW_ECO_RESULTS)
-	mkdir -p $(FLOW_ECO_RESULTS)
+$(FLOW_VT): $(FLOW_REPAIRED) flow/coral_cc/vt_swap.tcl
+	rm -rf $(FLOW_VT_RESULTS)
+	mkdir -p $(FLOW_VT_RESULTS)
 	$(call FLOW_RUN,vt,flow/coral_cc/vt_swap.tcl,FLOW_VARIANT=vt VT_IN=$(CURDIR)/$(FLOW_REPAIRED) \
-	  VT_SPEF=$(CURDIR)/$(FLOW_REPAIR_RESULTS)/6_final.spef VT_OUT=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_1_fill.odb \
+	  VT_SPEF=$(CURDIR)/$(FLOW_REPAIR_RESULTS)/6_final.spef VT_OUT=$(CURDIR)/$(FLOW_VT_RESULTS)/6_1_fill.odb \
 	  VT_SETUP_TARGET=$(VT_SETUP_TARGET) VT_HOLD_FLOOR=$(VT_HOLD_FLOOR) VT_ROUNDS=$(VT_ROUNDS) VT_SLVT_SHARE=$(VT_SLVT_SHARE))
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_1_fill.sdc
-	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/6_final.sdc
-	$(FLOW_ORFS) FLOW_VARIANT=vt do-6_report do-gds
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_VT_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_VT_RESULTS)/6_final.sdc
+	$(FLOW_ORFS) FLOW_VARIANT=vt do-6_report
+
+# The closing stage (close.tcl) works on the threshold swap's database and its extraction: port registers more than
+# CLOSE_PORT_LATE after their clock's mean lose the leaf-balancing buffer that their clock pins hang on, setup and
+# hold are repaired with small margins, and only the changed nets are routed again. Run signoff-15 put 12 port
+# registers of core_clk over sign-off's 45.5 ps, all behind such buffers 25 um from the lane's tree, where the flow's
+# own report read 3 ps more than sign-off; the stage takes every port register past 40 ps. Its setup margin of 10 ps
+# lies under the repair stage's 35, since only the changed nets are routed again.
+CLOSE_PORT_LATE = 40
+CLOSE_SETUP_MARGIN = 10
+CLOSE_HOLD_MARGIN = 2
+CLOSE_ROUTE_TRIES = 3
+$(FLOW_FINAL): $(FLOW_VT) flow/coral_cc/close.tcl
+	rm -rf $(FLOW_CLOSE_RESULTS)
+	mkdir -p $(FLOW_CLOSE_RESULTS)
+	$(call FLOW_RUN,close,flow/coral_cc/close.tcl,FLOW_VARIANT=close CLOSE_IN=$(CURDIR)/$(FLOW_VT) \
+	  CLOSE_SPEF=$(CURDIR)/$(FLOW_VT_RESULTS)/6_final.spef CLOSE_OUT=$(CURDIR)/$(FLOW_CLOSE_RESULTS)/6_1_fill.odb \
+	  CLOSE_PORT_LATE=$(CLOSE_PORT_LATE) CLOSE_SETUP_MARGIN=$(CLOSE_SETUP_MARGIN) CLOSE_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) \
+	  CLOSE_ROUTE_TRIES=$(CLOSE_ROUTE_TRIES) NUM_CORES=$(FLOW_ROUTE_CORES))
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_CLOSE_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_CLOSE_RESULTS)/6_final.sdc
+	$(FLOW_ORFS) FLOW_VARIANT=close do-6_report
+
+# The GDS comes from the final DEF, each short wire end written as a path of its own, as for ECO 1's route (eco1.mk).
+FLOW_CLOSE_MERGE_LOG = $(FLOW_WORK)/logs/asap7/coral_cc/close/6_1_merge.log
+$(FLOW_GDS): $(FLOW_FINAL) scripts/def_short_ends.py
+	python3 scripts/def_short_ends.py $(FLOW_CLOSE_RESULTS)/6_final.def
+	$(FLOW_ORFS) FLOW_VARIANT=close do-gds
+	@if grep "Joining path" $(FLOW_CLOSE_MERGE_LOG); then \
+	  echo "close: the GDS stream joined the paths above, so the GDS differs from the database"; rm -f $@; exit 1; \
+	fi
 
 # clock report: insertion and port-register deviation at each corner, after the tree (placement estimates) and on the
 # final database (its extracted parasitics); a corner runs in a session of its own

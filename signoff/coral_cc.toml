@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/flow/orfs/results/asap7/coral_cc/base/1_2_yosys.v"
-odb = "build/flow/orfs/results/asap7/coral_cc/vt/6_final.odb"
-gds = "build/flow/orfs/results/asap7/coral_cc/vt/6_final.gds"
+odb = "build/flow/orfs/results/asap7/coral_cc/close/6_final.odb"
+gds = "build/flow/orfs/results/asap7/coral_cc/close/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -12,7 +12,7 @@ gds = "build/flow/orfs/results/asap7/coral_cc/eco1/6_final.gds"
 
 # the base layout's final database, from the same RTL and flow
 [frozen]
-start = "build/flow/orfs/results/asap7/coral_cc/vt/6_final.odb"
+start = "build/flow/orfs/results/asap7/coral_cc/close/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "ECO 1 adds the null-descriptor term to the descriptor unit of the base layout and changes nothing else"
 
