@@ -148,6 +148,11 @@ foreach clock {core_clk mem_clk} {
 puts "close: [llength $removed] leaf-balancing buffers removed; $late_kept late port registers hang on other drivers and\
   keep them"
 
+# The new nets get their global routes here, since the estimate below needs a route for every net (EST-0005), and a
+# second incremental round follows the repair.
+global_route -end_incremental -allow_congestion
+global_route -start_incremental
+
 # 2. repair
 # The changed nets are timed on their incremental global route, every other net on its extracted parasitics, read
 # again after the estimate (as in the repair stage).

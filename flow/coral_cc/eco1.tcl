@@ -202,11 +202,12 @@ set entry_net [[lindex $entry_loads 0] getNet]
 puts "eco1: the valid bit feeds [$write_gate getName] and\
   [join [lmap iterm $entry_loads {concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] {, }]"
 
-# On a hit, dc_entry_valid takes bit 1 of the cache word, which the netlist forms in one gate as
-#   hit_word[1] = ram1.rd_out[1] & ~hit0 | (ram0.rd_out[1] & hit0)
-# from ram1's read-data bit 1, the inverted tag hit of way 0, and an AND2 of ram0's bit 1 with the tag hit. The input
-# of dc_entry_valid's next-state gate that carries this bit takes the new hit-side term; the bit's other loads (the
-# served lanes) keep it as it is. Any other gate shape stops the stage.
+# On a hit, dc_entry_valid takes bit 1 of the cache word, which the netlist forms in an AO21 and an AND2 as
+#   hit_word[1] = X.rd_out[1] & sX | (Y.rd_out[1] & sY)
+# where X and Y are the two macros in either order (release 1.1.1's netlist had ram1 on the AO21's own inputs, run
+# signoff-15's has ram0 there), and sX and sY are their selects. The input of dc_entry_valid's next-state gate that
+# carries this bit takes the new hit-side term; the bit's other loads (the served lanes) keep it as it is. Any other
+# gate shape stops the stage.
 set ram1 [find_inst u_desc_ram1.u_macro]
 proc read_net {macro bit} {
   set iterm [$macro findITerm "rd_out\[$bit\]"]
@@ -215,6 +216,40 @@ proc read_net {macro bit} {
   }
   return [$iterm getNet]
 }
+set read1 [dict create [read_net $ram 1] ram0 [read_net $ram1 1] ram1]
+# the two terms of an AO21 as {macro select} pairs, or nothing where the gate has another shape
+proc hit_terms {gate} {
+  if {![regexp {^AO21x} [[$gate getMaster] getName]]} {
+    return {}
+  }
+  set terms {}
+  set a1 [logic_net [input_net $gate A1]]
+  set a2 [logic_net [input_net $gate A2]]
+  if {[dict exists $::read1 $a1]} {
+    lappend terms [list [dict get $::read1 $a1] $a2]
+  } elseif {[dict exists $::read1 $a2]} {
+    lappend terms [list [dict get $::read1 $a2] $a1]
+  } else {
+    return {}
+  }
+  set and [[output_iterm [logic_net [input_net $gate B]]] getInst]
+  if {![regexp {^AND2x} [[$and getMaster] getName]]} {
+    return {}
+  }
+  set a [logic_net [input_net $and A]]
+  set b [logic_net [input_net $and B]]
+  if {[dict exists $::read1 $a]} {
+    lappend terms [list [dict get $::read1 $a] $b]
+  } elseif {[dict exists $::read1 $b]} {
+    lappend terms [list [dict get $::read1 $b] $a]
+  } else {
+    return {}
+  }
+  if {[lsort [lmap term $terms {lindex $term 0}]] ne {ram0 ram1}} {
+    return {}
+  }
+  return $terms
+}
 set d_gate [[output_iterm $valid_d] getInst]
 set hit_pins {}
 foreach iterm [$d_gate getITerms] {
@@ -222,51 +257,62 @@ foreach iterm [$d_gate getITerms] {
     continue
   }
   set source [[output_iterm [logic_net [$iterm getNet]]] getInst]
-  foreach input [$source getITerms] {
-    if {[$input isInputSignal] && [$input getNet] ne "NULL" && [logic_net [$input getNet]] eq [read_net $ram1 1]} {
-      lappend hit_pins $iterm
-      set hit_gate $source
-    }
+  set terms [hit_terms $source]
+  if {[llength $terms]} {
+    lappend hit_pins $iterm
+    set hit_gate $source
+    set hit_selects $terms
   }
 }
 if {[llength $hit_pins] != 1} {
-  fail "[llength $hit_pins] inputs of [$d_gate getName] come from a gate on ram1's read-data bit 1"
+  fail "[llength $hit_pins] inputs of [$d_gate getName] come from an AO21 and an AND2 that select read-data bit 1 of\
+    the two macros"
 }
 set hit_pin [lindex $hit_pins 0]
-if {![regexp {^AO21x} [[$hit_gate getMaster] getName]]} {
-  fail "the hit word's bit 1 comes from [$hit_gate getName] ([[$hit_gate getMaster] getName])"
-}
-set not_hit0 ""
-foreach pin {A1 A2} {
-  set net [input_net $hit_gate $pin]
-  if {[logic_net $net] ne [read_net $ram1 1]} {
-    set not_hit0 [logic_net $net]
+foreach term $hit_selects {
+  lassign $term macro select
+  if {$macro eq "ram0"} {
+    set hit0 $select
+  } else {
+    set not_hit0 $select
   }
 }
-set ram0_term [[output_iterm [logic_net [input_net $hit_gate B]]] getInst]
-set hit0 ""
-if {[regexp {^AND2x} [[$ram0_term getMaster] getName]]} {
-  foreach pin {A B} {
-    set net [logic_net [input_net $ram0_term $pin]]
-    if {$net ne [read_net $ram 1]} {
-      set hit0 $net
+# The gates give hit0 ? ram0.rd_out[1] : ram1.rd_out[1] (sign-off's equivalence check of the base layout). Where
+# neither select depends on read-data bit 1 of either macro, ram0's bit 1 alone gives ram0's select, which is then the
+# way-0 hit, and ram1's bit 1 alone gives ram1's select, which is then its inverse. Their logic cones, back to
+# registers, macros and ports, must therefore reach neither bit.
+proc cone_reaches {net targets} {
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    if {[dict exists $targets $net]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getType] eq "BLOCK" || [regexp {^(SDF|DFF|ICG|DLL)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
     }
   }
+  return 0
 }
-if {$not_hit0 eq "" || $hit0 eq ""} {
-  fail "the hit word's bit 1 at [$hit_gate getName] does not have the shape of a select by the way-0 hit"
-}
-# hit0 and its inverse must be a NOR and an OR of the same terms
-proc gate_terms {net} {
-  set gate [[output_iterm $net] getInst]
-  return [list [regsub {x.*$} [[$gate getMaster] getName] {}] \
-    [lsort [lmap iterm [$gate getITerms] {if {![$iterm isInputSignal]} continue; [logic_net [$iterm getNet]] getName}]]]
-}
-lassign [gate_terms $hit0] hit0_kind hit0_terms
-lassign [gate_terms $not_hit0] not_kind not_terms
-if {![regexp {^NOR[0-9]$} $hit0_kind] || $not_kind ne [string range $hit0_kind 1 end] || $hit0_terms ne $not_terms} {
-  fail "way-0 hit [$hit0 getName] ($hit0_kind of $hit0_terms) and [$not_hit0 getName] ($not_kind of $not_terms) are\
-    not a NOR and an OR of the same terms"
+foreach select [list $hit0 $not_hit0] {
+  if {[cone_reaches $select $read1]} {
+    fail "the select [$select getName] of the hit word's bit 1 depends on read-data bit 1 of a macro"
+  }
 }
 puts "eco1: the hit word's bit 1 comes from [$hit_gate getName] into [$d_gate getName]/[[$hit_pin getMTerm] getName];\
   way-0 hit [$hit0 getName], its inverse [$not_hit0 getName]"
