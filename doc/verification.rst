@@ -160,7 +160,7 @@ Make targets
    * - ``flow-place``, ``flow-report``
      - the flow through the repair after detailed placement, and its timing
    * - ``flow-final``, ``flow-report-final``
-     - clock trees, routing, fill, the repair stage on the routed database and the threshold swap (variant ``vt``), from the placement without its repair step; the final database's timing with its extracted parasitics in both modes, one corner a session
+     - clock trees, routing, fill, the repair stage on the routed database, the threshold swap (variant ``vt``) and the closing stage (variant ``close``), from the placement without its repair step; the final database's timing with its extracted parasitics in both modes, one corner a session
    * - ``scan-shift``, ``scan-shift-bad``
      - the shift simulation through every chain of a netlist, and the same on a copy with the first scan input tied low, which must fail
    * - ``fourstate``, ``fourstate-bad``
