@@ -41,7 +41,11 @@ ECO1_GDS = $(ECO1_RESULTS)/6_final.gds
 ECO1_FLAVOUR = L
 ECO1_SETUP_MARGIN = 20
 ECO1_HOLD_MARGIN = 5
-ECO1_CORES = 8
+# A fill size term whose tap keeps less setup slack than this takes a buffer beside the tap's driver: in run
+# signoff-16's first ECO run, the changed nets read 16.7 ps on the global route's estimate, on the path of such a tap,
+# and -3.9 ps on the routed wires.
+ECO1_TAP_SLACK = 25
+ECO1_CORES = 14
 
 .PHONY: eco1 eco1-handoff
 
@@ -63,6 +67,7 @@ $(ECO1_FINAL): $(FLOW_GDS) flow/coral_cc/eco1.tcl flow/coral_cc/eco1_finish.tcl
 	$(call FLOW_RUN,eco1,flow/coral_cc/eco1.tcl,FLOW_VARIANT=eco1 ECO1_IN=$(CURDIR)/$(FLOW_FINAL) \
 	  ECO1_SPEF=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_final.spef ECO1_OUT=$(CURDIR)/$(ECO1_RESULTS)/6_1_fill.odb \
 	  ECO1_FLAVOUR=$(ECO1_FLAVOUR) ECO1_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) \
+	  ECO1_TAP_SLACK=$(ECO1_TAP_SLACK) \
 	  ECO1_ROUTED=$(CURDIR)/$(ECO1_RESULTS)/6_0_routed.odb ECO1_SWAPS=$(CURDIR)/$(ECO1_RESULTS)/eco1_masters.txt \
 	  NUM_CORES=$(ECO1_CORES))
 	$(call FLOW_RUN,eco1_finish,flow/coral_cc/eco1_finish.tcl,FLOW_VARIANT=eco1 \

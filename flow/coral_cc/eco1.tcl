@@ -121,8 +121,10 @@ proc logic_loads {net} {
 # Size bits 80:66 of the fill entry are bits 76:62 of the cache word. The select gates of those bits also feed the
 # lane groups' bound compares, which hold the block's tightest setup: taps at the select gates cost the served-lane
 # registers up to 38 ps in runs eco1-1 and eco1-2. Each term is therefore taken at the first net of its buffer chain
-# that reaches only its write-data gate, and at the select gate only where no such net exists.
-set size_terms {}
+# that reaches only its write-data gate; where no such net exists, at the net of the term's buffer tree with the most
+# setup slack (below), since in run signoff-16 a tap at the select gate's net took the base layout's worst path from
+# +6.2 to -3.9 ps.
+set size_chains {}
 for {set bit 62} {$bit <= 76} {incr bit} {
   set gate [[output_iterm [logic_net [input_net $ram "wd_in\[$bit\]"]]] getInst]
   foreach term [entry_terms $bit] {
@@ -130,16 +132,14 @@ for {set bit 62} {$bit <= 76} {incr bit} {
     while {[is_buffer [[output_iterm [lindex $chain 0]] getInst]]} {
       set chain [linsert $chain 0 [[[[output_iterm [lindex $chain 0]] getInst] findITerm A] getNet]]
     }
-    set tap [lindex $chain 0]
+    set own ""
     foreach net $chain {
       if {[logic_loads $net] eq [list $gate]} {
-        set tap $net
+        set own $net
         break
       }
     }
-    if {[lsearch -exact $size_terms $tap] < 0} {
-      lappend size_terms $tap
-    }
+    lappend size_chains [list $bit [lindex $chain 0] $own]
   }
 }
 set valid_terms [entry_terms 1]
@@ -148,7 +148,7 @@ if {[llength $valid_terms] != 1} {
 }
 set valid [logic_net [lindex $valid_terms 0]]
 set write_gate [[output_iterm [logic_net [input_net $ram {wd_in[1]}]]] getInst]
-puts "eco1: [llength $size_terms] fill size terms, fill valid bit [$valid getName]"
+puts "eco1: [llength $size_chains] fill size terms, fill valid bit [$valid getName]"
 
 # The loads of the valid bit, through its buffers, that reach dc_entry_valid within three cells take the new term,
 # and they must be on one net. Its other loads (the lane groups' served lanes) keep the valid bit as it is.
@@ -318,11 +318,15 @@ puts "eco1: the hit word's bit 1 comes from [$hit_gate getName] into [$d_gate ge
   way-0 hit [$hit0 getName], its inverse [$not_hit0 getName]"
 
 # The way-0 hit and its inverse are taken on the net of their buffer trees with the most setup slack, since the trees'
-# other nets carry the lane groups' way selects. Read-data bits 76:62 of both macros are taken at the macros' pins,
-# where 40 ps of slack or more remain in release 1.1.1 and the new cells can sit beside the pins.
+# other nets carry the lane groups' way selects. Read-data bits 76:62 of both macros are taken the same way: at the
+# macros' pins where no buffer follows them (40 ps of slack or more remained there in release 1.1.1).
 proc sta_pin {iterm} {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    # a macro's bus pin, whose brackets are the bus index
+    set pin [get_pins -quiet $name]
+  }
   if {$pin eq ""} {
     fail "no timing pin $name"
   }
@@ -353,8 +357,33 @@ set not_hit0_tap [best_tap $not_hit0]
 set size0_terms {}
 set size1_terms {}
 for {set bit 62} {$bit <= 76} {incr bit} {
-  lappend size0_terms [read_net $ram $bit]
-  lappend size1_terms [read_net $ram1 $bit]
+  lappend size0_terms [best_tap [read_net $ram $bit]]
+  lappend size1_terms [best_tap [read_net $ram1 $bit]]
+}
+set size_terms {}
+foreach entry $size_chains {
+  lassign $entry bit head own
+  if {$own ne ""} {
+    set tap $own
+    puts "eco1: fill size bit $bit taken at [$tap getName], its own net to the write-data gate,\
+      [format %.1f [get_property [sta_pin [output_iterm $tap]] slack_max]] ps of slack"
+  } else {
+    set tap [best_tap $head]
+  }
+  if {[lsearch -exact $size_terms $tap] < 0} {
+    lappend size_terms $tap
+  }
+}
+# A term whose tap keeps less than ECO1_TAP_SLACK of setup slack takes a buffer beside the tap's driver, so that the
+# tap net gains one short branch and the wire to the OR tree hangs on the buffer. In run signoff-16 the stage's first
+# run took bit 69's term at the net of its select gate, whose worst path (the fill entry's select from dc_handle[1]
+# into the lane groups' active bits) kept 16.7 ps on the global route's estimate and was the worst through the changed
+# nets there; on the routed wires the changed nets read -3.9 ps, on a path that the stage did not report.
+set isolated {}
+foreach tap $size_terms {
+  if {[get_property [sta_pin [output_iterm $tap]] slack_max] < $::env(ECO1_TAP_SLACK)} {
+    lappend isolated $tap
+  }
 }
 
 # cells and nets before the change
@@ -426,6 +455,17 @@ proc or_tree {nets name} {
 set fill_and_net [odb::dbNet_create $block eco1_fill_valid_y]
 set hit_and_net [odb::dbNet_create $block eco1_hit_valid_y]
 set hit_size_net [odb::dbNet_create $block eco1_hit_size_y]
+set centre_of [dict create]
+set index 0
+foreach tap $isolated {
+  set driver [output_iterm $tap]
+  set isolated_net [new_cell BUFx2 fill_tap_$index [list $tap]]
+  set box [$driver getBBox]
+  dict set centre_of eco1_fill_tap_$index [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set size_terms [lreplace $size_terms [lsearch -exact $size_terms $tap] [lsearch -exact $size_terms $tap] $isolated_net]
+  puts "eco1: fill size term [$tap getName] buffered by eco1_fill_tap_$index beside [[$driver getInst] getName]"
+  incr index
+}
 set fill_size [or_tree $size_terms fill]
 set size0 [or_tree $size0_terms way0]
 set size1 [or_tree $size1_terms way1]
@@ -488,7 +528,11 @@ foreach row [$block getRows] {
 # so that each cell finds placed cells on its inputs and, at the top of each OR, on its output too.
 set removed_fill {}
 foreach inst [concat [lreverse [lrange $added end-2 end]] [lrange $added 0 end-3]] {
-  set centre [connected_centre $inst]
+  if {[dict exists $centre_of [$inst getName]]} {
+    set centre [dict get $centre_of [$inst getName]]
+  } else {
+    set centre [connected_centre $inst]
+  }
   if {![llength $centre]} {
     fail "[$inst getName] connects to no placed cell"
   }
