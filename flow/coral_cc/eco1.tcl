@@ -318,8 +318,10 @@ puts "eco1: the hit word's bit 1 comes from [$hit_gate getName] into [$d_gate ge
   way-0 hit [$hit0 getName], its inverse [$not_hit0 getName]"
 
 # The way-0 hit and its inverse are taken on the net of their buffer trees with the most setup slack, since the trees'
-# other nets carry the lane groups' way selects. Read-data bits 76:62 of both macros are taken the same way: at the
-# macros' pins where no buffer follows them (40 ps of slack or more remained there in release 1.1.1).
+# other nets carry the lane groups' way selects. Read-data bits 76:62 of both macros are taken at the macros' pins,
+# where 40 ps of slack or more remained in release 1.1.1 and the new cells can sit beside the pins. Taken instead at
+# the net of each bit's buffer tree with the most slack (run signoff-16, the stage's second run), ram1's bit 74 came
+# from the end of a four-buffer tree at 912 ps, and the hit side missed by 224.4 ps at SS into dc_entry_valid.
 proc sta_pin {iterm} {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
@@ -357,8 +359,8 @@ set not_hit0_tap [best_tap $not_hit0]
 set size0_terms {}
 set size1_terms {}
 for {set bit 62} {$bit <= 76} {incr bit} {
-  lappend size0_terms [best_tap [read_net $ram $bit]]
-  lappend size1_terms [best_tap [read_net $ram1 $bit]]
+  lappend size0_terms [read_net $ram $bit]
+  lappend size1_terms [read_net $ram1 $bit]
 }
 set size_terms {}
 foreach entry $size_chains {
