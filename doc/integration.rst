@@ -58,10 +58,10 @@ The change is made as ECO 1 on release 1.1.1's final database (Coral-CC design p
 Changes after release 1.2
 -------------------------
 
-The sources after release 1.2 change two things that the chip will see, and no release carries them yet (run signoff-15 built them from RTL but did not sign off; README, Open):
+The sources after release 1.2 change two things that the chip will see, and no release carries them yet. Their base layout signs off (run signoff-16), but ECO 1 on it, which keeps check 4, has not (README, Open):
 
 - The memory side hands a fill to the core side two ``mem_clk`` edges after the fill's second beat, where release 1.2 does so at that beat's edge, so a load that misses is answered four ``core_clk`` cycles later; the bench's miss-heavy workload run took 13.6% more cycles (run signoff-15). When ``mem_rst_n`` falls at or just before the edge that offers a fill's last beat, the fill either completes with all 512 bits of the line or is requested again once the memory side has left reset, and never reaches the core side in part (Coral-CC design plan, Resets). Hits, memory requests and their order, and configuration packets are unchanged.
-- The shift-mode constraints no longer hold ``scan_en`` at 1 by case analysis, so ``scan_en`` is timed in scan shift against its 4 ns input budget to every scan flop's SE pin and every clock gate's test enable, and a chip session in shift mode built from those constraints times the port too. On the build of run signoff-15 its slack was +3,142 ps for setup at SS and +10.7 ps for hold at FF.
+- The shift-mode constraints no longer hold ``scan_en`` at 1 by case analysis, so ``scan_en`` is timed in scan shift against its 4 ns input budget to every scan flop's SE pin and every clock gate's test enable, and a chip session in shift mode built from those constraints times the port too. On the base layout of run signoff-16 its slack was +3,142.7 ps for setup at SS and +11.7 ps for hold at FF.
 
 Outline and pins
 ----------------

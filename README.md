@@ -48,7 +48,7 @@ The release records and their comparisons are in [Coral-CC releases](runs/releas
 - Four mutants survive (9, 10, 97 and 104 in runs signoff-12 and signoff-14; the same four are 9, 10, 97 and 103 from commit 72fe01a on, whose memory-port change renumbered the draw).
 - Power and IR drop are estimates (typical SRAM views only). LVS traces metal and vias to the cells' pins (the kit has no LVS deck).
 - ECO 1's detailed route redrew 235 nets that it did not change, 77 of them clock nets, and port arcs moved by up to 24.9 ps against release 1.1.1's views; neither is traced (signoff-14, review row R36).
-- The memory reset-window mend and the timing of `scan_en` in shift (commits 72fe01a and c911858) are not in a release. Their build from RTL (run signoff-15) failed sign-off of the base database in setup (-3.84 ps at SS, on the `dc_handle[1]` paths, after the repair stage's route took 52 ps against its 35 ps margin) and in the `core_clk` port-register skew (67.0 ps at SS against 45.5), and ECO 1's stage stopped on the new netlist, whose logic at its cut point differs from release 1.1.1's. Handing the fill over two `mem_clk` edges later made the miss-heavy workload run 13.6% longer (111,943 against 98,538 core cycles). The reset-window run and the scan-enable report pass on that build (scan_en setup +3,142 ps at SS, hold +10.7 ps at FF against the 4 ns budget). Release 1.2 stays the released design, and the figures above are its own.
+- The memory reset-window mend and the timing of `scan_en` in shift (commits 72fe01a and c911858) are not in a release. Their base layout from RTL, finished by the closing stage (commit a79a4f9) on run signoff-15's build, signs off in run signoff-16: SIGNOFF PASS of `coral_cc`, setup +6.2 ps at SS, hold +8.6 ps at FF, `core_clk` port-register skew 35.1 ps at SS, `scan_en` setup +3,138 ps at SS in shift, own checks passing. ECO 1 on that layout, which the release needs for check 4, has not signed off: its stage's first run read -3.9 ps through the changed nets on the routed wires, its second -224.4 ps with read-data taps moved down the macros' buffer trees, and its third (commit 2e6f042, read-data taps back at the pins) -3.8 ps, on `dc_active_q[0]`, an existing path through a changed net. Handing the fill over two `mem_clk` edges later makes the miss-heavy workload run 13.6% longer (111,943 against 98,538 core cycles). Release 1.2 stays the released design, and the figures above are its own.
 - The pending list is empty.
 
 ## Tools
