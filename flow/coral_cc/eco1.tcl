@@ -343,9 +343,17 @@ proc tree_nets {net} {
   }
   return $nets
 }
+# A tree's own head is the logic gate's output, whose drive is the weakest in the tree: where the tree has buffers,
+# the tap is taken at one of their nets. In run signoff-16's third ECO run, fill size bit 66's term was taken at the
+# output of its AO21x1 select gate, the first of three nets at 31.0 ps; the new load and wire took that gate from 20.4
+# to 40.2 ps and the gate's buffer from 32.1 to 40.6 ps, and dc_active_q[0] from +31.0 to -3.8 ps on the routed wires.
 proc best_tap {net} {
   set best ""
-  foreach each [tree_nets $net] {
+  set nets [tree_nets $net]
+  if {[llength $nets] > 1} {
+    set nets [lrange $nets 1 end]
+  }
+  foreach each $nets {
     set slack [get_property [sta_pin [output_iterm $each]] slack_max]
     if {$best eq "" || $slack > [lindex $best 0]} {
       set best [list $slack $each]
@@ -712,6 +720,7 @@ foreach corner $::env(CORNERS) {
 set setup [cone_slack max]
 set hold [cone_slack min]
 puts "eco1: through the changed nets, on the routed wires, setup $setup ps, hold $hold ps"
+puts "eco1: the whole block on the routed wires: setup [worst max] ps, hold [worst min] ps"
 # The repair swaps each new cell whose output has less setup slack than the margin to its SLVT twin, of the same size
 # and footprint. repair_timing was dropped for this: with every other cell held it sized an AND2x4 up to x6 despite
 # -match_cell_footprint (run eco1-3), and it crashed in buffer removal (run eco1-2).
