@@ -304,13 +304,30 @@ proc name_fields {name} {
     return [list $prefix $drive $flavour]
 }
 
+# A file whose content is the same as the earlier run's keeps that file and its date, so that its date does not make the stages that read it
+# (synthesis reads dont_use.txt) out of date.
 proc write_lines {path lines} {
-    if {[catch {
-        set channel [open $path w]
-        fconfigure $channel -translation lf
-        foreach line $lines {
-            puts $channel $line
+    set text ""
+    foreach line $lines {
+        append text $line "\n"
+    }
+    set previous [file join [file dirname $path] .previous [file tail $path]]
+    if {[file exists $previous]} {
+        if {[catch {
+            set channel [open $previous rb]
+            set old [read $channel]
+            close $channel
+        } message]} {
+            fail "cannot read $previous: $message"
         }
+        if {$old eq $text} {
+            file rename -force $previous $path
+            return
+        }
+    }
+    if {[catch {
+        set channel [open $path wb]
+        puts -nonewline $channel $text
         close $channel
     } message]} {
         fail "cannot write $path: $message"
@@ -343,8 +360,14 @@ foreach dir [list $lib_dir $netlist_dir $lef_dir] {
 }
 
 set outputs {approved.txt excluded.tsv dont_use.txt clock_cells.txt not_on_clock.txt physical.txt stacks.tsv summary.txt}
+# Earlier outputs are moved aside, so that a run that stops leaves none behind; write_lines puts an earlier file back
+# where the new content is the same.
+file delete -force [file join $out_dir .previous]
+file mkdir [file join $out_dir .previous]
 foreach output $outputs {
-    file delete -force [file join $out_dir $output]
+    if {[file exists [file join $out_dir $output]]} {
+        file rename [file join $out_dir $output] [file join $out_dir .previous $output]
+    }
 }
 
 set flavours {R RVT rvt L LVT lvt SL SLVT slvt}
@@ -604,3 +627,4 @@ write_lines [file join $out_dir not_on_clock.txt] [lsort $not_on_clock]
 write_lines [file join $out_dir stacks.tsv] [concat [list "cell\tfamily\tnmos_series\tpmos_series"] $stack_rows]
 write_lines [file join $out_dir summary.txt] $summary
 puts [join $summary "\n"]
+file delete -force [file join $out_dir .previous]
