@@ -76,7 +76,7 @@ The plan was reviewed by reading it against the requirements, in separate passes
      - A reset asserted near a clock edge reaches ordinary registers inside their setup window while the other, running domain samples them.
      - high
      - Two plain flops follow each asynchronously cleared pair and give the domain's synchronous reset, which the other domain samples as a timed path. On the memory side the cleared pair gates the port pins alone: the request and beat registers take their enables from the synchronous reset, and a fill reaches the core side two ``mem_clk`` edges after its last beat, where that reset clears it if the pin was low at the beat's edge, so that its fetch is requested again. On the core side the cleared pair also enables the request buffer's registers through ``req_ready``, and the synchronous reset holds every core register by the third edge, the first at which their state could start a fetch (Coral-CC design plan, Resets).
-     - Bench runs of each reset alone in mid-traffic: pass (run function, commit 1402c1d). The crossings check on the global-route netlist finds only the two reset pins into their synchronizers' first flops and passes (run checks-grt, commit fd297bb). At extracted parasitics, the reset synchronizers' paths from the pins have 887 ps of slack, and hold is met at every register (run signoff-2). The memory side's reset window, with ``mem_rst_n`` falling 30 ps before and after a second beat's edge and the fall reaching the port's registers 50 ps after the pins (``make reset-window``): passes at commit c911858 and fails on release 1.2's memory port with the fill handed to the core side (CI run of c911858, own checks of runs signoff-15 and signoff-16). The base layout of the mended RTL signed off in run signoff-16 (SIGNOFF PASS of ``coral_cc``); ECO 1 on it has not yet signed off, so no release carries the mend. The core side's window is argued in the plan and has no run of its own.
+     - Bench runs of each reset alone in mid-traffic: pass (run function, commit 1402c1d). The crossings check on the global-route netlist finds only the two reset pins into their synchronizers' first flops and passes (run checks-grt, commit fd297bb). At extracted parasitics, the reset synchronizers' paths from the pins have 887 ps of slack, and hold is met at every register (run signoff-2). The memory side's reset window, with ``mem_rst_n`` falling 30 ps before and after a second beat's edge and the fall reaching the port's registers 50 ps after the pins (``make reset-window``): passes at commit c911858 and fails on release 1.2's memory port with the fill handed to the core side (CI run of c911858, own checks of runs signoff-15 and signoff-16). Release 1.3 carries the mend: its base layout signed off in run signoff-16 (SIGNOFF PASS of ``coral_cc``) and ECO 1 on it in run signoff-17 (SIGNOFF PASS of ``coral_cc_eco1``). The core side's window is argued in the plan and has no run of its own.
    * - R14
      - A core reset alone leaves accepted loads unanswered, and nothing said whether the scheduler forgets them.
      - medium

@@ -6,7 +6,7 @@ Coral-CC is the constant cache of one shader core, and the chip carries 144 copi
 Hand-off views
 --------------
 
-``make handoff`` writes the views below from the final database to ``build/handoff/``. The views of release 1.1.1 come from the final database of run signoff-12, which signed off, and were written and read back in that run. Its build ran in one piece from a clean clone (runs/signoff-12.rst). Figures that rest on the SRAM macros' typical-only views are estimates.
+``make handoff`` writes the views below from the base layout's final database to ``build/handoff/``, and ``make eco1-handoff`` writes the same views of ECO 1's final database, which is the released design, to ``build/handoff_eco1/``. Release 1.3's views come from ECO 1's database of run signoff-17, which signed off, and were written and read back in that run. Figures that rest on the SRAM macros' typical-only views are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -55,13 +55,14 @@ The change is made as ECO 1 on release 1.1.1's final database (Coral-CC design p
 - The ECO's detailed route redrew 235 nets besides the changed ones, 77 of them clock nets across the die, while the clock tree's cells and connections stayed as they were (run signoff-14, Coral-CC design review, row R36). The views are written from the ECO's own database and extraction, so they carry these wires; the port-register skew of ``core_clk`` is 24.8 ps at SS against release 1.1.1's 27.9 ps.
 - The timing model changes at the ports, not only inside. Release 1.2's model agrees with the ECO's database on all 3,764 port arcs a corner within 0.05 ps (run signoff-14), and the new cells' worst setup is 10.2 ps at SS, on a ``mem_clk`` to ``core_clk`` path of the fill data. Against release 1.1.1's model, read on the same build, 874 arcs at SS and 675 at FF moved by more than 1 ps: input setup by -24.9 to +8.2 ps and input hold by -7.4 to +17.0 ps at SS (both extremes on ``req_handle`` bits), and output delays by -11.0 to +9.8 ps (``rsp_data`` bits). The new cells lie on no port path; the request and collector clock nets are among those the ECO's route redrew, but the moves were not traced path by path. A chip timed with release 1.1.1's views must be timed again with release 1.2's. The views' own session gives the flow's worst slack: functional setup and hold 7.45 and 25.43 ps at SS and 160.95 and 6.94 ps at FF, which are also sign-off's, against release 1.1.1's 7.06, 26.54, 162.71 and 7.19 ps.
 
-Changes after release 1.2
--------------------------
+Release 1.3: memory reset window and scan enable
+------------------------------------------------
 
-The sources after release 1.2 change two things that the chip will see, and no release carries them yet. Their base layout signs off (run signoff-16), but ECO 1 on it, which keeps check 4, has not (README, Open):
+Release 1.3 changes two things that the chip sees, and keeps check 4 of release 1.2:
 
-- The memory side hands a fill to the core side two ``mem_clk`` edges after the fill's second beat, where release 1.2 does so at that beat's edge, so a load that misses is answered four ``core_clk`` cycles later; the bench's miss-heavy workload run took 13.6% more cycles (run signoff-15). When ``mem_rst_n`` falls at or just before the edge that offers a fill's last beat, the fill either completes with all 512 bits of the line or is requested again once the memory side has left reset, and never reaches the core side in part (Coral-CC design plan, Resets). Hits, memory requests and their order, and configuration packets are unchanged.
-- The shift-mode constraints no longer hold ``scan_en`` at 1 by case analysis, so ``scan_en`` is timed in scan shift against its 4 ns input budget to every scan flop's SE pin and every clock gate's test enable, and a chip session in shift mode built from those constraints times the port too. On the base layout of run signoff-16 its slack was +3,142.7 ps for setup at SS and +11.7 ps for hold at FF.
+- The memory side hands a fill to the core side two ``mem_clk`` edges after the fill's second beat, where release 1.2 does so at that beat's edge, so a load that misses is answered four ``core_clk`` cycles later; the bench's miss-heavy workload run takes 112,235 core cycles against release 1.2's 98,259 (runs signoff-17 and signoff-14). When ``mem_rst_n`` falls at or just before the edge that offers a fill's last beat, the fill either completes with all 512 bits of the line or is requested again once the memory side has left reset, and never reaches the core side in part (Coral-CC design plan, Resets). Hits, memory requests and their order, and configuration packets are unchanged.
+- The shift-mode constraints no longer hold ``scan_en`` at 1 by case analysis, so ``scan_en`` is timed in scan shift against its 4 ns input budget to every scan flop's SE pin and every clock gate's test enable, and a chip session in shift mode built from those constraints times the port too. On release 1.3's database its slack is +3,142.5 ps for setup at SS and +11.9 ps for hold at FF (run signoff-17).
+- The layout is new: the mended RTL was synthesized and laid out again, and ECO 1 was made again on it. No pin is added, moved or renamed. The views of release 1.3 replace those of release 1.2 one for one, written by ``make eco1-handoff`` to ``build/handoff_eco1/``. In run signoff-17 every check and case of that target passed: the model agrees with the ECO's database on all 3,764 port arcs a corner within 0.05 ps, and the views' own session gives the flow's worst slack, functional setup and hold 0.71 and 21.61 ps at SS and 181.14 and 5.06 ps at FF, which are also sign-off's. The abstract was compared with the base layout's (1,947 pins, 0 differ, the same order on the south and west edges), not with release 1.2's, whose build no longer exists; the west edge's lane order was checked on its own. A chip timed with release 1.2's views must be timed again with release 1.3's.
 
 Outline and pins
 ----------------

@@ -551,7 +551,7 @@ Release 1.2 refuses a load through a valid table entry whose size is under 4 byt
 
 In the RTL, the descriptor unit refuses a null entry where the entry's validity enters the compare stage, in the next state of ``dc_entry_valid``. On a hit, ``hit_usable`` is bit 1 of the cache word with bits 76:62 of the word (the entry's size bits 80:66) not all zero. When a miss is filled, ``fill_usable`` is the fill entry's valid bit with its bits 80:66 not all zero. The cache word holds the entry as it is, so the write data, the tag valid bit and the replacement state do not change, and a null entry is cached like any valid one. A later hit on it fails through ``dc_entry_valid``, as does a load whose entry is filled in its own miss. The lane groups' served lanes keep the raw valid bit: with a size under 4 bytes every lane is out of bounds, so no lane is served and ``rsp_data`` is 0. No register, pass or memory request is added. The patches are ``eco/rtl.patch`` and ``eco/bench.patch``, which make applies to a copy under ``build/eco1``.
 
-In the netlist, the next state of ``dc_entry_valid`` is an AO21: the compare stage's advance ANDed with the hit word's bit 1, ORed with the fill and hold term. The hit word's bit 1 comes from one AO21, which selects one macro's read-data bit 1 by that macro's select and ORs in an AND2 of the other macro's bit 1 with the other select: ram1 by the inverted way-0 hit on the AO21's own inputs in release 1.1.1's netlist, ram0 by the way-0 hit in the netlist of the mended RTL (run signoff-16). The stage takes ram0's select as the way-0 hit and ram1's as its inverse, and stops unless the logic cones of both selects, back to registers, macros and ports, miss read-data bit 1 of both macros: the gates give the RTL's choice between the two bits, so with ram0's bit alone at 1 the output is ram0's select, which is then the way-0 hit, and with ram1's bit alone it is ram1's select, which is then its inverse. For each macro, the ECO ORs read-data bits 76:62, taken at the macro's pins, in three OR5 cells and one OR3; it selects the two ORs by the way-0 hit and its inverse in an AO22, and ANDs the result with the hit word's bit 1 where it enters the next-state gate. The way-0 hit and its inverse are taken at the buffer-driven nets of their trees with the most setup slack, since their other nets drive the lane groups' way selects. The fill side takes the fill entry's size bits from the write-data path: each at the first net of its buffer chain that reaches only its sweep mask gate, and both terms where the mask gate forms the bit as the OR of two, 21 terms in release 1.1.1's netlist, ORed in four OR5 cells and one OR5 over them, and 16 in run signoff-16's, in three OR5 cells and one OR4. A term with no net of its own is taken at the net of its buffer tree with the most setup slack, among the nets that the tree's buffers drive where it has any, since a tap on the select gate's own output loads the tree's weakest driver, and a term whose tap keeps less than 25 ps takes a BUFx2 beside the tap's driver, so that the tap's net gains only a short branch (bit 69's term in run signoff-16, the 16th cell). An AND2 gates the fill valid bit where it enters the fill term of ``dc_entry_valid``. The write data, the served-lane term and every other load keep their nets. In release 1.1.1 at SS, read-data bits 76:62 keep 40.9 ps of setup slack or more at the macros' pins, the way-0 hit taps 169.7 and 282.0 ps, and the D pin of ``dc_entry_valid`` 291.4 ps, against about five new cell levels on the hit side. The hit side is six OR5 cells, two OR3, one AO22 and one AND2, and the fill side five OR5 cells and one AND2. The fill entry's select and the fill valid bit come from the same entry select, in the cycle of ``fill_now`` in which the fill term loads ``dc_entry_valid``. In release 1.1.1's netlist the estimate is 16 cells added, none removed, moved or resized, and 71 nets changed: 16 new nets and 55 existing nets that gain or lose a pin (30 read-data pin nets, 21 fill size terms, the two way-0 hit taps, and the hit word's and fill valid bit's nets into the next-state gates). Run eco1-1 routed 274 nets again for 35 changed nets, so about 560 are expected there. In run signoff-16's netlist the stage adds 16 cells and changes 66 nets.
+In the netlist, the next state of ``dc_entry_valid`` is an AO21: the compare stage's advance ANDed with the hit word's bit 1, ORed with the fill and hold term. The hit word's bit 1 comes from one AO21, which selects one macro's read-data bit 1 by that macro's select and ORs in an AND2 of the other macro's bit 1 with the other select: ram1 by the inverted way-0 hit on the AO21's own inputs in release 1.1.1's netlist, ram0 by the way-0 hit in the netlist of the mended RTL (run signoff-16). The stage takes ram0's select as the way-0 hit and ram1's as its inverse, and stops unless the logic cones of both selects, back to registers, macros and ports, miss read-data bit 1 of both macros: the gates give the RTL's choice between the two bits, so with ram0's bit alone at 1 the output is ram0's select, which is then the way-0 hit, and with ram1's bit alone it is ram1's select, which is then its inverse. For each macro, the ECO ORs read-data bits 76:62, taken at the macro's pins, in three OR5 cells and one OR3; it selects the two ORs by the way-0 hit and its inverse in an AO22, and ANDs the result with the hit word's bit 1 where it enters the next-state gate. The way-0 hit and its inverse are taken at the buffer-driven nets of their trees with the most setup slack, since their other nets drive the lane groups' way selects. The fill side takes the fill entry's size bits from the write-data path: each at the first net of its buffer chain that reaches only its sweep mask gate, and both terms where the mask gate forms the bit as the OR of two, 21 terms in release 1.1.1's netlist, ORed in four OR5 cells and one OR5 over them, and 16 in run signoff-16's, in three OR5 cells and one OR4. A term with no net of its own is taken at the net of its buffer tree with the most setup slack, among the nets that the tree's buffers drive where it has any, since a tap on the select gate's own output loads the tree's weakest driver, and a term whose tap keeps less than 25 ps takes a BUFx2 beside the tap's driver, so that the tap's net gains only a short branch (bit 69's term in run signoff-16, the 16th cell). An AND2 gates the fill valid bit where it enters the fill term of ``dc_entry_valid``. The write data, the served-lane term and every other load keep their nets. In release 1.1.1 at SS, read-data bits 76:62 keep 40.9 ps of setup slack or more at the macros' pins, the way-0 hit taps 169.7 and 282.0 ps, and the D pin of ``dc_entry_valid`` 291.4 ps, against about five new cell levels on the hit side. The hit side is six OR5 cells, two OR3, one AO22 and one AND2, and the fill side five OR5 cells and one AND2. The fill entry's select and the fill valid bit come from the same entry select, in the cycle of ``fill_now`` in which the fill term loads ``dc_entry_valid``. In release 1.1.1's netlist the estimate is 16 cells added, none removed, moved or resized, and 71 nets changed: 16 new nets and 55 existing nets that gain or lose a pin (30 read-data pin nets, 21 fill size terms, the two way-0 hit taps, and the hit word's and fill valid bit's nets into the next-state gates). Run eco1-1 routed 274 nets again for 35 changed nets, so about 560 are expected there. In the netlist of the mended RTL the stage adds 16 cells and changes 66 nets, and its route in run signoff-17 routed 199 nets again.
 
 The ECO stage (``flow/coral_cc/eco1.tcl``, flow variant ``eco1``) finds every object by its register or net name, places the new cells in free sites beside the gates that they read, with every start cell locked and only the fill cells under them taken out, routes the changed nets by an incremental global route and a detailed route, writes the routed database, extracts a copy of it in the same session to time every path through the changed nets and choose threshold twins of the new cells where setup falls short, applies those masters and the fill to the written database in a second session (the extraction drops the router's patches, run signoff-13), and streams the GDS through the stock final report from a DEF whose short wire ends are written as paths of their own. Its sign-off configuration, ``signoff/coral_cc_eco1.toml``, holds the same limits as ``coral_cc`` and a frozen table that keeps the ports, pins, pin order, outline, placement and clock tree of the base layout's final database (release 1.1.1's for release 1.2; from the mended RTL on, the closing stage's). The detailed route does not keep to the changed nets: in run signoff-14 it redrew 235 other nets, 77 of them clock nets across the die, and cleared the default-rule mark on segments of 114 clock nets, while the clock tree's cells and connections stayed as they were (Coral-CC design review, row R36).
 

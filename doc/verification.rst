@@ -187,7 +187,7 @@ Make targets
 Results
 -------
 
-The figures below come from the sign-off run of the function group at commit 8cf89dc (run function, ``signoff run signoff/coral_cc.toml --only lock,design,bench,coverage,mutants``). The whole sign-off run of release 1.0 (run signoff-8, commit f8ab620) gave the same figures for throughput, hit latency, coverage and mutants (28 of 30 and 18 of 20), with the gate-level bench passing on the final netlist, and so did those of release 1.1 (run signoff-10, release commit 2c9d202) and release 1.1.1 (run signoff-12, release commit cea2645), with the same four survivors. Release 1.2's sign-off of ``coral_cc_eco1`` on the patched bench and model (run signoff-14, commit e429ff1) gave 1.0 cycle a pass, a hit latency of 8, 100% of 349 lines and 200 branches, 28 of 30 and 18 of 20 mutants with the same four survivors, and both of its faults caught. All twelve runs pass. The bench check took 73 s on four cores, Verilator build included, and the runs' simulation time was about 21 s together. The figures are 1.0 cycle a pass and a hit latency of 8 cycles. Coverage is 100% of lines (348) and branches (184). The mutant check caught 28 of 30 mutants over all modules and 18 of 20 in control logic. The same run at commit 36ce995, after the DC changes, gave the same figures and the same four survivors (bench check 132 s, mutants 413 s on four cores).
+The figures below come from the sign-off run of the function group at commit 8cf89dc (run function, ``signoff run signoff/coral_cc.toml --only lock,design,bench,coverage,mutants``). The whole sign-off run of release 1.0 (run signoff-8, commit f8ab620) gave the same figures for throughput, hit latency, coverage and mutants (28 of 30 and 18 of 20), with the gate-level bench passing on the final netlist, and so did those of release 1.1 (run signoff-10, release commit 2c9d202) and release 1.1.1 (run signoff-12, release commit cea2645), with the same four survivors. Release 1.2's sign-off of ``coral_cc_eco1`` on the patched bench and model (run signoff-14, commit e429ff1) gave 1.0 cycle a pass, a hit latency of 8, 100% of 349 lines and 200 branches, 28 of 30 and 18 of 20 mutants with the same four survivors, and both of its faults caught. Release 1.3's (run signoff-17, on the mended RTL) gave the same cycle and latency figures, 100% of 353 lines and 200 branches, 28 of 30 and 18 of 20 mutants with the same four survivors (numbered 9, 10, 97 and 103 in the new draw), and both faults caught. All twelve runs pass. The bench check took 73 s on four cores, Verilator build included, and the runs' simulation time was about 21 s together. The figures are 1.0 cycle a pass and a hit latency of 8 cycles. Coverage is 100% of lines (348) and branches (184). The mutant check caught 28 of 30 mutants over all modules and 18 of 20 in control logic. The same run at commit 36ce995, after the DC changes, gave the same figures and the same four survivors (bench check 132 s, mutants 413 s on four cores).
 
 .. list-table::
    :header-rows: 1

@@ -24,6 +24,9 @@ A release of ``coral_cc`` is a commit whose flow built a final database that sig
    * - 1.2
      - e429ff1
      - run signoff-14, in one piece from that commit, ECO 1 on release 1.1.1's database
+   * - 1.3
+     - 740e7d1
+     - runs signoff-15 (the mended RTL to the threshold swap), signoff-16 (the closing stage) and signoff-17 (ECO 1), in one clone
 
 Release 1.0
 -----------
@@ -151,3 +154,49 @@ Release 1.2
 Release 1.2 is commit e429ff1. ECO 1 changes the final database of release 1.1.1 so that a load through a null descriptor, a valid table entry whose size is under 4 bytes, is refused (Coral-CC interface, Errors, check 4). Coral-CC design plan, ECO 1: null descriptors, describes the change. Run signoff-13 built release 1.1.1 again and brought the revised ECO to SIGNOFF PASS after its stage ran a second time on that build with two fixes.
 
 Run signoff-14 made release 1.2 in one piece: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14`` from a clean clone of e429ff1 beside the locked limits, with an empty build folder and an empty HOME, built release 1.1.1's database, applied ECO 1 and ran the own checks of both databases and both sign-off configurations, each at SIGNOFF PASS with frozen passing for ``coral_cc_eco1``. The release runs of both configurations passed on that build, and ``make handoff`` (release 1.1.1) and ``make eco1-handoff`` (release 1.2) wrote the views and passed every check and case. The ECO adds 16 cells, removes, moves and resizes none, and 299 nets were routed again. Its figures against release 1.1.1, and what its route changed beyond the new nets, are in run signoff-14.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 740e7d1, which holds the flow of its build and the run record that its release runs read. Against release 1.2:
+
+- When ``mem_rst_n`` falls at or just before the edge that offers a fill's last beat, the fill either completes with all 512 bits of the line or is requested again once the memory side has left reset. The memory side hands a fill to the core side two ``mem_clk`` edges after its last beat, when the domain's synchronous reset, the pin as sampled at the beat's edge, would clear it if the pin was low there (Coral-CC design plan, Resets). A load that misses is answered four ``core_clk`` cycles later, and the bench's miss-heavy workload run takes 112,235 core cycles against 98,259 (runs signoff-17 and signoff-14).
+- The shift-mode constraints leave ``scan_en`` free, so that it is timed against its 4 ns input budget to every SE pin and clock-gate test enable, setup and hold, at every corner.
+- The base layout was built from the mended RTL (run signoff-15) and finished by a new closing stage (run signoff-16), which removes the leaf-balancing buffers behind port registers that arrive more than 40 ps after their clock's mean and repairs setup and hold on the changed nets. ECO 1 was made again on that layout (run signoff-17).
+
+The build ran in one clone in three runs: signoff-15 from a clean clone of 72fe01a, fast-forwarded to c911858, through the threshold swap; signoff-16's closing stage at a79a4f9; signoff-17's ECO stage at 7aae426. Between each stage's commit and 740e7d1, ``git diff`` touches no script or setting from which that stage or an earlier one builds its database; the threshold swap no longer streams a GDS, which the closing stage now does. ``signoff run signoff/coral_cc.toml`` on the closing stage's database gave SIGNOFF PASS with 28 checks (signoff-16), and ``signoff run signoff/coral_cc_eco1.toml`` on ECO 1's database SIGNOFF PASS with 30 checks, frozen and the ECO's goals passing (signoff-17). The own checks of both databases passed. Release 1.3 has not been built in one piece from a clean checkout, and its setup keeps 0.7 ps at SS (README, Open). At 740e7d1, on the same build, ``signoff run --release`` gave SIGNOFF PASS for ``coral_cc_eco1`` with 31 checks and for ``coral_cc`` with 29, each with its record within bounds, and ``make eco1-handoff`` wrote the release's views and passed every check and case (run signoff-17). At the release nothing was open and the pending list was empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (signoff-14)
+     - release 1.3 (signoff-17)
+   * - setup at SS, hold at FF
+     - +7.5 ps, +6.9 ps
+     - +0.7 ps, +5.1 ps
+   * - ``core_clk`` port-register skew, SS / TT / FF
+     - 24.8 / 23.4 / 22.5 ps
+     - 35.1 / 27.7 / 24.3 ps
+   * - ``scan_en`` in shift, setup at SS / hold at FF
+     - not timed (held at 1 by case analysis)
+     - +3,142.5 ps / +11.9 ps
+   * - standard cells, standard-cell area
+     - 60,013, 8,257.7 um2
+     - 61,285, 8,357.0 um2
+   * - cells after synthesis (ECO's patched RTL)
+     - 52,577
+     - 52,113
+   * - workload power at TT (estimate), IR drop VDD / VSS
+     - 74.89 mW, 0.96% / 1.09%
+     - 74.41 mW, 1.17% / 1.10%
+   * - SLVT share
+     - 14.19%
+     - 13.50%
+   * - nets routed again by ECO 1
+     - 299
+     - 199
+   * - workload run, core cycles
+     - 98,259
+     - 112,235
+
