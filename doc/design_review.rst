@@ -140,7 +140,7 @@ The plan was reviewed by reading it against the requirements, in separate passes
    * - R26
      - With the ``mem_clk`` root at the means' difference plus 30 ps, the write data kept 1,488 hold buffers in release 1.1 (run signoff-10), and their median miss without buffers was still 23.2 ps at global route (trial hold-3), while the tightest setup on the crossing, the descriptor unit's paths from the beat registers, kept 31.1 ps at SS, more than a further move of about 25 ps takes. The review of that move found three things that it changes beyond the crossing: the ``mem_clk`` insertion that the timing model carries and the integration notes give, the hold need of the 45 ``core_clk`` to ``mem_clk`` endpoints, and the worst setup of the block, which moves to those descriptor paths. The 25 ps between the clock pins and the port budgets, which count from each clock's own mean, do not change.
      - low
-     - The setting is 60 ps: the loop adds a seventh delay buffer, and the means stand about 49 ps apart (Coral-CC design plan, Clock trees and clock gates, and Clock specification). The insertion table and the timing model of the integration notes are those of release 1.1.1.
+     - The setting is 60 ps: the loop adds a seventh delay buffer, and the means stand about 49 ps apart (Coral-CC design plan, Clock trees and clock gates, and Clock specification). The integration notes give the insertion and the offset of the released layout, and its timing model carries them.
      - Trial hold-4 on the release placement: write-data hold buffers 1,331 to 605 at global route, all 3,689 to 3,002, setup -1.13 to -0.15 ps at global route. Run signoff-12: 3,166 hold buffers in the final netlist, write data 733, ``core_clk`` to ``mem_clk`` 163 (120 in signoff-10); the descriptor paths keep 7.1 ps of setup at SS; SIGNOFF PASS, and the release run passed with 29 checks.
    * - R27
      - The ECO routes the changed nets on a routed block. The plan's closure section records that a route of only the changed nets stopped with DRT-1231 on untouched pins and made no progress past 20% of the first pass in 30 minutes (trial eco-3), and a full second route cost 27 to 49 ps in runs signoff-4 to signoff-6, more than the release's 7.1 ps of setup.
@@ -190,5 +190,5 @@ The plan was reviewed by reading it against the requirements, in separate passes
    * - R36
      - The plan says that the ECO stage routes the changed nets, and the frozen table holds the clock tree, but the detailed route redrew 235 nets that the ECO did not change, 77 of them clock nets spread over the die (pin-access ends at tree buffers and gates), and cleared the TAPER mark (default-rule segments in a net with a non-default rule) on 114 clock nets; the shapes of those marks are unchanged, as the clock rules' widths equal the default ones. Sign-off's frozen check passes, since it holds the tree's cells and connections, and its goal on nets routed again (299 of at most 600) counts them.
      - medium
-     - Not fixed in release 1.2. The plan states what the route changes. Holding every other net as special wires in a scratch session and splicing back only the changed nets' wiring, as sign-off's notes on tool traps describe, was not tried, nor was the cause of the router's choice traced.
-     - Run signoff-14: 235 other nets with other wires, 77 of them clock nets; the worst setup path at FF, launched from a register whose clock net is one of them, lost 1.7 ps, and hold fell 0.25 ps at FF and 1.1 ps at SS, and 874 of 3,764 port arcs of the timing model moved by over 1 ps at SS (up to 24.9 ps), none traced to these nets; SIGNOFF PASS with frozen passing.
+     - Not fixed. The plan states what the route changes. Holding every other net as special wires in a scratch session and splicing back only the changed nets' wiring, as sign-off's notes on tool traps describe, was not tried, nor was the cause of the router's choice traced.
+     - Run signoff-14: 235 other nets with other wires, 77 of them clock nets; the worst setup path at FF, launched from a register whose clock net is one of them, lost 1.7 ps, and hold fell 0.25 ps at FF and 1.1 ps at SS, and 874 of 3,764 port arcs of the timing model moved by over 1 ps at SS (up to 24.9 ps), none traced to these nets; SIGNOFF PASS with frozen passing. Run signoff-17 (release 1.3): 199 nets routed again, and the redrawn net of ``clkbuf_4_1__f_core_clk_regs`` (25.6 to 28.1 fF) made the block's worst setup path 5.5 ps later at its launch register; SIGNOFF PASS with frozen passing.

@@ -6,7 +6,7 @@ Coral-CC is the constant cache of one shader core, and the chip carries 144 copi
 Hand-off views
 --------------
 
-``make handoff`` writes the views below from the base layout's final database to ``build/handoff/``, and ``make eco1-handoff`` writes the same views of ECO 1's final database, which is the released design, to ``build/handoff_eco1/``. Release 1.3's views come from ECO 1's database of run signoff-17, which signed off, and were written and read back in that run. Figures that rest on the SRAM macros' typical-only views are estimates.
+``make eco1-handoff`` writes the views below from ECO 1's final database, which is the released design, to ``build/handoff_eco1/``, and ``make handoff`` writes the same views of the base layout's final database to ``build/handoff/``. Release 1.3's views were written and read back in run signoff-17. Figures that rest on the SRAM macros' typical-only views are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -37,32 +37,39 @@ Hand-off views
      - ``scripts/approved_cells.tcl``, ``make cell-report``
      - the script that builds the approved cell list from the installed libraries, and the report of instances outside the list (required to be zero) with the SLVT share
 
-``make handoff-check`` reads the LEF abstract back and checks its size against the die, every signal pin on the die edge, the west-edge pins in lane order, the supply pins on M9 only, the obstruction over the whole block and over each macro, and the keep-out left open. It reads the GDS back and checks its one top cell, its outline against the die and the LEF, its metal layers against the kit's layer map, every LEF pin shape drawn on its layer or that layer's pin purpose, and no metal in the keep-out on M1 to M4. ``make handoff-check-cases`` damages copies of both views (a swapped pin pair, the keep-out obstructed, the tag macro uncovered, no block obstruction, a renamed top cell, a shape past the die) and each must fail in the item it names. ``make handoff-compare`` judges the timing model (Timing model below), and ``make handoff-chip`` reads the netlist, parasitics and constraints into a timing session of their own at each corner and mode, with stock commands only, as a chip team would, and holds the worst slack of each mode to the flow's report on the final database in that mode within 1 ps (``make handoff-chip-cases`` moves one figure of a functional and of a shift-mode report, and each must fail on that figure).
+``make handoff-check`` reads the LEF abstract back and checks its size against the die, every signal pin on the die edge, the west-edge pins in lane order, the supply pins on M9 only, the obstruction over the whole block and over each macro, and the keep-out left open. It reads the GDS back and checks its one top cell, its outline against the die and the LEF, its metal layers against the kit's layer map, every LEF pin shape drawn on its layer or that layer's pin purpose, and no metal in the keep-out on M1 to M4. ``make handoff-check-cases`` damages copies of both views (a swapped pin pair, the keep-out obstructed, the tag macro uncovered, no block obstruction, a renamed top cell, a shape past the die) and each must fail in the item it names. ``make handoff-compare`` judges the timing model (Timing model below), and ``make handoff-chip`` reads the netlist, parasitics and constraints into a timing session of their own at each corner and mode, with stock commands only, as a chip team would, and holds the worst slack of each mode to the flow's report on the final database in that mode within 1 ps (``make handoff-chip-cases`` moves one figure of a functional and of a shift-mode report, and each must fail on that figure). ``make eco1-handoff`` runs the same checks and cases on ECO 1's views, and also compares every pin's shapes and the pin order on each edge of ECO 1's abstract with the base layout's (``make eco1-lef-cases`` must fail on a copy with two memory pins swapped).
 
-For release 1.1.1 (run signoff-12) the views' own session gives the flow's worst slack in the functional mode at both corners, setup and hold of 7.06 and 26.54 ps at SS and of 162.71 and 7.19 ps at FF, which are also sign-off's. In shift mode the session equals the flow's shift-mode report at both corners, but sign-off's shift-mode hold at SS is 2.5 ps lower than both (26.54 against 29.08 ps). That difference was not traced.
+In run signoff-17 every check and case of ``make eco1-handoff`` passed on release 1.3's views. The abstracts of ECO 1 and the base layout agree on all 1,947 pins and on the order of the south and west edges. The views' own session gives the worst slacks below, which equal the flow's report and sign-off's.
 
-Release 1.2: null descriptors
------------------------------
+.. list-table::
+   :header-rows: 1
 
-Release 1.2 changes one rule at the ports. A load through a valid table entry whose size is under 4 bytes is answered with ``rsp_err`` at 1 and ``rsp_data`` at 0 (Coral-CC interface, Errors, check 4), where release 1.1.1 answers it with ``rsp_err`` at 0. The chip's driver writes such a descriptor into every unbound table slot, so a shader that reads an unbound slot now sees the error. The memory requests, their order, the response timing and the configuration packets are those of release 1.1.1.
+   * - mode, corner
+     - setup
+     - hold
+   * - functional, SS
+     - 0.71 ps
+     - 21.61 ps
+   * - functional, FF
+     - 181.14 ps
+     - 5.06 ps
+   * - shift, SS
+     - 891.11 ps
+     - 21.61 ps
+   * - shift, FF
+     - 898.18 ps
+     - 5.06 ps
 
-The change is made as ECO 1 on release 1.1.1's final database (Coral-CC design plan, ECO 1: null descriptors). It adds 16 cells to the descriptor unit and routes the nets that they touch again; its outline, pins, pin order, placement and clock tree are those of release 1.1.1, and sign-off's frozen check holds them to that database. For the chip:
+Release 1.3
+-----------
 
-- ``rsp_err`` follows check 4 from release 1.2. Nothing else changes at the ports: no pin is added, moved or renamed, and the response timing, memory requests and configuration packets are those of release 1.1.1.
-- The views of release 1.2 replace those of release 1.1.1 one for one: GDS, LEF abstract, netlist, SPEF, the Liberty pair of each corner and the SDC of each mode and corner. ``make eco1-handoff`` writes them to ``build/handoff_eco1/`` with the same targets and checks as ``make handoff``.
-- The LEF abstract is unchanged in what the chip reads: the ECO's read-back compares every pin's shapes and the pin order on each edge with release 1.1.1's abstract, and ``make eco1-lef-cases`` fails on a copy with two memory pins swapped. A chip floorplan and pin plan made for release 1.1.1 stand. In run signoff-14 this check passed on release 1.2's views (1,947 pins, 0 differ, the same order on the south and west edges), and the case failed on the swapped pins.
-- Release 1.2 is commit e429ff1, built in one piece from a clean clone in run signoff-14, with SIGNOFF PASS for both configurations and their release runs. Its views were written by ``make eco1-handoff`` on that build, and every check and case of that target passed there.
-- The ECO's detailed route redrew 235 nets besides the changed ones, 77 of them clock nets across the die, while the clock tree's cells and connections stayed as they were (run signoff-14, Coral-CC design review, row R36). The views are written from the ECO's own database and extraction, so they carry these wires; the port-register skew of ``core_clk`` is 24.8 ps at SS against release 1.1.1's 27.9 ps.
-- The timing model changes at the ports, not only inside. Release 1.2's model agrees with the ECO's database on all 3,764 port arcs a corner within 0.05 ps (run signoff-14), and the new cells' worst setup is 10.2 ps at SS, on a ``mem_clk`` to ``core_clk`` path of the fill data. Against release 1.1.1's model, read on the same build, 874 arcs at SS and 675 at FF moved by more than 1 ps: input setup by -24.9 to +8.2 ps and input hold by -7.4 to +17.0 ps at SS (both extremes on ``req_handle`` bits), and output delays by -11.0 to +9.8 ps (``rsp_data`` bits). The new cells lie on no port path; the request and collector clock nets are among those the ECO's route redrew, but the moves were not traced path by path. A chip timed with release 1.1.1's views must be timed again with release 1.2's. The views' own session gives the flow's worst slack: functional setup and hold 7.45 and 25.43 ps at SS and 160.95 and 6.94 ps at FF, which are also sign-off's, against release 1.1.1's 7.06, 26.54, 162.71 and 7.19 ps.
+The released design is ECO 1 on the base layout's final database. ECO 1 refuses loads through a null descriptor (Coral-CC interface, Errors, check 4). The chip's driver writes such a descriptor into every unbound table slot, so a shader that reads an unbound slot sees ``rsp_err``. The ECO adds 16 cells to the descriptor unit and routes again the nets that they touch (Coral-CC design plan, ECO 1: null descriptors). Sign-off's frozen check holds its outline, pins, pin order, placement and clock tree to the base layout. Its detailed route also redraws some nets that it does not change, clock nets among them, while the clock tree's cells and connections stay as they are. The views are written from the ECO's own database and extraction, so they carry those wires.
 
-Release 1.3: memory reset window and scan enable
-------------------------------------------------
+Against release 1.2 the chip sees the following changes. The release records give the full comparison (Coral-CC releases, Release 1.3).
 
-Release 1.3 changes two things that the chip sees, and keeps check 4 of release 1.2:
-
-- The memory side hands a fill to the core side two ``mem_clk`` edges after the fill's second beat, where release 1.2 does so at that beat's edge, so a load that misses is answered four ``core_clk`` cycles later; the bench's miss-heavy workload run takes 112,235 core cycles against release 1.2's 98,259 (runs signoff-17 and signoff-14). When ``mem_rst_n`` falls at or just before the edge that offers a fill's last beat, the fill either completes with all 512 bits of the line or is requested again once the memory side has left reset, and never reaches the core side in part (Coral-CC design plan, Resets). Hits, memory requests and their order, and configuration packets are unchanged.
-- The shift-mode constraints no longer hold ``scan_en`` at 1 by case analysis, so ``scan_en`` is timed in scan shift against its 4 ns input budget to every scan flop's SE pin and every clock gate's test enable, and a chip session in shift mode built from those constraints times the port too. On release 1.3's database its slack is +3,142.5 ps for setup at SS and +11.9 ps for hold at FF (run signoff-17).
-- The layout is new: the mended RTL was synthesized and laid out again, and ECO 1 was made again on it. No pin is added, moved or renamed. The views of release 1.3 replace those of release 1.2 one for one, written by ``make eco1-handoff`` to ``build/handoff_eco1/``. In run signoff-17 every check and case of that target passed: the model agrees with the ECO's database on all 3,764 port arcs a corner within 0.05 ps, and the views' own session gives the flow's worst slack, functional setup and hold 0.71 and 21.61 ps at SS and 181.14 and 5.06 ps at FF, which are also sign-off's. The abstract was compared with the base layout's (1,947 pins, 0 differ, the same order on the south and west edges), not with release 1.2's, whose build no longer exists; the west edge's lane order was checked on its own. A chip timed with release 1.2's views must be timed again with release 1.3's.
+- The memory side hands a fill to the core side two ``mem_clk`` edges after the fill's second beat, so a load that misses is answered four ``core_clk`` cycles later. The bench's miss-heavy workload run takes 112,235 core cycles, against 98,259 in release 1.2 (runs signoff-17 and signoff-14). When ``mem_rst_n`` falls at or just before the edge that offers a fill's last beat, the fill either completes with all 512 bits of the line or is requested again once the memory side has left reset, and never reaches the core side in part (Coral-CC design plan, Resets). Hits, memory requests and their order, and configuration packets are unchanged.
+- ``scan_en`` is timed in scan shift (Scan below). The shift-mode constraints of release 1.2 held it at 1 by case analysis.
+- The layout is new, because the mended RTL was synthesized and laid out again. No pin is added, moved or renamed, and the views replace those of release 1.2 one for one. A chip timed with release 1.2's views must be timed again with these. The abstract was compared with the base layout's, not with release 1.2's, whose build no longer exists, and the west edge's lane order was checked on its own.
 
 Outline and pins
 ----------------
@@ -103,25 +110,37 @@ Clocks
 
 ``core_clk`` (0.909 ns) and ``mem_clk`` (1.818 ns) must come from the same source, with every rising edge of ``mem_clk`` on a rising edge of ``core_clk``. The crossing between them inside the block is timed, not synchronized. The chip must deliver the two clock pins of each copy within 25 ps of each other. The block's constraints allow for exactly this skew as inter-clock uncertainty, and the block's timing model cannot show a larger one. Each clock pin is timed with a BUFx4 (RVT) as its driver. In scan shift both clocks run at 10 ns.
 
-The mean clock arrival at the block's registers, from the clock pin, is given below for balancing at the chip level (run signoff-12, extracted parasitics). The port budgets count from these means.
+The mean clock arrival at the block's registers, from the clock pin, is given below for balancing at the chip level (run signoff-17, extracted parasitics). The port budgets count from these means. The deviation is that of the port register furthest from its clock's mean.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
+   * - figure
      - SS
      - TT
      - FF
-   * - ``core_clk``
-     - 332 ps
-     - 244 ps
-     - 194 ps
-   * - ``mem_clk``
-     - 381 ps
-     - 280 ps
-     - 223 ps
+   * - ``core_clk`` mean arrival
+     - 351.5 ps
+     - 259.0 ps
+     - 206.7 ps
+   * - ``core_clk`` port registers, largest deviation
+     - 35.1 ps
+     - 27.7 ps
+     - 24.3 ps
+   * - ``mem_clk`` mean arrival
+     - 384.8 ps
+     - 283.4 ps
+     - 225.5 ps
+   * - ``mem_clk`` port registers, largest deviation
+     - 14.2 ps
+     - 12.2 ps
+     - 11.2 ps
+   * - ``mem_clk`` mean after the ``core_clk`` mean
+     - 33.3 ps
+     - 24.5 ps
+     - 18.9 ps
 
-In that run every port register of ``core_clk`` lies within 27.9 ps of the mean at each corner, and those of ``mem_clk`` within 12.0 ps. From release 1.1 the ``mem_clk`` tree is later than the ``core_clk`` tree by design, by 48.4 ps at SS in release 1.1.1 (18.5 ps in release 1.1): the chip still delivers the two clock pins within 25 ps of each other, and the block's constraints and timing model carry the difference inside the block.
+The ``mem_clk`` tree is later than the ``core_clk`` tree by design. The chip still delivers the two clock pins within 25 ps of each other, and the block's constraints and timing model carry the difference inside the block.
 
 Resets
 ------
@@ -199,7 +218,7 @@ The chip must apply its own conditions to the model, exactly as the block's cons
 
 The model is characterised under the port budgets' own conditions. Every arc is timed on the final database with a BUFx2 (RVT) on each data input, a BUFx4 (RVT) on each clock pin and 5 fF on each output, and the delay that the chip's timer gives the same drivers into the model's lumped pin capacitance is then taken out. With other drivers the check arcs keep the transition of a BUFx2 at the pin, and with other loads the clock-to-output tables keep the shape that the driving cell gives, with a linear term for the block's own port wire. Neither departure was measured.
 
-``make handoff-compare`` times every port arc at each corner twice under the functional constraints, on the database and on the model pair inside an empty chip whose ports join the model's pins, and fails on a missing arc or on one more than 1 ps apart. It also traces the named arcs of the table below from the model's context (no derate, no uncertainty, ideal drivers, no load) to the sign-off context one part at a time, on both sides. For release 1.1.1 (run signoff-12), with the same largest differences as release 1.1 (run signoff-10) and release 1.0.1 (run handoff-3):
+``make handoff-compare`` times every port arc at each corner twice under the functional constraints, on the database and on the model pair inside an empty chip whose ports join the model's pins, and fails on a missing arc or on one more than 1 ps apart. It also traces the named arcs of the table below from the model's context (no derate, no uncertainty, ideal drivers, no load) to the sign-off context one part at a time, on both sides. For release 1.3 (run signoff-17):
 
 .. list-table::
    :header-rows: 1
@@ -220,14 +239,35 @@ The model is characterised under the port budgets' own conditions. Every arc is 
      - 0.0 ps
      - 0.0 ps
 
-Each difference was under 0.05 ps. The tolerance of 1 ps allows for the rounding of the written values and of the table interpolation. Release 1.0's comparison (run handoff-2) set the model's bare arcs against the database's sign-off paths and found them up to 76 ps apart. Run handoff-3 traces such differences to their parts.
+Each difference was under 0.05 ps. The tolerance of 1 ps allows for the rounding of the written values and of the table interpolation.
 
 Power
 -----
 
-The block's supply pins are its VDD and VSS straps on M9, and the chip connects to them there. The block keeps its own static IR drop within 2% of the supply on each rail, measured from those pins. Drops in a hierarchy add, so this 2% is part of the chip's budget, and the chip's grid must keep its own drop to the block's pins within the rest. Each rail has 14 pin shapes, 1.6 um wide straps at a pitch of 10.8 um. On the testbench's sustained workload the block draws 74.8 mW at the typical corner, of which 63.2 mW are in the macros, 5.4 mW in the clock tree and 1.06 mW leakage (run signoff-12). The macro figures rest on the typical-only SRAM views and the macro allowances of the specification, so they are estimates. The static drop, fed at the pin shapes, is 0.96% on VDD and 1.09% on VSS (run signoff-12).
+The block's supply pins are its VDD and VSS straps on M9, and the chip connects to them there. The block keeps its own static IR drop within 2% of the supply on each rail, measured from those pins. Drops in a hierarchy add, so this 2% is part of the chip's budget, and the chip's grid must keep its own drop to the block's pins within the rest. Each rail has 14 pin shapes, 1.6 um wide straps at a pitch of 10.8 um. On the testbench's sustained workload the block draws 74.4 mW at the typical corner, of which 63.1 mW are in the macros, 5.2 mW in the clock tree and 1.06 mW leakage (run signoff-17). The macro figures rest on the typical-only SRAM views and the macro allowances of the specification, so they are estimates. The static drop, fed at the pin shapes, is 1.17% (8.19 mV) on VDD and 1.10% (7.69 mV) on VSS (run signoff-17).
 
 Scan
 ----
 
-The block has 16 scan chains, with ``scan_in[k]`` and ``scan_out[k]`` at the ends of chain k. Chains 0 to 13 are clocked by ``core_clk`` and chains 14 and 15 by ``mem_clk``. No chain mixes clocks. Shift runs at 10 ns (100 MHz) on both clock pins. ``scan_en`` selects shift and is also the test enable of every clock gate in the block, so all gated clocks run while it is high. The chip must hold ``scan_en`` at 0 in functional mode. Chains 3, 6, 10 and 13 hold 532 flops, the other chains on ``core_clk`` 531 each, chain 14 holds 279 and chain 15 holds 280, 7,997 in all. From release 1.1 the chains are stitched again after the clock tree in tree order, so the flops in a chain follow the clock tree rather than their position. A shift through every chain of the final netlist was simulated and passes (runs signoff-10 and signoff-12).
+The block has 16 scan chains, with ``scan_in[k]`` and ``scan_out[k]`` at the ends of chain k. Chains 0 to 13 are clocked by ``core_clk`` and chains 14 and 15 by ``mem_clk``. No chain mixes clocks. Shift runs at 10 ns (100 MHz) on both clock pins. ``scan_en`` selects shift and is also the test enable of every clock gate in the block, so all gated clocks run while it is high. The chip must hold ``scan_en`` at 0 in functional mode. The chains are stitched after the clock tree in tree order, so the flops in a chain follow the clock tree rather than their position. The lengths below are those of ECO 1's final netlist, through which a shift of every chain was simulated and passes (run signoff-17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in each
+   * - 0, 1, 2, 4, 5, 7, 8, 9, 11, 12
+     - ``core_clk``
+     - 531
+   * - 3, 6, 10, 13
+     - ``core_clk``
+     - 532
+   * - 14
+     - ``mem_clk``
+     - 280
+   * - 15
+     - ``mem_clk``
+     - 281
+
+The 16 chains hold 7,999 flops in all. ``scan_en`` is timed in scan shift against its 4 ns input budget to every scan flop's SE pin and every clock gate's test enable, 8,067 pins, so a chip session in shift mode built from the block's constraints times the port too. Its slack is +3,142.5 ps for setup at SS and +11.9 ps for hold at FF (run signoff-17).

@@ -207,7 +207,7 @@ A load is answered with ``rsp_err`` at 1 and all of ``rsp_data`` at 0 when any o
 
 Otherwise ``rsp_err`` is 0, also when no lane is served because every active lane is out of bounds or the mask is 0.
 
-Check 4 holds from release 1.2. Up to release 1.1.1 a load through a null descriptor is answered with ``rsp_err`` at 0 and ``rsp_data`` at 0. Everything else seen at the ports is the same in both releases: the memory requests and their order, the replacement state of both caches, the passes and the response timing. A load through a null descriptor serves no lane in either release, so its passes and its accesses to both caches do not change.
+Check 4 is made by ECO 1 (Coral-CC design plan, ECO 1: null descriptors), which the released design carries. Without it, as in the base layout, a load through a null descriptor is answered with ``rsp_err`` at 0 and ``rsp_data`` at 0. Everything else seen at the ports is the same with and without check 4: the memory requests and their order, the replacement state of both caches, the passes and the response timing. A load through a null descriptor serves no lane either way, so its passes and its accesses to both caches do not change.
 
 Timing of loads
 ~~~~~~~~~~~~~~~

@@ -462,7 +462,7 @@ The M9 straps are the feed points for IR analysis. Static drop is at most 2% of 
 Clock trees and clock gates
 ---------------------------
 
-The ``core_clk`` tree is built in LVT cells from the pin at the centre of the west edge. Clock gates are instantiated by hand through ``coral_clock_gate`` (one ICG, instance names starting with ``u_cg_``) on the collector lanes and the lane input registers. A collector lane's gate is enabled by its match bit or by the warp's first pass. A gate sits ahead of its own subtree and so is clocked earlier than the registers, by about 175 ps at the far lane group (run signoff-2), so no gate enable comes from an input port: the request buffer's write entry is free whenever the buffer is ready, and its lane registers load on every ready cycle, with enables from ``ready_q``, ``port_enable`` and the write pointer. An unaccepted load stays outside the count. The macros' clock pins hang on the ungated register tree, one tree stage above the registers around them. The ``mem_clk`` tree serves the memory port in the south. Buffers ahead of its root delay it by the difference of the two clocks' mean register arrivals plus 60 ps at SS, which put its mean 49.3 ps after that of ``core_clk`` after the tree and 48.4 ps after it at sign-off (run signoff-12, release 1.1.1; 30 ps in release 1.1 gave 18.5 ps at sign-off), and the banks take their clock one stage early. The crossing is one-sided for hold: the memory port's beat registers write the fill data through an inverter or two into the banks' write-data pins, whose check carries the macro's 55 ps derated hold time and the 33 ps of inter-clock hold uncertainty, and with matched trees each bit took six hold buffers (3,434 in release 1.0, run hold-2), while the same paths kept over 300 ps of setup slack at SS. The other direction holds 45 ``core_clk`` to ``mem_clk`` endpoints, and the tightest setup from ``mem_clk`` is on the descriptor unit's paths from the beat registers (34 ps at SS in release 1.0, 31.1 ps in release 1.1 and 7.1 ps in release 1.1.1, where they hold the block's worst setup). Port registers are balanced on their tree, because port budgets count from the mean clock arrival at the registers. After the tree is built, leaf nets that arrive early get one more buffer, and a clock gate whose registers arrive more than 20 ps after the clock's mean takes its clock from one tree stage higher, since the tree builder put the collector's lane 15 gate one stage deeper than the other lanes and its registers set the port-register skew of run signoff-3.
+The ``core_clk`` tree is built in LVT cells from the pin at the centre of the west edge. Clock gates are instantiated by hand through ``coral_clock_gate`` (one ICG, instance names starting with ``u_cg_``) on the collector lanes and the lane input registers. A collector lane's gate is enabled by its match bit or by the warp's first pass. A gate sits ahead of its own subtree and so is clocked earlier than the registers, by about 175 ps at the far lane group (run signoff-2), so no gate enable comes from an input port: the request buffer's write entry is free whenever the buffer is ready, and its lane registers load on every ready cycle, with enables from ``ready_q``, ``port_enable`` and the write pointer. An unaccepted load stays outside the count. The macros' clock pins hang on the ungated register tree, one tree stage above the registers around them. The ``mem_clk`` tree serves the memory port in the south. Buffers ahead of its root delay it by the difference of the two clocks' mean register arrivals plus 60 ps at SS, and the banks take their clock one stage early. The root's delay does not move the mean one for one: seven delay buffers put the ``mem_clk`` mean 43.9 ps after that of ``core_clk`` on the tree's placement estimate (run signoff-15) and 33.3 ps after it at sign-off's SS (run signoff-17). The crossing is one-sided for hold: the memory port's beat registers write the fill data through an inverter or two into the banks' write-data pins, whose check carries the macro's 55 ps derated hold time and the 33 ps of inter-clock hold uncertainty, and with matched trees each bit took six hold buffers (3,434 in release 1.0, run hold-2), while the same paths kept over 300 ps of setup slack at SS. The other direction carries the fill request, its line address and the core side's reset and sweep state into the memory side. Among the paths from ``mem_clk``, the descriptor unit's paths from the beat registers have the least setup slack, and a later ``mem_clk`` takes it from them. Port registers are balanced on their tree, because port budgets count from the mean clock arrival at the registers. After the tree is built, leaf nets that arrive early get one more buffer, and a clock gate whose registers arrive more than 20 ps after the clock's mean takes its clock from one tree stage higher, since the tree builder put the collector's lane 15 gate one stage deeper than the other lanes and its registers set the port-register skew of run signoff-3.
 
 Each clock gate takes ``scan_en`` on its test enable, and all gated clocks run in shift. In functional mode ``scan_en`` is held at 0.
 
@@ -486,7 +486,7 @@ Clock specification
      - about 560 registers, the 64x256 macro
    * - insertion delay at SS, register mean
      - about 355 ps
-     - about 50 ps after ``core_clk`` (48.4 ps at sign-off, run signoff-12)
+     - later than ``core_clk`` by the root delay above; the measured offset is in Coral-CC integration notes, Clocks
    * - register spread at SS, 2nd to 98th percentile
      - at most 60 ps
      - at most 35 ps
@@ -547,13 +547,14 @@ A closing stage (``flow/coral_cc/close.tcl``, flow variant ``close``) gives the 
 ECO 1: null descriptors
 -----------------------
 
-Release 1.2 refuses a load through a valid table entry whose size is under 4 bytes, as check 4 of the interface manual's error rules. The change is made as an ECO on release 1.1.1's final database, whose RTL, scripts and layout stay as they are. The locked reference model of ``coral_cc`` has no check 4, so the RTL keeps the change out after release 1.2 too: a layout from later RTL is built as the base layout and ECO 1 is made again on its final database, by the same stage and patches.
+ECO 1 refuses a load through a valid table entry whose size is under 4 bytes, as check 4 of the interface manual's error rules. The locked reference model of ``coral_cc`` has no check 4, so the RTL keeps the change out. The base layout is built from that RTL, and ECO 1 is made on the base layout's final database by its own stage and patches. The released design is ECO 1's final database.
 
 In the RTL, the descriptor unit refuses a null entry where the entry's validity enters the compare stage, in the next state of ``dc_entry_valid``. On a hit, ``hit_usable`` is bit 1 of the cache word with bits 76:62 of the word (the entry's size bits 80:66) not all zero. When a miss is filled, ``fill_usable`` is the fill entry's valid bit with its bits 80:66 not all zero. The cache word holds the entry as it is, so the write data, the tag valid bit and the replacement state do not change, and a null entry is cached like any valid one. A later hit on it fails through ``dc_entry_valid``, as does a load whose entry is filled in its own miss. The lane groups' served lanes keep the raw valid bit: with a size under 4 bytes every lane is out of bounds, so no lane is served and ``rsp_data`` is 0. No register, pass or memory request is added. The patches are ``eco/rtl.patch`` and ``eco/bench.patch``, which make applies to a copy under ``build/eco1``.
 
-In the netlist, the next state of ``dc_entry_valid`` is an AO21: the compare stage's advance ANDed with the hit word's bit 1, ORed with the fill and hold term. The hit word's bit 1 comes from one AO21, which selects one macro's read-data bit 1 by that macro's select and ORs in an AND2 of the other macro's bit 1 with the other select: ram1 by the inverted way-0 hit on the AO21's own inputs in release 1.1.1's netlist, ram0 by the way-0 hit in the netlist of the mended RTL (run signoff-16). The stage takes ram0's select as the way-0 hit and ram1's as its inverse, and stops unless the logic cones of both selects, back to registers, macros and ports, miss read-data bit 1 of both macros: the gates give the RTL's choice between the two bits, so with ram0's bit alone at 1 the output is ram0's select, which is then the way-0 hit, and with ram1's bit alone it is ram1's select, which is then its inverse. For each macro, the ECO ORs read-data bits 76:62, taken at the macro's pins, in three OR5 cells and one OR3; it selects the two ORs by the way-0 hit and its inverse in an AO22, and ANDs the result with the hit word's bit 1 where it enters the next-state gate. The way-0 hit and its inverse are taken at the buffer-driven nets of their trees with the most setup slack, since their other nets drive the lane groups' way selects. The fill side takes the fill entry's size bits from the write-data path: each at the first net of its buffer chain that reaches only its sweep mask gate, and both terms where the mask gate forms the bit as the OR of two, 21 terms in release 1.1.1's netlist, ORed in four OR5 cells and one OR5 over them, and 16 in run signoff-16's, in three OR5 cells and one OR4. A term with no net of its own is taken at the net of its buffer tree with the most setup slack, among the nets that the tree's buffers drive where it has any, since a tap on the select gate's own output loads the tree's weakest driver, and a term whose tap keeps less than 25 ps takes a BUFx2 beside the tap's driver, so that the tap's net gains only a short branch (bit 69's term in run signoff-16, the 16th cell). An AND2 gates the fill valid bit where it enters the fill term of ``dc_entry_valid``. The write data, the served-lane term and every other load keep their nets. In release 1.1.1 at SS, read-data bits 76:62 keep 40.9 ps of setup slack or more at the macros' pins, the way-0 hit taps 169.7 and 282.0 ps, and the D pin of ``dc_entry_valid`` 291.4 ps, against about five new cell levels on the hit side. The hit side is six OR5 cells, two OR3, one AO22 and one AND2, and the fill side five OR5 cells and one AND2. The fill entry's select and the fill valid bit come from the same entry select, in the cycle of ``fill_now`` in which the fill term loads ``dc_entry_valid``. In release 1.1.1's netlist the estimate is 16 cells added, none removed, moved or resized, and 71 nets changed: 16 new nets and 55 existing nets that gain or lose a pin (30 read-data pin nets, 21 fill size terms, the two way-0 hit taps, and the hit word's and fill valid bit's nets into the next-state gates). Run eco1-1 routed 274 nets again for 35 changed nets, so about 560 are expected there. In the netlist of the mended RTL the stage adds 16 cells and changes 66 nets, and its route in run signoff-17 routed 199 nets again.
+In the netlist, the next state of ``dc_entry_valid`` is an AO21: the compare stage's advance ANDed with the hit word's bit 1, ORed with the fill and hold term. The hit word's bit 1 comes from one AO21, which selects one macro's read-data bit 1 by that macro's select and ORs in an AND2 of the other macro's bit 1 with the other select. Synthesis may put either macro on the AO21's own inputs (ram0, by the way-0 hit, in the base netlist). The stage takes ram0's select as the way-0 hit and ram1's as its inverse, and stops unless the logic cones of both selects, back to registers, macros and ports, miss read-data bit 1 of both macros: the gates give the RTL's choice between the two bits, so with ram0's bit alone at 1 the output is ram0's select, which is then the way-0 hit, and with ram1's bit alone it is ram1's select, which is then its inverse. For each macro, the ECO ORs read-data bits 76:62, taken at the macro's pins, in three OR5 cells and one OR3; it selects the two ORs by the way-0 hit and its inverse in an AO22, and ANDs the result with the hit word's bit 1 where it enters the next-state gate. The way-0 hit and its inverse are taken at the buffer-driven nets of their trees with the most setup slack, since their other nets drive the lane groups' way selects. The fill side takes the fill entry's size bits from the write-data path: each at the first net of its buffer chain that reaches only its sweep mask gate, and both terms where the mask gate forms the bit as the OR of two, 16 terms in the base netlist, ORed in three OR5 cells and one OR4. A term with no net of its own is taken at the net of its buffer tree with the most setup slack, among the nets that the tree's buffers drive where it has any, since a tap on the select gate's own output loads the tree's weakest driver. A term whose tap keeps less than 25 ps takes a BUFx2 beside the tap's driver, so that the tap's net gains only a short branch (one of bit 69's two terms in run signoff-17). An AND2 gates the fill valid bit where it enters the fill term of ``dc_entry_valid``. The write data, the served-lane term and every other load keep their nets. The fill entry's select and the fill valid bit come from the same entry select, in the cycle of ``fill_now`` in which the fill term loads ``dc_entry_valid``.
 
-The ECO stage (``flow/coral_cc/eco1.tcl``, flow variant ``eco1``) finds every object by its register or net name, places the new cells in free sites beside the gates that they read, with every start cell locked and only the fill cells under them taken out, routes the changed nets by an incremental global route and a detailed route, writes the routed database, extracts a copy of it in the same session to time every path through the changed nets and choose threshold twins of the new cells where setup falls short, applies those masters and the fill to the written database in a second session (the extraction drops the router's patches, run signoff-13), and streams the GDS through the stock final report from a DEF whose short wire ends are written as paths of their own. Its sign-off configuration, ``signoff/coral_cc_eco1.toml``, holds the same limits as ``coral_cc`` and a frozen table that keeps the ports, pins, pin order, outline, placement and clock tree of the base layout's final database (release 1.1.1's for release 1.2; from the mended RTL on, the closing stage's). The detailed route does not keep to the changed nets: in run signoff-14 it redrew 235 other nets, 77 of them clock nets across the die, and cleared the default-rule mark on segments of 114 clock nets, while the clock tree's cells and connections stayed as they were (Coral-CC design review, row R36).
+The hit side is six OR5 cells, two OR3, one AO22 and one AND2, and the fill side three OR5 cells, one OR4, one AND2 and the tap's BUFx2, 16 cells in all, with none removed, moved or resized. The ECO changes 66 nets: the 16 new nets and 50 existing nets that gain or lose a pin (30 read-data pin nets, 16 fill size taps, the two way-0 hit taps, and the hit word's and fill valid bit's nets into the next-state gates). On the base layout at SS the way-0 hit taps keep 125.6 and 123.7 ps of setup slack (the stage's log in run signoff-17) and the D pin of ``dc_entry_valid`` 276.9 ps (run signoff-16), against about five new cell levels on the hit side. In run signoff-17 the detailed route routed 199 nets again, against the goal of at most 600, since the router also takes up neighbouring wires.
 
-The first gate change (runs eco1-1 to eco1-3) put ``fill_usable`` into the cache word's valid bit as well, and missed setup at SS on write-data bit 1 of the descriptor macros by 61.7, 37.5 and 15.1 ps: the fill entry's size bits reach the write data with 63.7 ps of slack on bit 62, and the OR adds four cell levels and a long wire. The revision above leaves the write data as it is, and moves the hit-side check to the macros' read data, where the next state of ``dc_entry_valid`` has 291.4 ps of slack.
+The ECO stage (``flow/coral_cc/eco1.tcl``, flow variant ``eco1``) finds every object by its register or net name, places the new cells in free sites beside the gates that they read, with every start cell locked and only the fill cells under them taken out, routes the changed nets by an incremental global route and a detailed route, writes the routed database, extracts a copy of it in the same session to time every path through the changed nets and choose threshold twins of the new cells where setup falls short, applies those masters and the fill to the written database in a second session (the extraction drops the router's patches, run signoff-13), and streams the GDS through the stock final report from a DEF whose short wire ends are written as paths of their own. Its sign-off configuration, ``signoff/coral_cc_eco1.toml``, holds the same limits as ``coral_cc`` and a frozen table that keeps the ports, pins, pin order, outline, placement and clock tree of the base layout's final database, the closing stage's. The detailed route does not keep to the changed nets. It redraws some other nets, clock nets among them, while the clock tree's cells and connections stay as they are (Coral-CC design review, row R36). In run signoff-17 the redrawn net of ``clkbuf_4_1__f_core_clk_regs`` rose from 25.6 to 28.1 fF and clocked the block's worst setup path 5.5 ps later at its launch register.
 
+The write data and the cache word's valid bit are left as they are. With ``fill_usable`` in the valid bit as well, the OR adds four cell levels and a long wire behind the fill entry's size bits, which reach the write data with little slack, and that change missed setup at SS on write-data bit 1 of the descriptor macros by 61.7, 37.5 and 15.1 ps (runs eco1-1 to eco1-3). The hit-side check therefore reads the macros' read data, where the next state of ``dc_entry_valid`` has slack to spare.

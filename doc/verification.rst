@@ -187,58 +187,58 @@ Make targets
 Results
 -------
 
-The figures below come from the sign-off run of the function group at commit 8cf89dc (run function, ``signoff run signoff/coral_cc.toml --only lock,design,bench,coverage,mutants``). The whole sign-off run of release 1.0 (run signoff-8, commit f8ab620) gave the same figures for throughput, hit latency, coverage and mutants (28 of 30 and 18 of 20), with the gate-level bench passing on the final netlist, and so did those of release 1.1 (run signoff-10, release commit 2c9d202) and release 1.1.1 (run signoff-12, release commit cea2645), with the same four survivors. Release 1.2's sign-off of ``coral_cc_eco1`` on the patched bench and model (run signoff-14, commit e429ff1) gave 1.0 cycle a pass, a hit latency of 8, 100% of 349 lines and 200 branches, 28 of 30 and 18 of 20 mutants with the same four survivors, and both of its faults caught. Release 1.3's (run signoff-17, on the mended RTL) gave the same cycle and latency figures, 100% of 353 lines and 200 branches, 28 of 30 and 18 of 20 mutants with the same four survivors (numbered 9, 10, 97 and 103 in the new draw), and both faults caught. All twelve runs pass. The bench check took 73 s on four cores, Verilator build included, and the runs' simulation time was about 21 s together. The figures are 1.0 cycle a pass and a hit latency of 8 cycles. Coverage is 100% of lines (348) and branches (184). The mutant check caught 28 of 30 mutants over all modules and 18 of 20 in control logic. The same run at commit 36ce995, after the DC changes, gave the same figures and the same four survivors (bench check 132 s, mutants 413 s on four cores).
+The figures below are those of release 1.3's sign-off runs: ``coral_cc`` on the base layout (run signoff-16) and ``coral_cc_eco1``, whose testbench and model carry ECO 1's patch, on ECO 1's final database (run signoff-17). Both give 1.0 cycle a pass and a hit latency of 8 cycles. Coverage is 100% of lines (353) and branches (200). The mutant check caught 28 of 30 mutants over all modules and 18 of 20 in control logic, with the four survivors below, and proved one further mutant of each set equivalent. The gate-level bench passes on the synthesized netlist, and both of ECO 1's planted faults fail the patched bench. All twelve runs pass in both configurations. The patched bench's errors run adds the null-descriptor cases, and its workload run mixes in 99 null loads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 40 30 30
 
    * - run
-     - result
-     - core cycles
+     - core cycles, ``coral_cc``
+     - core cycles, ``coral_cc_eco1``
    * - test=workload, seed=1
-     - pass
-     - 98,538
+     - 111,943
+     - 112,235
    * - test=replay, seed=2
-     - pass
-     - 174,367
+     - 204,933
+     - 204,933
    * - test=align, seed=3
-     - pass
-     - 80,407
+     - 97,365
+     - 97,365
    * - test=replace, seed=4
-     - pass
-     - 121,552
+     - 148,176
+     - 148,176
    * - test=config, seed=5
-     - pass
-     - 220,514
+     - 258,718
+     - 258,718
    * - test=errors, seed=6
-     - pass
-     - 38,291
+     - 45,233
+     - 46,759
    * - test=collide, seed=7
-     - pass
-     - 311,698
+     - 322,376
+     - 322,376
    * - test=core_reset, seed=8
-     - pass
-     - 53,894
+     - 62,546
+     - 62,546
    * - test=mem_reset, seed=9
-     - pass
-     - 87,196
+     - 99,222
+     - 99,222
    * - test=both_resets, seed=10
-     - pass
-     - 54,400
+     - 60,186
+     - 60,186
    * - test=random, seed=11
-     - pass
-     - 158,840
+     - 176,408
+     - 176,408
    * - test=random, seed=12
-     - pass
-     - 224,298
+     - 244,118
+     - 244,118
 
 Earlier runs of the bench, outside the sign-off tool, also passed with random start values in every register and memory (``--x-initial unique`` with ``+verilator+rand+reset+2``), at ``core_clk`` periods of 2.5 ns and 10 ns, and with further seeds of each test.
 
 Mutant survivors
 ----------------
 
-The default draw leaves four survivors (``make function`` at commit cd83157: 28 of 30 and 18 of 20 caught). The memory port's change at commit 72fe01a renumbered the draw, and the same four mutants are 9, 10, 97 and 103 from there on (``make function`` on that RTL and the CI run of commit c911858). No test can catch any of them within the specification, and none was proved equivalent by the tool.
+The default draw leaves four survivors, mutants 9, 10, 97 and 103 (runs signoff-16 and signoff-17). No test can catch any of them within the specification, and none was proved equivalent by the tool.
 
 .. list-table::
    :header-rows: 1

@@ -184,12 +184,24 @@ The build ran in one clone in three runs: signoff-15 from a clean clone of 72fe0
    * - standard cells, standard-cell area
      - 60,013, 8,257.7 um2
      - 61,285, 8,357.0 um2
+   * - hold buffers in the final netlist
+     - 3,166 (release 1.1.1's netlist, signoff-12)
+     - 4,192 (trace-17)
    * - cells after synthesis (ECO's patched RTL)
      - 52,577
      - 52,113
    * - workload power at TT (estimate), IR drop VDD / VSS
      - 74.89 mW, 0.96% / 1.09%
      - 74.41 mW, 1.17% / 1.10%
+   * - workload power at TT in the macros, the clock tree and leakage (estimates)
+     - not recorded
+     - 63.1 mW, 5.2 mW, 1.06 mW
+   * - mean clock arrival at SS, ``core_clk`` / ``mem_clk``
+     - not recorded (release 1.1.1's tree, 332.3 / 380.6 ps in signoff-12)
+     - 351.5 / 384.8 ps
+   * - scan chain lengths
+     - 531 or 532 (``core_clk``), 279 and 280 (``mem_clk``), 7,997 flops
+     - 531 or 532 (``core_clk``), 280 and 281 (``mem_clk``), 7,999 flops
    * - SLVT share
      - 14.19%
      - 13.50%

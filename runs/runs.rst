@@ -583,6 +583,15 @@ Each run that decided something has a record beside this table. Timing is at the
      - none
      - 0 router violations, DRC and LVS clean
      - 61,285 standard cells (16 added, 199 nets routed again)
+   * - trace-17
+     - 5371b60, on signoff-17's build
+     - release 1.3's figures read from the records of signoff-15 to signoff-17; hold report and a shift-mode probe on ECO 1's final database
+     - not timed
+     - not timed
+     - 4,192 hold buffers (1,239 macro write data, 2,741 flop data, 212 scan)
+     - not run
+     - not run
+     - not measured
 
 The figures of cts-1 are at placement parasitics and those of route-1 at global-route parasitics, both the flow's own with propagated clocks. From route-2 on, timing reads extracted parasitics. The flow's report of route-2 and eco-1 reads the flow's own extraction once for both corners, and the sign-off runs extract afresh.
 

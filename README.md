@@ -44,14 +44,12 @@ The release records and their comparisons are in [Coral-CC releases](runs/releas
 
 ## Open
 
-- Release 1.1 has not been built in one piece (signoff-10 ran in two; its repeat signoff-11 ran out of memory).
-- The flops behind input ports keep 1,957 hold buffers (signoff-12): the port budgets' reference register and the request registers sit on different clock trees (hold-3).
-- The flow's shift-mode sessions leave registers behind clock gates untimed (the kit's gates held by their test enable pass no edge): 29.08 ps of SS hold where sign-off reads 26.54 ps (trace-12).
-- Four mutants survive (9, 10, 97 and 103 in runs signoff-16 and signoff-17; the same four were 9, 10, 97 and 104 before commit 72fe01a, whose memory-port change renumbered the draw).
+- ECO 1's final netlist holds 4,192 hold buffers, over the plan's estimate of about 3,300 (trace-17). The flops behind input ports take 1,835 of them, since the port budgets' reference register and the request registers sit on different clock trees (hold-3), and the macros' write data 1,239. The rise over release 1.1.1's 3,166 was not traced.
+- Four mutants survive (9, 10, 97 and 103, runs signoff-16 and signoff-17).
 - Power and IR drop are estimates (typical SRAM views only). LVS traces metal and vias to the cells' pins (the kit has no LVS deck).
-- ECO 1's detailed route redraws nets that it does not change, clock nets among them. In release 1.2 it redrew 235 (77 clock nets), and port arcs moved by up to 24.9 ps against release 1.1.1's views, not traced (signoff-14, review row R36). In release 1.3 one clock net's redraw cost the block's worst path 5.5 ps at its launch clock, so setup keeps 0.7 ps at SS (signoff-17).
+- ECO 1's detailed route redraws nets that it does not change, clock nets among them (review row R36). One clock net's redraw cost the block's worst path 5.5 ps at its launch clock, so setup keeps 0.7 ps at SS (signoff-17).
 - Release 1.3 was built in three runs in one clone (signoff-15 to signoff-17), not in one piece from a clean checkout.
-- Handing the fill over two `mem_clk` edges after its last beat makes the miss-heavy workload run 13.6% longer than in release 1.2 (111,943 against 98,538 core cycles, signoff-15).
+- Handing the fill over two `mem_clk` edges after its last beat answers a load that misses four `core_clk` cycles later than release 1.2 did (Coral-CC integration notes, Release 1.3).
 - The repair stage's 52 ps route loss and its 541 hold buffers on the mended RTL's layout are not traced (signoff-15); the closing stage works around the loss.
 - The pending list is empty.
 
