@@ -553,7 +553,7 @@ In the RTL, the descriptor unit refuses a null entry where the entry's validity 
 
 In the netlist, the next state of ``dc_entry_valid`` is an AO21: the compare stage's advance ANDed with the hit word's bit 1, ORed with the fill and hold term. The hit word's bit 1 comes from one AO21, which selects one macro's read-data bit 1 by that macro's select and ORs in an AND2 of the other macro's bit 1 with the other select. Synthesis may put either macro on the AO21's own inputs (ram0, by the way-0 hit, in the base netlist). The stage takes ram0's select as the way-0 hit and ram1's as its inverse, and stops unless the logic cones of both selects, back to registers, macros and ports, miss read-data bit 1 of both macros: the gates give the RTL's choice between the two bits, so with ram0's bit alone at 1 the output is ram0's select, which is then the way-0 hit, and with ram1's bit alone it is ram1's select, which is then its inverse. For each macro, the ECO ORs read-data bits 76:62, taken at the macro's pins, in three OR5 cells and one OR3; it selects the two ORs by the way-0 hit and its inverse in an AO22, and ANDs the result with the hit word's bit 1 where it enters the next-state gate. The way-0 hit and its inverse are taken at the buffer-driven nets of their trees with the most setup slack, since their other nets drive the lane groups' way selects. The fill side takes the fill entry's size bits from the write-data path: each at the first net of its buffer chain that reaches only its sweep mask gate, and both terms where the mask gate forms the bit as the OR of two, 16 terms in the base netlist, ORed in three OR5 cells and one OR4. A term with no net of its own is taken at the net of its buffer tree with the most setup slack, among the nets that the tree's buffers drive where it has any, since a tap on the select gate's own output loads the tree's weakest driver. A term whose tap keeps less than 25 ps takes a BUFx2 beside the tap's driver, so that the tap's net gains only a short branch (one of bit 69's two terms in run signoff-17). An AND2 gates the fill valid bit where it enters the fill term of ``dc_entry_valid``. The write data, the served-lane term and every other load keep their nets. The fill entry's select and the fill valid bit come from the same entry select, in the cycle of ``fill_now`` in which the fill term loads ``dc_entry_valid``.
 
-The hit side is six OR5 cells, two OR3, one AO22 and one AND2, and the fill side three OR5 cells, one OR4, one AND2 and the tap's BUFx2, 16 cells in all, with none removed, moved or resized. The ECO changes 66 nets: the 16 new nets and 50 existing nets that gain or lose a pin (30 read-data pin nets, 16 fill size taps, the two way-0 hit taps, and the hit word's and fill valid bit's nets into the next-state gates). On the base layout at SS the way-0 hit taps keep 125.6 and 123.7 ps of setup slack (the stage's log in run signoff-17) and the D pin of ``dc_entry_valid`` 276.9 ps (run signoff-16), against about five new cell levels on the hit side. In run signoff-17 the detailed route routed 199 nets again, against the goal of at most 600, since the router also takes up neighbouring wires.
+The hit side is six OR5 cells, two OR3, one AO22 and one AND2, and the fill side three OR5 cells, one OR4, one AND2 and the tap's BUFx2, 16 cells in all, with none removed, moved or resized. The ECO changes 66 nets: the 16 new nets and 50 existing nets that gain or lose a pin (30 read-data pin nets, 16 fill size taps, the two way-0 hit taps, and the hit word's and fill valid bit's nets into the next-state gates). On the base layout at SS the way-0 hit taps keep 125.6 and 123.7 ps of setup slack (the stage's log in run signoff-17) and the D pin of ``dc_entry_valid`` 276.9 ps (run signoff-16), against about five new cell levels on the hit side. In run signoff-17 the route changed the wires of 199 nets, more than the 66 that the ECO changes, because the router also takes up neighbouring wires. The goal allows 600.
 
 The ECO stage (``flow/coral_cc/eco1.tcl``, flow variant ``eco1``) finds every object by its register or net name, places the new cells in free sites beside the gates that they read, with every start cell locked and only the fill cells under them taken out, routes the changed nets by an incremental global route and a detailed route, writes the routed database, extracts a copy of it in the same session to time every path through the changed nets and choose threshold twins of the new cells where setup falls short, applies those masters and the fill to the written database in a second session (the extraction drops the router's patches, run signoff-13), and streams the GDS through the stock final report from a DEF whose short wire ends are written as paths of their own. Its sign-off configuration, ``signoff/coral_cc_eco1.toml``, holds the same limits as ``coral_cc`` and a frozen table that keeps the ports, pins, pin order, outline, placement and clock tree of the base layout's final database, the closing stage's. The detailed route does not keep to the changed nets. It redraws some other nets, clock nets among them, while the clock tree's cells and connections stay as they are (Coral-CC design review, row R36). In run signoff-17 the redrawn net of ``clkbuf_4_1__f_core_clk_regs`` rose from 25.6 to 28.1 fF and clocked the block's worst setup path 5.5 ps later at its launch register.
 
