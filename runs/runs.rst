@@ -611,4 +611,4 @@ scan-1 (files of commit 35be4fe) simulated a scan shift through all 16 chains of
 
 ``make ci`` on a clean clone of commit 204926d, with an empty HOME on 4 cores, passed in 26 minutes 39 seconds, on a clean clone of db6f9ac in 16 minutes 33 seconds, on a clean clone of 7fcf426 in 18 minutes 10 seconds, on a clean clone of d1392db in 17 minutes 12 seconds, on a clean clone of dd648f0 in 16 minutes 36 seconds, on a clean clone of e06fe9a in 14 minutes 53 seconds, on a clean clone of fb7a86d in 14 minutes 14 seconds on a clean clone of 4ba2cec in 14 minutes 52 seconds on a clean clone of a96102c in 12 minutes 20 seconds, on a clean clone of a311253 on 8 cores in 12 minutes 44 seconds, on a clean clone of 7f2837b on 6 cores in 10 minutes 44 seconds, on a clean clone of 4344f12 on 6 cores in 12 minutes 10 seconds, on a clean clone of 6067f94 on 6 cores in 10 minutes 55 seconds, on a clean clone of 46d805d (release 1.1 and the corrections after it) on 6 cores in 11 minutes 38 seconds, and through ``.ci/run`` on a clean clone of 3cc054c (release 1.1.1 and the shift-mode judge) in 14 minutes, beside the release run and hand-off of signoff-12 on the same machine; that run's global placement read an SLVT share of 15.20% and no cell outside the approved list, and its log holds no "No such file" line; and through ``.ci/run`` on a clean clone of 62e96c0 (the tree of 9afabba, whose message was reworded after the run), alone on the machine, in 9 minutes 50 seconds, again with no such line and with the same SLVT share of 15.20%; and through ``.ci/run`` with an empty HOME on a clean clone of e429ff1 (the commit of release 1.2), beside the synthesis, placement and clock-tree stages of signoff-14, in 19 minutes 4 seconds, and on a clean clone of e29d4f4 (release 1.2's records), alone on the machine, in 17 minutes 4 seconds. The global placement of the first of these runs, at 204926d, read an SLVT share of 13.08% and no cell outside the approved list, and that of 4ba2cec 13.19%. The share rose with the descriptor-unit change of 936b675 (run trace-12).
 
-``make ci`` through ``.ci/run`` on a clean clone of c911858 (the reset-window run and the scan-enable report with their cases), with an empty HOME, pinned to 7 cores beside the placement and clock-tree stages of signoff-15, passed in 30 minutes 7 seconds. On a clean clone of f9f1b5e (signoff-15's records), alone on the machine, it passed in 28 minutes 56 seconds. On a clean clone of a405769 (the closing stage, ECO 1's stage for the new netlist and the plan), with an empty HOME, pinned to 5 cores beside the first run of ECO 1's stage and the base's own checks in signoff-16, it passed in 37 minutes 38 seconds. On a clean clone of 7aae426 (ECO 1's tap on the buffer net), with an empty HOME, pinned to 4 cores beside the sign-off of ECO 1 and its own checks in signoff-17, it passed in 30 minutes 18 seconds, and on a clean clone of d209195 (the approved-cell script's outputs keep their dates), pinned to 5 cores beside the base's release run, in 27 minutes 4 seconds. On a clean clone of ca5ea24 (release 1.3's records), pinned to 8 cores, alone on the machine, it passed in 24 minutes 22 seconds.
+``make ci`` through ``.ci/run`` on a clean clone of c911858 (the reset-window run and the scan-enable report with their cases), with an empty HOME, pinned to 7 cores beside the placement and clock-tree stages of signoff-15, passed in 30 minutes 7 seconds. On a clean clone of f9f1b5e (signoff-15's records), alone on the machine, it passed in 28 minutes 56 seconds. On a clean clone of a405769 (the closing stage, ECO 1's stage for the new netlist and the plan), with an empty HOME, pinned to 5 cores beside the first run of ECO 1's stage and the base's own checks in signoff-16, it passed in 37 minutes 38 seconds. On a clean clone of 7aae426 (ECO 1's tap on the buffer net), with an empty HOME, pinned to 4 cores beside the sign-off of ECO 1 and its own checks in signoff-17, it passed in 30 minutes 18 seconds, and on a clean clone of d209195 (the approved-cell script's outputs keep their dates), pinned to 5 cores beside the base's release run, in 27 minutes 4 seconds. On a clean clone of ca5ea24 (release 1.3's records), pinned to 8 cores, alone on the machine, it passed in 24 minutes 22 seconds. On a clean clone of 7324523 (release 1.3's figures in the documents, record trace-17), pinned to 8 cores, alone on the machine, it passed in 24 minutes 47 seconds.
